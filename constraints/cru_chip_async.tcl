@@ -1,0 +1,16 @@
+# chip reset
+set reset_sync [get_pins {u_core.u_core_rst_sync.stage*/RESET_B u_core.u_link_rst_sync.stage*/RESET_B u_core.u_tap.u_rst_sync.stage*/RESET_B}]
+# rst_n is asynchronous and reaches only the three reset synchronizers, which release it on their own clocks
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync $core_period
+# the reset synchronizers assert at once and release through their second stage, so no removal check applies
+set_false_path -hold -from [get_ports rst_n] -to $reset_sync
+
+# core and link crossings
+# Gray pointers and handshakes reach link synchronizers and the transmitter's words are read only behind its pointer, so these paths need only a bound of one core cycle
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link] $core_period
+# the first stage of each synchronizer on clk_link takes any metastability, so no hold check applies
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+# Gray pointers and handshakes reach core synchronizers, so these paths need only a bound of one core cycle
+set_max_delay -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core] $core_period
+# the first stage of each synchronizer on clk_core takes any metastability, so no hold check applies
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
