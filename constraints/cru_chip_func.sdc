@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] cru_chip_common.tcl]
 
 # mode
 # functional operation needs the TAP out of the scan mode instruction, which holds scan mode off
-set_case_analysis 0 [get_pins {u_core.u_tap.scan_mode_selected*/Q}]
+set_case_analysis 0 [get_pins {u_core.u_tap.scan_mode_active*/Q}]
 # the memory test is idle, so the memories take their functional inputs
 set_case_analysis 0 [get_pins {u_core.u_bist.bist_en*/Q}]
 # test_mode acts only in scan mode and the board holds it low otherwise

@@ -6,9 +6,7 @@ source [file join [file dirname [info script]] cru_chip_common.tcl]
 
 # mode
 # scan mode needs the scan mode instruction in the TAP
-set_case_analysis 1 [get_pins {u_core.u_tap.scan_mode_selected*/Q}]
-# scan mode also needs the TAP's mask, which only rst_n clears
-set_case_analysis 1 [get_pins {u_core.u_tap.mask*/Q}]
+set_case_analysis 1 [get_pins {u_core.u_tap.scan_mode_active*/Q}]
 # the tester holds test_mode high to shift the chains
 set_case_analysis 1 [get_ports test_mode]
 # the tester holds rst_n high throughout scan

@@ -45,10 +45,10 @@ module cru_tap (
   tap_state_t             state_next;
   logic [3:0]             ir_shift;
   logic [3:0]             ir;
-  logic                   scan_mode_selected;
-  logic                   bist_start_selected;
-  logic                   mask;
-  logic                   mask_rst_n;
+  logic                   scan_mode_active;
+  logic                   bist_start_active;
+  logic                   chip_rst_n;
+  logic                   active_rst_n;
   logic [RESULT_BITS-1:0] dr_shift;
   logic                   bypass;
   logic                   dr_out;
@@ -97,45 +97,46 @@ module cru_tap (
     end
   end
 
-  // BIST_START is dropped at Capture-IR, so that loading it again gives a new rising edge
   always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
-      ir                  <= IR_IDCODE;
-      scan_mode_selected  <= 1'b0;
-      bist_start_selected <= 1'b0;
+      ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
-      ir                  <= IR_IDCODE;
-      scan_mode_selected  <= 1'b0;
-      bist_start_selected <= 1'b0;
+      ir <= IR_IDCODE;
     end else if (state == UPDATE_IR) begin
-      ir                  <= ir_shift;
-      scan_mode_selected  <= (ir_shift == IR_SCAN_MODE);
-      bist_start_selected <= (ir_shift == IR_BIST_START);
-    end else if (state == CAPTURE_IR) begin
-      bist_start_selected <= 1'b0;
+      ir <= ir_shift;
     end
   end
 
-  // chip reset mask
+  // chip reset, released on TCK
   cru_reset_sync u_rst_sync (
     .clk      (jtag_tck),
     .rst_n_in (rst_n),
     .scan_mode(1'b0),
-    .rst_n_out(mask_rst_n)
+    .rst_n_out(chip_rst_n)
   );
 
-  // the mask is set half a cycle after the instruction, so that no output sees two of its inputs
-  // change at once. A glitch on bist_start would start a memory test.
-  always_ff @(posedge jtag_tck or negedge mask_rst_n) begin
-    if (!mask_rst_n) begin
-      mask <= 1'b0;
+  assign active_rst_n = jtag_trst_n & chip_rst_n;
+
+  // SCAN_MODE and BIST_START act from the Update-IR that loads them until a chip reset, which
+  // clears them without touching the controller. BIST_START is dropped at Capture-IR, so that
+  // loading it again gives a new rising edge.
+  always_ff @(negedge jtag_tck or negedge active_rst_n) begin
+    if (!active_rst_n) begin
+      scan_mode_active  <= 1'b0;
+      bist_start_active <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      scan_mode_active  <= 1'b0;
+      bist_start_active <= 1'b0;
     end else if (state == UPDATE_IR) begin
-      mask <= 1'b1;
+      scan_mode_active  <= (ir_shift == IR_SCAN_MODE);
+      bist_start_active <= (ir_shift == IR_BIST_START);
+    end else if (state == CAPTURE_IR) begin
+      bist_start_active <= 1'b0;
     end
   end
 
-  assign scan_mode  = scan_mode_selected & mask;
-  assign bist_start = bist_start_selected & mask;
+  assign scan_mode  = scan_mode_active;
+  assign bist_start = bist_start_active;
 
   // memory test result
   cru_sync2 #(

@@ -132,9 +132,8 @@ reason = "transmitter FIFO words, written before the Gray write pointer moves an
 # TAP and memory test
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tap.bist_start_selected", "u_core.u_tap.mask"]
-gated_by = ["u_core.u_tap.mask"]
-reason = "start request from the TAP, taken by a two-flop synchronizer on clk_core and enabled by the TAP's mask, which changes on the other edge of TCK, so the two never switch together"
+from = ["u_core.u_tap.bist_start_active"]
+reason = "start request from the TAP, a TCK register taken by a two-flop synchronizer on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"

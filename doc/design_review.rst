@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added cases
+P1 to P6. Each row gives the failing case, its severity, the fix, and the
+testbench run, script or flow run that covers it. Bench runs are named by
+their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Measured as the interval between finished profiles, the throughput figure reads about 1,500 cycles for any design, even one that drops beats.
+     - high
+     - ``profile_cycles`` counts from the gather's first issue to the buffer hand-over, less cycles waiting on an empty FIFO. The same run must drop no beat and reports the peak FIFO fill.
+     - bench ``workload`` (FIGURE profile_cycles, OVERFLOW_COUNT = 0, FIFO_PEAK, checked against the model)
+   * - R2
+     - A TAP that powers up holding SCAN_MODE or BIST_START stops a board that leaves TRST high, and no reset recovers it.
+     - high
+     - ``rst_n`` clears the flops that drive SCAN_MODE and BIST_START until the instruction is loaded again (replaces resetting the TAP from ``rst_n``, see P4). The integration notes advise a pull-down on TRST.
+     - bench ``powerup``; four-state simulation with TRST high
+   * - R3
+     - With only first beats marked, a short profile or a dropped beat shifts every later profile's boundary.
+     - high
+     - A profile closes at its 1,024th beat or the next frame. The FIFO word carries a gap bit. Beats are discarded after a reset until the next frame, and extra beats are dropped and counted.
+     - bench ``framing`` (short, long, overflow dropping a frame beat), bench ``resets``
+   * - R4
+     - The input FIFO, not the cycle budget, was the binding limit for clustered conflicts.
+     - high
+     - The budget is stated as at most 452 second cycles in any 1,024 consecutive beats, which bounds the backlog at about 194 of 256 entries. ``LANES`` = 1 has its own pacing.
+     - bench ``workload`` and ``backlog`` (no drop, peak fill), bench ``framing`` (overflow)
+   * - R5
+     - The no-peak code clamps to row cell 30, so a lane without a peak caused bank conflicts for a point that is discarded.
+     - medium
+     - A lane without a peak makes no bank request.
+     - bench ``nopeak`` (profile_cycles equals the model's count with no extra cycles)
+   * - R6
+     - BIST started under live traffic broke the macros' enable rules and silently wiped the grid.
+     - medium
+     - BIST_START holds the data path in reset, waits for both FIFO sides to go idle, changes the BIST enables with idle cycles, and leaves GRID_LOST set.
+     - bench ``tap`` (BIST during streaming); BIST through the TAP on the final netlist (not yet run)
+   * - R7
+     - East-west TopMetal1 straps ran parallel to the cell rails and fed rails boxed in by macros from nowhere.
+     - high
+     - TopMetal1 runs north-south over every rail, TopMetal2 east-west, Metal5 over the SRAMs.
+     - the flow's power grid check in CI; sign-off grid and ir checks (not yet run)
+   * - R8
+     - A 10 pF board load is above every output pad's Liberty limit.
+     - medium
+     - The load stands. The output pads' board-facing pins are held to their delay tables' range.
+     - sign-off electrical and slack checks on the east pins (not yet run on a routed layout)
+   * - R9
+     - The central column between the bank columns was overfull at about 90% density.
+     - medium
+     - The central column holds only the gather, crossbar and read-data flops. Channel halos are 10 um. No written flags per profile-buffer word.
+     - placement density check of the floorplan in CI
+   * - R10
+     - The row cell formula, read literally, used the whole 15-bit code.
+     - medium
+     - Row cell = min(row[14:10], 30), with an 11-bit fraction.
+     - bench ``conflict`` (points in every row cell, checked against the model)
+   * - P1
+     - Profiles A, B and C arrive every 1,071 link cycles. A's last beats and C's first beats conflict. B waits for A to be sent before it can swap, and the wait adds to C's conflict backlog, overflowing the FIFO although every profile stays under 1,500 cycles.
+     - high
+     - The next profile is written into the buffer being sent, behind the transmitter's cleared words.
+     - bench ``backlog``
+   * - P2
+     - Empty bins had no code, and the 20-bit to 16-bit Z conversion was undefined.
+     - high
+     - Z is unsigned, smaller is nearer, the code is Z[19:4] limited to ``FFFE``, ``FFFF`` is empty, and ``lout_valid`` is high for all 1,024 bins.
+     - bench ``normal`` (every bin compared with the model)
+   * - P3
+     - A chip reset cleared the grid-lost protection while the grid still held BIST patterns or power-up data.
+     - high
+     - ``rst_n`` sets GRID_LOST. It clears only when a grid clear completes or 2,048 nodes are written after GRID_ADDR = 0.
+     - bench ``spi``
+   * - P4
+     - Resetting the TAP from ``rst_n`` breaks a shared board JTAG chain, which IEEE 1149.1 forbids.
+     - medium
+     - The TAP is reset by ``jtag_trst_n`` and Test-Logic-Reset only. SCAN_MODE and BIST_START come from flops set at Update-IR and cleared by ``rst_n``.
+     - bench ``tap`` and ``resets``
+   * - P5
+     - In capture, a crossing between the core and link domains relies on two tester clocks aligned within 50 ps.
+     - medium
+     - Only one of ``clk`` and ``lin_clk`` is pulsed in each capture cycle. The scan hand-off states the rule.
+     - scan hand-off document (not yet written)
+   * - P6
+     - The east side had 19 fast outputs and no I/O supply pad.
+     - medium
+     - The east core supply pair is exchanged for an IOVDD and IOVSS pair.
+     - pad-side check of the placed design in CI

@@ -1,0 +1,481 @@
+pabna-cru specification
+=======================
+
+pabna-cru sits between the image sensor of a laser-profiler camera and its
+host. Each sensor beat carries the peak rows of two neighbouring columns. The
+chip looks up a calibration grid for every peak, interpolates the point's world
+X and Z, resamples the points onto 1,024 uniform X bins and streams each
+finished profile to the host. It is built in IHP SG13G2 with the kit's
+standard cells, SRAMs and I/O cells, and is implemented flat as one level,
+``cru_chip``, holding the pad ring, the seal ring, the core logic ``cru_core``
+and all 11 SRAMs.
+
+The behaviour at the pins and registers is given in the Interface manual. This
+document gives the organisation that produces it, the clocks and modes, the
+floorplan and the budgets.
+
+Data path
+---------
+
+A 2,048-point profile arrives as 1,024 beats on the link clock. The core clock
+processes one beat a cycle with ``LANES`` = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - work
+   * - link receiver
+     - ``cru_link_rx``
+     - link
+     - registers the link pins and writes beats {gap, frame, lane 1, lane 0} to the input FIFO, drops a beat when the FIFO is full and sets gap on the next one written
+   * - input FIFO
+     - ``cru_in_fifo``
+     - link, core
+     - 2P 256x32 SRAM, Gray pointers through two-flop synchronizers, reset and clear crossed both ways
+   * - unpack
+     - ``cru_unpack``
+     - core
+     - reads the FIFO, frames profiles, computes cell index and fraction per lane, marks the closing beat
+   * - gather
+     - ``cru_gather``
+     - core
+     - conflict detection, bank address select, eight grid banks, crossbar to four corners per lane
+   * - interpolator
+     - ``cru_interp``, one per lane
+     - core
+     - bilinear X and Z
+   * - binner
+     - ``cru_binner``, one per lane
+     - core
+     - bin index and Z code, out-of-range points dropped and counted
+   * - resampler
+     - ``cru_resampler``
+     - core
+     - 20-bin window, nearer Z kept on a collision, in-order retire of written words, flush at the profile end
+   * - profile buffer
+     - ``cru_profile_buf``
+     - core
+     - two 1P 256x64 SRAMs in ping-pong, four 16-bit bins a word
+   * - link transmitter
+     - ``cru_link_tx``
+     - core, link
+     - reads a full buffer and writes each word back empty, flop FIFO with Gray pointers into the link domain, drives ``lout_*``
+   * - SPI and registers
+     - ``cru_spi``, ``cru_regs``
+     - core
+     - SPI slave oversampled by the core clock, register file, grid write and clear, interrupt, cycle accounting
+   * - TAP
+     - ``cru_tap``
+     - TCK
+     - IEEE 1149.1 controller, IDCODE, BYPASS, SCAN_MODE, BIST_START, BIST_READ
+   * - memory BIST
+     - ``cru_bist``
+     - core
+     - March C- on all 11 SRAMs through their BIST ports
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the FIFO read request of a beat, with no bank
+conflict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - FIFO read address and enable at the 2P SRAM
+   * - 1
+     - FIFO data captured in flops at the macro edge
+   * - 2
+     - unpack, cell indices and fractions registered
+   * - 3
+     - conflict detection and bank address select, registered by the grid SRAMs
+   * - 4
+     - grid read data captured in flops at each bank's pin edge
+   * - 5
+     - crossbar to corners, registered
+   * - 6 to 7
+     - X-direction lerps
+   * - 8 to 9
+     - Y-direction lerp, X and Z registered
+   * - 10 to 11
+     - binner
+   * - 12 on
+     - resampler window and retire queue
+
+FIFO read to interpolated X and Z takes 9 cycles, inside the 12 that the
+resampler's window allows for. Downstream of the gather the pipeline never
+stalls. The gather issues a beat only while the resampler's retire queue has
+room for every point in flight, so a sparse profile that moves fast slows the
+input instead of losing bins.
+
+Each SRAM's read data is registered in flops at its pin edge with no logic in
+between, because the macros' clock-to-output is 5.26 ns at the slow corner
+against a 7.142 ns period.
+
+Grid banks and conflicts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grid cells have a pitch of 32 columns and 32 rows. Node (cx, cy) lies in bank
+{cy[1:0], cx[0]} at address {cy[4:2], cx[5:1]}. The two lanes of a beat share
+the column cell, so each lane needs banks of both column parities and of two
+consecutive row residues, and nodes common to both lanes are read once. With
+row cells cy0 and cy1 the lanes need rows {cy0, cy0 + 1} and {cy1, cy1 + 1}.
+For d = |cy1 - cy0| these four rows have distinct residues modulo 4 when d is
+at most 2 or d is 2 modulo 4, so only d >= 3 with d not 2 modulo 4 makes two
+lanes want different rows of one bank. The beat then takes one extra cycle,
+never more: lane 0's rows are read first, lane 1's second.
+
+The bank address select is fixed at one cycle so that a conflict costs exactly
+one cycle. The path runs from the registered cell indices through conflict
+detection to the macro address pins, and nothing else is placed on it.
+
+Profile framing
+~~~~~~~~~~~~~~~
+
+Unpack counts beats from each ``lin_frame``. It marks a profile's 1,024th beat
+as its last, and when a new frame arrives early it sends a close token ahead
+of the new profile, so the end of a profile travels in band and the
+resampler's flush never counts pipeline cycles. The same token closes an open
+profile when RUN is cleared.
+
+Resampling and the profile buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resampler keeps a window of five aligned words (20 bins). A point that
+moves the window retires the words that leave it. Only words that hold a point
+are written, and the transmitter writes every word back empty after reading
+it, so a buffer is empty when it is handed back and a profile's flush costs at
+most five word writes. After every reset of the data path both buffers are
+cleared in 256 cycles before the first profile is accepted.
+
+A buffer is filling, full or sending. A closed profile is handed to the output
+side as soon as its last word is written. When the transmitter is still
+sending the other buffer, the next profile is written into that buffer behind
+the transmitter's read position, at words that have already been read and
+cleared, and waits only where it would overtake it. This keeps a late swap
+from adding to the input FIFO's backlog.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - ``u_grid_bank_0`` to ``u_grid_bank_7``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - grid node {valid, Z, X}, 41 of 48 bits
+   * - ``u_profile_buf_0``, ``u_profile_buf_1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ping-pong profile buffer
+   * - ``u_in_fifo_mem``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - input FIFO, port A written on ``clk_link``, port B read on ``clk_core``
+
+Every macro sits behind a wrapper (``cru_sram_1p``, ``cru_sram_2p``) that
+holds its read-data flops and its BIST comparator. Spare data inputs are tied
+low and the ``*_DLY`` pins high. In scan mode the wrappers hold every memory
+enable low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - ``clk_core``
+     - port ``clk``
+     - 7.142 ns
+     - pipeline, SPI, registers, BIST and all 11 SRAMs
+   * - ``clk_link``
+     - port ``lin_clk``
+     - 10 ns
+     - link receiver, FIFO write port, transmitter output flops
+   * - ``clk_link_out``
+     - generated on port ``lout_clk``
+     - 10 ns
+     - ``clk_link`` forwarded from the transmitter's branch
+   * - ``clk_tck``
+     - port ``jtag_tck``
+     - 100 ns
+     - the TAP only
+
+The three source clocks are asynchronous in ``func`` and ``bist``. There is no
+clock mux. In BIST the FIFO's write port is clocked by ``clk_core`` through the
+macro's own ``A_BIST_CLK`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``clk_link``
+     - case analysis
+   * - ``func``
+     - 7.142 ns
+     - 10 ns
+     - scan mode 0, ``test_mode`` 0, BIST enable 0
+   * - ``bist``
+     - 7.142 ns
+     - 10 ns
+     - scan mode 0, BIST enable 1
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - scan mode 1, ``test_mode`` 1
+   * - ``capture``
+     - 20 ns
+     - 20 ns
+     - scan mode 1, ``test_mode`` 0
+
+``clk_tck`` is 100 ns in every mode. In ``shift`` the tester drives ``clk`` and
+``lin_clk`` in phase, and the constraints time them together. In ``capture``
+the tester pulses only one of the two clocks in each capture cycle, so no
+functional path between the two domains launches and captures in one capture.
+The scan hand-off states this rule for pattern generation.
+
+``rst_n`` reaches the core and link domains through two-flop reset
+synchronizers, asserted asynchronously and released on the domain's clock.
+The SPI pins enter through two-flop synchronizers. These are the only
+exceptions on those pins, because both are asynchronous to every clock by
+nature and are sampled only behind their synchronizers. A reset or clear of one
+side of a crossing FIFO clears the other side too, and neither side accepts a
+transfer until both are out of reset.
+
+The TAP is reset only by ``jtag_trst_n`` and by its own Test-Logic-Reset state,
+as IEEE 1149.1 requires. The SCAN_MODE and BIST_START outputs come from two
+flops that are set at the Update-IR that loads the instruction, and that
+``rst_n`` clears through a third reset synchronizer on ``clk_tck``. A TAP that
+powers up holding SCAN_MODE or BIST_START therefore cannot stop a board that
+leaves TRST high and only pulses ``rst_n``, and the controller itself keeps its
+state. The software pipeline reset, PIPE_RESET, flushes the
+data path and both FIFOs without touching the registers or the grid.
+
+Test
+----
+
+Every flop except the TAP's is a scan flop. Sixteen chains run from
+``lin_data[15:0]`` to ``lout_z[15:0]``, stitched in placement order and balanced
+within 10 flops. A negative-level lockup latch is placed wherever a chain
+passes between the ``clk_core`` and ``clk_link`` trees. The TAP instruction
+SCAN_MODE selects scan mode, and ``test_mode`` is then the scan enable. In scan
+mode the asynchronous resets are held inactive, the clock gates are enabled by
+their test input, and the SRAMs are disabled. No chain ends on the first stage
+of a synchronizer.
+
+BIST_START holds the data path in reset, waits until both sides of the input
+FIFO have their memory enables low, then raises the BIST enables with an idle
+cycle on each side, as the SRAM datasheets require. It runs March C- on all 11
+macros in parallel with one broadcast address, since all are 256 words deep.
+Each macro's comparator sits beside its read-data flops and keeps a fail flag
+and the first failing address. The FIFO is tested through both ports, both
+clocked by ``clk_core``. The test destroys the grid, so afterwards the data
+path stays stopped and GRID_LOST refuses a start until the grid is cleared or
+reloaded. The results cross to ``clk_tck`` as static data behind a
+synchronized done flag.
+
+Floorplan
+---------
+
+The core area is the standard cells and SRAMs at 53% utilization plus the
+300 x 300 um keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, 31,000 at about 19 um2 after scan, tree and repair
+     - 589,000 um2
+   * - SRAMs, 8 x 70,850 + 2 x 93,180 + 96,270 um2
+     - 849,400 um2
+   * - at 53%
+     - 2,714,000 um2
+   * - with the keep-out
+     - 2,804,000 um2, about 1,680 um square
+   * - die, adding 35 um of core ring, 180 um of I/O cell and 140 um of bond pad and seal ring a side
+     - about 2,390 um square
+
+A side of the die then has room for 21 pad sites. The outline is fixed at RTL
+freeze from the measured area.
+
+Pads by side
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal pads
+     - supply pads
+   * - west
+     - ``lin_data[16:0]``
+     - VDD, VSS, IOVDD, IOVSS
+   * - north
+     - ``lin_data[29:17]``, ``lin_clk``, ``lin_valid``, ``lin_frame``
+     - VDD, VSS, IOVDD, IOVSS
+   * - east
+     - ``lout_z[15:0]``, ``lout_valid``, ``lout_frame``, ``lout_clk``
+     - IOVDD, IOVSS
+   * - south
+     - ``clk``, ``rst_n``, SPI, JTAG, ``test_mode``, ``irq``
+     - 3 VDD, 3 VSS
+
+The east side carries an I/O supply pair among the 19 link outputs, because
+sixteen 30 mA drivers switching into 10 pF together draw up to about 480 mA,
+which must not come round the die corners through the pad ring. Its core
+supply pair sits on the south side instead.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros follow the data flow from north-west to south-east.
+
+* The input FIFO is in the north-west beside the link input pads, pins facing
+  south, with the link receiver between it and the pads.
+* The keep-out fills the north-east corner of the core. No cell, signal wire or
+  TopMetal1 shape enters it, and only TopMetal2 crosses it.
+* The eight grid banks form two columns of four. Even column parity is west,
+  odd is east, and the gather and crossbar sit in the central column between
+  them. In each column the banks with row residues 0 and 1 face each other
+  across one horizontal channel, the lower bank flipped with its pins up, and
+  residues 2 and 3 across a second one. The read-data flops and BIST
+  comparators line the channels. Halos on channel edges are 10 um.
+* The interpolators and binners sit south of the bank block, between it and
+  the resampler. The central column holds only the gather, the crossbar and
+  the read-data flops.
+* The two profile buffers are stacked in the south-east, facing each other
+  across a channel that holds the resampler's retire logic, with the link
+  transmitter between them and the east pads.
+* SPI, registers, TAP and BIST control are in the south-west near the south
+  pads.
+
+The channels between facing banks are 90 um wide and carry about 230 signals
+each on Metal2 to Metal5. Soft placement blockages keep their mouths for
+routing, because the crossbar buses and the scan chains threading them compete
+for the same tracks.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 inside the pad ring is fed by the 5 VDD
+and 5 VSS pads. TopMetal1 straps run north-south, cross every Metal1 rail and
+are joined to them by via stacks, and stop at the keep-out's south edge.
+TopMetal2 straps run east-west and are the only metal over the keep-out.
+Metal5 straps run east-west across each SRAM to reach its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins, and are joined to TopMetal1 above them. Rails
+between macros are fed from the TopMetal1 straps over them. TopMetal2 lines
+wider than 5 um keep 5 um from neighbours that run beside them for over 50 um.
+Signals route on Metal1 to Metal5.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+``profile_cycles`` counts core cycles from the gather's first issue for a
+profile to the moment that the profile is handed to the output side, less the
+cycles in which the gather waits for a beat of that profile on an empty input
+FIFO. It therefore measures the core and not the sender. It is
+
+   profile_cycles = beats + second cycles + overhead
+
+where the overhead of filling the pipeline from the gather to the resampler
+(about 10 cycles), flushing at most five words and handing over is at most 24
+cycles. For a 1,024-beat profile the limit of 1,500 cycles holds with up to
+1,500 - 1,024 - 24 = 452 second cycles.
+
+The stress workload sends one 2,048-point profile every 1,071 link cycles,
+which is 93,000 profiles a second, with ``lin_valid`` high for 1,024
+consecutive cycles of each. Its profiles hold steps and occlusions, and their
+second cycles are clustered across each profile boundary, at most 440 in any
+1,024 consecutive beats.
+
+Input FIFO
+~~~~~~~~~~
+
+A beat with a second cycle takes 14.28 ns against 10 ns of arrival, so a run
+of c such beats builds a backlog of 0.43 c beats. The worst case that the
+design accepts without loss is 452 second cycles in any 1,024 consecutive
+beats, which leaves a backlog of about 194 beats of the FIFO's 256, and the
+remainder covers the pipeline and the reset handshake. The stress workload's
+440 leave about 189.
+
+With ``LANES`` = 1 a beat always takes two cycles, so the budget is 3,000
+cycles a profile, one profile per 2,142 link cycles, and ``lin_valid`` high at
+most 70% of a profile's cycles, since one lane drains 70 M beats a second.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+   * - core setup at the slow corner
+     - 7.142 ns less 0.2 ns uncertainty and 5% OCV, scan muxes and clock gates in
+   * - SRAM read
+     - 5.26 ns clock-to-output at the slow corner, so read data goes straight into flops
+   * - SRAM input hold
+     - up to 1.08 ns at the slow corner and 0.34 ns at the fast corner, met by hold buffers
+   * - link input
+     - data 1.0 to 4.5 ns after ``lin_clk`` at the pins
+   * - link output
+     - 5.0 ns max and 1.0 ns min against ``lout_clk`` at the pins, 10 pF on every output
+   * - TAP pins
+     - 40% of the TCK period
+   * - static IR drop
+     - 2% of 1.2 V at 1.25 times the stress workload's power, so 1.6% at the workload's power
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - utilization
+     - 53% of the core less the keep-out
+
+The output delay window closes because data and ``lout_clk`` leave through
+matching pads from the same clock branch. A 10 pF board load is above the
+output pads' Liberty maximum capacitance of 2.6 pF for the 30 mA cell, but
+inside their delay tables, so the pads' board-facing pins are held to the
+tables' range instead.
+
+Cell budget
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells (``LANES`` = 2)
+   * - gather and crossbar
+     - 5,000
+   * - interpolators
+     - 10,000
+   * - binners
+     - 1,500
+   * - resampler
+     - 4,500
+   * - unpack, link receiver, FIFO control
+     - 1,400
+   * - profile buffer control and transmitter
+     - 1,500
+   * - SPI and registers
+     - 3,000
+   * - BIST
+     - 2,000
+   * - TAP, synchronizers, clock gates, pads
+     - 800
+   * - total
+     - about 30,000 at synthesis
