@@ -99,16 +99,18 @@ conflict.
      - grid read data captured in flops at each bank's pin edge
    * - 5
      - crossbar to corners, registered
-   * - 6 to 7
+   * - 6
+     - corner differences along X and Y
+   * - 7 to 8
      - X-direction lerps
-   * - 8 to 9
+   * - 9 to 10
      - Y-direction lerp, X and Z registered
-   * - 10 to 11
+   * - 11 to 13
      - binner
-   * - 12 on
-     - resampler window and retire queue
+   * - 14 on
+     - resampler token FIFO, window and word writes
 
-FIFO read to interpolated X and Z takes 9 cycles, inside the 12 that the
+FIFO read to interpolated X and Z takes 10 cycles, inside the 12 that the
 resampler's window allows for. Downstream of the gather the pipeline never
 stalls. The gather issues a beat only while the resampler's retire queue has
 room for every point in flight, so a sparse profile that moves fast slows the

@@ -24,29 +24,35 @@ module cru_binner #(
 );
 
   logic [20:0]          distance;
-  logic [27:0]          product_low;
-  logic [27:0]          product_high;
   logic [15:0]          depth;
 
   logic                 valid_s1;
   logic [TAG_WIDTH-1:0] tag_s1;
   logic                 point_s1;
   logic                 below_s1;
-  logic [27:0]          product_low_s1;
-  logic [27:0]          product_high_s1;
-  logic [15:0]          code_s1;
+  logic [19:0]          distance_s1;
+  logic [15:0]          scale_s1;
   logic [4:0]           shift_s1;
+  logic [15:0]          code_s1;
+
+  logic [27:0]          product_low;
+  logic [27:0]          product_high;
+
+  logic                 valid_s2;
+  logic [TAG_WIDTH-1:0] tag_s2;
+  logic                 point_s2;
+  logic                 below_s2;
+  logic [27:0]          product_low_s2;
+  logic [27:0]          product_high_s2;
+  logic [4:0]           shift_s2;
+  logic [15:0]          code_s2;
 
   logic [35:0]          product;
   logic [35:0]          scaled;
   logic                 in_range;
 
-  // stage 1: offset times each byte of the scale, z code
-  // the two partial products are added in stage 2 to keep the
-  // subtraction and the multiply within one cycle
+  // stage 1: offset from the origin, z code
   assign distance = {1'b0, x} - {1'b0, x_origin};
-  assign product_low = distance[19:0] * x_scale[7:0];
-  assign product_high = distance[19:0] * x_scale[15:8];
   assign depth = z[19:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,8 +75,8 @@ module cru_binner #(
   end
 
   always_ff @(posedge clk) begin
-    product_low_s1 <= product_low;
-    product_high_s1 <= product_high;
+    distance_s1 <= distance[19:0];
+    scale_s1 <= x_scale;
     shift_s1 <= bin_shift;
     if (&depth) begin
       code_s1 <= 16'hfffe;
@@ -79,9 +85,41 @@ module cru_binner #(
     end
   end
 
-  // stage 2: sum, shift and range check
-  assign product = {8'b0, product_low_s1} + {product_high_s1, 8'b0};
-  assign scaled = product >> shift_s1;
+  // stage 2: offset times each byte of the scale
+  // the two partial products are added in stage 3 to keep the multiply
+  // within one cycle
+  assign product_low = distance_s1 * scale_s1[7:0];
+  assign product_high = distance_s1 * scale_s1[15:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s2 <= 1'b0;
+      tag_s2 <= '0;
+      point_s2 <= 1'b0;
+      below_s2 <= 1'b0;
+    end else if (clear) begin
+      valid_s2 <= 1'b0;
+      tag_s2 <= '0;
+      point_s2 <= 1'b0;
+      below_s2 <= 1'b0;
+    end else begin
+      valid_s2 <= valid_s1;
+      tag_s2 <= tag_s1;
+      point_s2 <= point_s1;
+      below_s2 <= below_s1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_low_s2 <= product_low;
+    product_high_s2 <= product_high;
+    shift_s2 <= shift_s1;
+    code_s2 <= code_s1;
+  end
+
+  // stage 3: sum, shift and range check
+  assign product = {8'b0, product_low_s2} + {product_high_s2, 8'b0};
+  assign scaled = product >> shift_s2;
   assign in_range = ~(|scaled[35:10]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,16 +134,16 @@ module cru_binner #(
       out_point <= 1'b0;
       range_drop <= 1'b0;
     end else begin
-      out_valid <= valid_s1;
-      out_tag <= tag_s1;
-      out_point <= point_s1 & in_range;
-      range_drop <= below_s1 | (point_s1 & ~in_range);
+      out_valid <= valid_s2;
+      out_tag <= tag_s2;
+      out_point <= point_s2 & in_range;
+      range_drop <= below_s2 | (point_s2 & ~in_range);
     end
   end
 
   always_ff @(posedge clk) begin
     bin <= scaled[9:0];
-    code <= code_s1;
+    code <= code_s2;
   end
 
 endmodule

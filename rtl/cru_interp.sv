@@ -28,8 +28,6 @@ module cru_interp #(
   logic signed [20:0] corner10 [2];
   logic signed [20:0] corner01 [2];
   logic signed [20:0] corner11 [2];
-  logic signed [20:0] step_low [2];
-  logic signed [20:0] step_high [2];
   logic signed [27:0] product_low [2];
   logic signed [27:0] product_high [2];
   logic signed [21:0] lerp_a [2];
@@ -39,26 +37,32 @@ module cru_interp #(
 
   logic        [19:0] base_s1 [2];
   logic signed [20:0] rise_s1 [2];
-  logic signed [21:0] offset_low_s1 [2];
-  logic signed [21:0] offset_high_s1 [2];
-  logic signed [21:0] lerp_a_s2 [2];
-  logic signed [22:0] lerp_span_s2 [2];
+  logic signed [20:0] step_low_s1 [2];
+  logic signed [20:0] step_high_s1 [2];
+  logic        [19:0] base_s2 [2];
+  logic signed [20:0] rise_s2 [2];
+  logic signed [21:0] offset_low_s2 [2];
+  logic signed [21:0] offset_high_s2 [2];
   logic signed [21:0] lerp_a_s3 [2];
-  logic signed [23:0] offset_y_s3 [2];
-  logic        [19:0] result_s4 [2];
+  logic signed [22:0] lerp_span_s3 [2];
+  logic signed [21:0] lerp_a_s4 [2];
+  logic signed [23:0] offset_y_s4 [2];
+  logic        [19:0] result_s5 [2];
 
+  logic        [5:0]  fx_s1;
   logic        [10:0] fy_s1;
   logic        [10:0] fy_s2;
+  logic        [10:0] fy_s3;
 
-  logic [4:1]           valid;
-  logic [4:1]           point;
-  logic [TAG_WIDTH-1:0] tag [4:1];
+  logic [5:1]           valid;
+  logic [5:1]           point;
+  logic [TAG_WIDTH-1:0] tag [5:1];
   logic                 corners_valid;
   logic                 gate_enable;
   logic                 gated_clk;
 
   // clock gate
-  assign gate_enable = clear | in_valid | (|valid[3:1]);
+  assign gate_enable = clear | in_valid | (|valid[4:1]);
 
   cru_clock_gate u_clock_gate (
     .clk        (clk),
@@ -76,107 +80,122 @@ module cru_interp #(
     end else if (clear) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:1], in_valid};
+      valid <= {valid[4:1], in_valid};
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       point <= '0;
-      for (int s = 1; s <= 4; s++) begin
+      for (int s = 1; s <= 5; s++) begin
         tag[s] <= '0;
       end
     end else if (clear) begin
       point <= '0;
-      for (int s = 1; s <= 4; s++) begin
+      for (int s = 1; s <= 5; s++) begin
         tag[s] <= '0;
       end
     end else begin
-      point <= {point[3:1], in_peak & corners_valid};
+      point <= {point[4:1], in_peak & corners_valid};
       tag[1] <= in_tag;
-      for (int s = 2; s <= 4; s++) begin
+      for (int s = 2; s <= 5; s++) begin
         tag[s] <= tag[s-1];
       end
     end
   end
 
-  // stage 1: x-direction steps times fx
+  // stage 1: corner differences
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       corner00[c] = {1'b0, n00[20*c +: 20]};
       corner10[c] = {1'b0, n10[20*c +: 20]};
       corner01[c] = {1'b0, n01[20*c +: 20]};
       corner11[c] = {1'b0, n11[20*c +: 20]};
-      step_low[c] = corner10[c] - corner00[c];
-      step_high[c] = corner11[c] - corner01[c];
-      product_low[c] = step_low[c] * $signed({1'b0, fx});
-      product_high[c] = step_high[c] * $signed({1'b0, fx});
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    fx_s1 <= fx;
     fy_s1 <= fy;
     for (int c = 0; c < 2; c++) begin
       base_s1[c] <= n00[20*c +: 20];
       rise_s1[c] <= corner01[c] - corner00[c];
-      offset_low_s1[c] <= product_low[c][26:5];
-      offset_high_s1[c] <= product_high[c][26:5];
+      step_low_s1[c] <= corner10[c] - corner00[c];
+      step_high_s1[c] <= corner11[c] - corner01[c];
     end
   end
 
-  // stage 2: a and the span b - a
+  // stage 2: x-direction steps times fx
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      lerp_a[c] = $signed({2'b0, base_s1[c]}) + offset_low_s1[c];
-      lerp_span[c] = 24'(rise_s1[c]) + 24'(offset_high_s1[c]) - 24'(offset_low_s1[c]);
+      product_low[c] = step_low_s1[c] * $signed({1'b0, fx_s1});
+      product_high[c] = step_high_s1[c] * $signed({1'b0, fx_s1});
     end
   end
 
   always_ff @(posedge gated_clk) begin
     fy_s2 <= fy_s1;
     for (int c = 0; c < 2; c++) begin
-      lerp_a_s2[c] <= lerp_a[c];
-      lerp_span_s2[c] <= lerp_span[c][22:0];
+      base_s2[c] <= base_s1[c];
+      rise_s2[c] <= rise_s1[c];
+      offset_low_s2[c] <= product_low[c][26:5];
+      offset_high_s2[c] <= product_high[c][26:5];
     end
   end
 
-  // stage 3: span times fy
+  // stage 3: a and the span b - a
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      product_y[c] = lerp_span_s2[c] * $signed({1'b0, fy_s2});
+      lerp_a[c] = $signed({2'b0, base_s2[c]}) + offset_low_s2[c];
+      lerp_span[c] = 24'(rise_s2[c]) + 24'(offset_high_s2[c]) - 24'(offset_low_s2[c]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    fy_s3 <= fy_s2;
+    for (int c = 0; c < 2; c++) begin
+      lerp_a_s3[c] <= lerp_a[c];
+      lerp_span_s3[c] <= lerp_span[c][22:0];
+    end
+  end
+
+  // stage 4: span times fy
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      product_y[c] = lerp_span_s3[c] * $signed({1'b0, fy_s3});
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int c = 0; c < 2; c++) begin
-      lerp_a_s3[c] <= lerp_a_s2[c];
-      offset_y_s3[c] <= product_y[c][33:10];
+      lerp_a_s4[c] <= lerp_a_s3[c];
+      offset_y_s4[c] <= product_y[c][33:10];
     end
   end
 
-  // stage 4: final add and clamp
+  // stage 5: final add and clamp
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      sum[c] = 25'(lerp_a_s3[c]) + 25'(offset_y_s3[c]);
+      sum[c] = 25'(lerp_a_s4[c]) + 25'(offset_y_s4[c]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int c = 0; c < 2; c++) begin
       if (sum[c][24]) begin
-        result_s4[c] <= '0;
+        result_s5[c] <= '0;
       end else if (|sum[c][23:20]) begin
-        result_s4[c] <= '1;
+        result_s5[c] <= '1;
       end else begin
-        result_s4[c] <= sum[c][19:0];
+        result_s5[c] <= sum[c][19:0];
       end
     end
   end
 
-  assign out_valid = valid[4];
-  assign out_tag = tag[4];
-  assign out_point = point[4];
-  assign x = result_s4[0];
-  assign z = result_s4[1];
+  assign out_valid = valid[5];
+  assign out_tag = tag[5];
+  assign out_point = point[5];
+  assign x = result_s5[0];
+  assign z = result_s5[1];
 
 endmodule
