@@ -108,6 +108,17 @@ module cru_core #(
   logic        conflict;
   logic [TAG_WIDTH-1:0] gather_tag;
 
+  // lane 0 interpolator input, both lanes in turn when LANES = 1
+  logic        lane0_valid;
+  logic [TAG_WIDTH-1:0] lane0_tag;
+  logic        lane0_peak;
+  logic [5:0]  lane0_fx;
+  logic [10:0] lane0_fy;
+  logic [40:0] lane0_n00;
+  logic [40:0] lane0_n10;
+  logic [40:0] lane0_n01;
+  logic [40:0] lane0_n11;
+
   // interpolators and binners, one per lane
   logic [19:0] x_origin;
   logic [15:0] x_scale;
@@ -350,6 +361,75 @@ module cru_core #(
 
   assign gather_tag = {gather_kind, gather_first, gather_last, gather_short, gather_damaged};
 
+  // lane 0 input
+  generate
+    if (LANES == 1) begin : g_lane_serial
+      // flags of the lane 0 token and of the lane 1 token
+      localparam logic [TAG_WIDTH-1:0] START_FLAGS = 5'b11000;
+      localparam logic [TAG_WIDTH-1:0] END_FLAGS   = 5'b10111;
+
+      logic        gather_beat;
+      logic        held_valid;
+      logic [TAG_WIDTH-1:0] held_tag;
+      logic        held_peak;
+      logic [5:0]  held_fx;
+      logic [10:0] held_fy;
+      logic [40:0] held_n00;
+      logic [40:0] held_n10;
+      logic [40:0] held_n01;
+      logic [40:0] held_n11;
+
+      assign gather_beat = gather_valid & ~gather_kind;
+
+      // Lane 1 follows lane 0 one cycle later as a token of its own, with the
+      // flags that end the profile. A close-only token can leave the gather
+      // right after a beat, so it is delayed by one cycle here as well.
+      always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          held_valid <= 1'b0;
+        end else if (pipe_clear) begin
+          held_valid <= 1'b0;
+        end else begin
+          held_valid <= gather_valid;
+          assert (!(gather_beat && held_valid));
+        end
+      end
+
+      always_ff @(posedge clk_core) begin
+        if (gather_valid) begin
+          held_tag  <= gather_kind ? gather_tag : gather_tag & END_FLAGS;
+          held_peak <= gather_peak1;
+          held_fx   <= gather_fx1;
+          held_fy   <= gather_fy1;
+          held_n00  <= gather_n00_l1;
+          held_n10  <= gather_n10_l1;
+          held_n01  <= gather_n01_l1;
+          held_n11  <= gather_n11_l1;
+        end
+      end
+
+      assign lane0_valid = gather_beat | held_valid;
+      assign lane0_tag   = gather_beat ? gather_tag & START_FLAGS : held_tag;
+      assign lane0_peak  = gather_beat ? gather_peak0 : held_peak;
+      assign lane0_fx    = gather_beat ? gather_fx0 : held_fx;
+      assign lane0_fy    = gather_beat ? gather_fy0 : held_fy;
+      assign lane0_n00   = gather_beat ? gather_n00_l0 : held_n00;
+      assign lane0_n10   = gather_beat ? gather_n10_l0 : held_n10;
+      assign lane0_n01   = gather_beat ? gather_n01_l0 : held_n01;
+      assign lane0_n11   = gather_beat ? gather_n11_l0 : held_n11;
+    end else begin : g_lane_parallel
+      assign lane0_valid = gather_valid;
+      assign lane0_tag   = gather_tag;
+      assign lane0_peak  = gather_peak0;
+      assign lane0_fx    = gather_fx0;
+      assign lane0_fy    = gather_fy0;
+      assign lane0_n00   = gather_n00_l0;
+      assign lane0_n10   = gather_n10_l0;
+      assign lane0_n01   = gather_n01_l0;
+      assign lane0_n11   = gather_n11_l0;
+    end
+  endgenerate
+
   // lane 0
   cru_interp #(
     .TAG_WIDTH(TAG_WIDTH)
@@ -358,15 +438,15 @@ module cru_core #(
     .rst_n    (core_rst_n),
     .clear    (pipe_clear),
     .scan_en  (scan_en),
-    .in_valid (gather_valid),
-    .in_tag   (gather_tag),
-    .in_peak  (gather_peak0),
-    .fx       (gather_fx0),
-    .fy       (gather_fy0),
-    .n00      (gather_n00_l0),
-    .n10      (gather_n10_l0),
-    .n01      (gather_n01_l0),
-    .n11      (gather_n11_l0),
+    .in_valid (lane0_valid),
+    .in_tag   (lane0_tag),
+    .in_peak  (lane0_peak),
+    .fx       (lane0_fx),
+    .fy       (lane0_fy),
+    .n00      (lane0_n00),
+    .n10      (lane0_n10),
+    .n01      (lane0_n01),
+    .n11      (lane0_n11),
     .out_valid(interp_valid[0]),
     .out_tag  (interp_tag[0]),
     .out_point(interp_point[0]),
