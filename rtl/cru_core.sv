@@ -57,6 +57,7 @@ module cru_core #(
   // unpack to gather
   logic        run;
   logic        tok_valid;
+  logic        issue_cycle;
   logic        tok_ready;
   logic        tok_kind;
   logic        tok_first;
@@ -539,7 +540,12 @@ module cru_core #(
   endgenerate
 
   // resampling window
-  cru_resampler u_resampler (
+  // a token leaves the gather at most once in each cycle in which it may issue
+  assign issue_cycle = tok_valid & issue_allow;
+
+  cru_resampler #(
+    .FLIGHT(LANES == 1 ? 13 : 12)
+  ) u_resampler (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .clear       (pipe_clear),
@@ -556,6 +562,7 @@ module cru_core #(
     .in_bin1     (binner_bin[1]),
     .in_code1    (binner_code[1]),
     .issue_allow (issue_allow),
+    .issue_cycle (issue_cycle),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
     .word_end    (word_end),

@@ -1,4 +1,6 @@
-module cru_resampler (
+module cru_resampler #(
+  parameter int FLIGHT = 12
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
@@ -17,6 +19,7 @@ module cru_resampler (
   input  logic [15:0] in_code1,
 
   output logic        issue_allow,
+  input  logic        issue_cycle,
 
   output logic        word_valid,
   input  logic        word_ready,
@@ -30,496 +33,528 @@ module cru_resampler (
   output logic        late_drop1
 );
 
-  // the window sits in eight slots indexed by word address mod 8, so a move
-  // never shifts data
-  localparam int SLOTS = 8;
-  localparam int BANKS = 8;
-  localparam int BANK_DEPTH = 5;
-  localparam int QUEUE_DEPTH = BANKS * BANK_DEPTH;
+  // one entry is the head register, the rest a circular store behind it
+  localparam int DEPTH = 16;
 
-  // a token issued by the gather reaches the window stage ten cycles later,
-  // and one more cycle covers a beat that spends a second cycle in the gather
-  localparam int ISSUE_WINDOW = 12;
 
-  // input stage
-  logic        in_point0_ok;
-  logic        in_point1_ok;
-  logic        in_code1_less;
+  // tokens at the input
+  logic        token_point0;
+  logic        token_point1;
+  logic        token_damaged;
+  logic        token_push;
+  logic        damage_acc;
 
-  logic        p_valid;
-  logic        p_first;
-  logic        p_last;
-  logic        p_short;
-  logic        p_damaged;
-  logic        p_point0;
-  logic        p_point1;
-  logic [7:0]  p_word0;
-  logic [7:0]  p_word1;
-  logic [1:0]  p_sub0;
-  logic [1:0]  p_sub1;
-  logic [15:0] p_code0;
-  logic [15:0] p_code1;
-  logic [15:0] p_code01;
-  logic [8:0]  p_back0;
-  logic [8:0]  p_back1;
-  logic        p_same_word;
-  logic        p_same_bin;
-  logic        p_after;
-  logic        p_far;
-  logic        p_behind;
+  assign token_point0  = in_point0 & ~in_kind;
+  assign token_point1  = in_point1 & ~in_kind;
+  assign token_damaged = (damage_acc & ~in_first) | in_damaged;
+  assign token_push    = in_valid & (token_point0 | token_point1 | in_last);
 
-  assign in_point0_ok  = in_valid & ~in_kind & in_point0;
-  assign in_point1_ok  = in_valid & ~in_kind & in_point1;
-  assign in_code1_less = in_code1 < in_code0;
-
+  // damage is gathered over the profile and kept with its closing token
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_valid   <= 1'b0;
-      p_first   <= 1'b0;
-      p_last    <= 1'b0;
-      p_short   <= 1'b0;
-      p_damaged <= 1'b0;
-      p_point0  <= 1'b0;
-      p_point1  <= 1'b0;
+      damage_acc <= 1'b0;
     end else if (clear) begin
-      p_valid   <= 1'b0;
-      p_first   <= 1'b0;
-      p_last    <= 1'b0;
-      p_short   <= 1'b0;
-      p_damaged <= 1'b0;
-      p_point0  <= 1'b0;
-      p_point1  <= 1'b0;
-    end else begin
-      p_valid   <= in_valid;
-      p_first   <= in_valid & in_first;
-      p_last    <= in_valid & in_last;
-      p_short   <= in_short;
-      p_damaged <= in_valid & in_damaged;
-      p_point0  <= in_point0_ok;
-      p_point1  <= in_point1_ok;
+      damage_acc <= 1'b0;
+    end else if (in_valid) begin
+      damage_acc <= token_damaged & ~in_last;
     end
   end
 
+  // token store behind the head register
+  localparam int STORE = DEPTH - 1;
+  localparam int INDEX_WIDTH = $clog2(STORE);
+
+  logic        store_last    [STORE];
+  logic        store_short   [STORE];
+  logic        store_damaged [STORE];
+  logic        store_point0  [STORE];
+  logic [9:0]  store_bin0    [STORE];
+  logic [15:0] store_code0   [STORE];
+  logic        store_point1  [STORE];
+  logic [9:0]  store_bin1    [STORE];
+  logic [15:0] store_code1   [STORE];
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic [INDEX_WIDTH:0]   store_fill;
+  logic        store_push;
+  logic        store_pop;
+
+  logic        held;
+  logic        held_last;
+  logic        held_short;
+  logic        held_damaged;
+  logic        held_point0;
+  logic [9:0]  held_bin0;
+  logic [15:0] held_code0;
+  logic        held_point1;
+  logic [9:0]  held_bin1;
+  logic [15:0] held_code1;
+  logic        pop;
+  logic        head_load;
+  logic        from_store;
+  logic        take_input;
+  logic [INDEX_WIDTH:0]   fill;
+
+  // a token that finds the head register empty is worked on as it arrives
+  // and is held only if it cannot finish in that cycle
+  assign store_pop  = held & pop & (store_fill != '0);
+  assign store_push = token_push & held & ~(pop & (store_fill == '0));
+  assign take_input = token_push & (held ? (pop & (store_fill == '0)) : ~pop);
+  assign fill       = (INDEX_WIDTH+1)'(held) + store_fill;
+
+  // the free entry at write_index takes every arriving token, so that the
+  // write enables do not wait for the window decision; only the index moves
+  // with store_push
   always_ff @(posedge clk) begin
-    p_word0     <= in_bin0[9:2];
-    p_word1     <= in_bin1[9:2];
-    p_sub0      <= in_bin0[1:0];
-    p_sub1      <= in_bin1[1:0];
-    p_code0     <= in_code0;
-    p_code1     <= in_code1;
-    p_code01    <= in_code1_less ? in_code1 : in_code0;
-    p_back0     <= {1'b0, in_bin0[9:2]} - 9'd4;
-    p_back1     <= {1'b0, in_bin1[9:2]} - 9'd4;
-    p_same_word <= in_bin1[9:2] == in_bin0[9:2];
-    p_same_bin  <= in_bin1 == in_bin0;
-    p_after     <= in_bin1[9:2] > in_bin0[9:2];
-    p_far       <= {1'b0, in_bin1[9:2]} > {1'b0, in_bin0[9:2]} + 9'd4;
-    p_behind    <= {1'b0, in_bin1[9:2]} + 9'd4 < {1'b0, in_bin0[9:2]};
+    for (int e = 0; e < STORE; e++) begin
+      if (token_push && write_index == INDEX_WIDTH'(e)) begin
+        store_last[e]    <= in_last;
+        store_short[e]   <= in_short;
+        store_damaged[e] <= token_damaged;
+        store_point0[e]  <= token_point0;
+        store_bin0[e]    <= in_bin0;
+        store_code0[e]   <= in_code0;
+        store_point1[e]  <= token_point1;
+        store_bin1[e]    <= in_bin1;
+        store_code1[e]   <= in_code1;
+      end
+    end
   end
 
-  // window state
-  logic [7:0]  base;
-  logic [7:0]  base_top;
-  logic [SLOTS-1:0] occupied;
-  logic        closing;
-  logic        close_short;
-  logic        close_damaged;
-  logic        damaged_acc;
-  logic [15:0] ring   [SLOTS][4];
-  logic [15:0] shadow [SLOTS][4];
+  // the head register loads whenever it frees up, from the store if that
+  // holds a token and from the input otherwise, so that the late window
+  // decision only enables the load
+  assign head_load = ~held | pop;
+  assign from_store = held & (store_fill != '0);
 
-  // window decisions
-  logic [7:0]  win_base;
-  logic [7:0]  win_top;
-  logic [SLOTS-1:0] win_occupied;
-  logic [2:0]  slot0;
-  logic [2:0]  slot1;
-  logic        late0;
-  logic        late1;
-  logic        keep0;
-  logic        keep1;
-  logic        inside0;
-  logic        inside1;
-  logic        move0;
-  logic        move1;
-  logic [7:0]  slot_word [SLOTS];
-  logic [7:0]  next_base;
-  logic        fresh0;
-  logic        fresh1;
-  logic        create0;
-  logic        create1;
-  logic        spill0;
-  logic        kill0;
-  logic [SLOTS-1:0] evict;
-  logic [SLOTS-1:0] leave;
-  logic [SLOTS-1:0] leave_order;
-  logic [SLOTS-1:0] next_occupied;
-  logic        end_only;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (from_store) begin
+        held_last    <= store_last[read_index];
+        held_short   <= store_short[read_index];
+        held_damaged <= store_damaged[read_index];
+        held_point0  <= store_point0[read_index];
+        held_bin0    <= store_bin0[read_index];
+        held_code0   <= store_code0[read_index];
+        held_point1  <= store_point1[read_index];
+        held_bin1    <= store_bin1[read_index];
+        held_code1   <= store_code1[read_index];
+      end else begin
+        held_last    <= in_last;
+        held_short   <= in_short;
+        held_damaged <= token_damaged;
+        held_point0  <= token_point0;
+        held_bin0    <= in_bin0;
+        held_code0   <= in_code0;
+        held_point1  <= token_point1;
+        held_bin1    <= in_bin1;
+        held_code1   <= in_code1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held        <= 1'b0;
+      write_index <= '0;
+      read_index  <= '0;
+      store_fill  <= '0;
+    end else if (clear) begin
+      held        <= 1'b0;
+      write_index <= '0;
+      read_index  <= '0;
+      store_fill  <= '0;
+    end else begin
+      held <= store_pop | take_input | (held & ~pop);
+      if (store_push) begin
+        write_index <= (write_index == INDEX_WIDTH'(STORE - 1)) ? '0 : write_index + INDEX_WIDTH'(1);
+      end
+      if (store_pop) begin
+        read_index <= (read_index == INDEX_WIDTH'(STORE - 1)) ? '0 : read_index + INDEX_WIDTH'(1);
+      end
+      if (store_push && !store_pop) begin
+        store_fill <= store_fill + (INDEX_WIDTH+1)'(1);
+      end else if (store_pop && !store_push) begin
+        store_fill <= store_fill - (INDEX_WIDTH+1)'(1);
+      end
+    end
+  end
+
+  // issue window
+  // A token issued in cycle t is counted in fill from cycle t + FLIGHT on, so the history holds
+  // the issues of the last FLIGHT - 1 cycles. The decision made now governs the issue of the
+  // next cycle, and the issue of this cycle is not in the history yet, hence the 2.
+  logic [FLIGHT-2:0] allow_history;
+  logic [4:0]        allow_count;
+  logic              allow_next;
+
+  assign allow_next = 7'(allow_count) + 7'(fill) + 7'd2 <= 7'(DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allow_history <= '0;
+      allow_count   <= 5'd0;
+      issue_allow   <= 1'b0;
+    end else if (clear) begin
+      allow_history <= '0;
+      allow_count   <= 5'd0;
+      issue_allow   <= 1'b0;
+    end else begin
+      allow_history <= {allow_history[FLIGHT-3:0], issue_cycle};
+      allow_count   <= allow_count + 5'(issue_cycle) - 5'(allow_history[FLIGHT-2]);
+      issue_allow   <= allow_next;
+    end
+  end
+
+  // the issue window keeps the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear && token_push) begin
+      assert (fill < (INDEX_WIDTH+1)'(DEPTH) || pop);
+    end
+  end
+
+  // head token
+  logic        head_valid;
+  logic        head_last;
+  logic        head_short;
+  logic        head_damaged;
+  logic        head_point0;
+  logic [9:0]  head_bin0;
+  logic [15:0] head_code0;
+  logic        head_point1;
+  logic [9:0]  head_bin1;
+  logic [15:0] head_code1;
+
+  assign head_valid   = held | token_push;
+  assign head_last    = held ? held_last : in_last;
+  assign head_short   = held ? held_short : in_short;
+  assign head_damaged = held ? held_damaged : token_damaged;
+  assign head_point0  = held ? held_point0 : token_point0;
+  assign head_bin0    = held ? held_bin0 : in_bin0;
+  assign head_code0   = held ? held_code0 : in_code0;
+  assign head_point1  = held ? held_point1 : token_point1;
+  assign head_bin1    = held ? held_bin1 : in_bin1;
+  assign head_code1   = held ? held_code1 : in_code1;
+
+  // window position: words base to base + 4 sit in slots base_slot onwards,
+  // modulo five, and a word flag is set while the word holds a point
+  logic [7:0] base;
+  logic [2:0] base_slot;
+  logic [4:0] occupied;
+  logic       lane0_done;
+  logic       points_done;
+
+  function automatic logic [2:0] slot_of(input logic [3:0] sum);
+    if (sum >= 4'd10) begin
+      return 3'(sum - 4'd10);
+    end else if (sum >= 4'd5) begin
+      return 3'(sum - 4'd5);
+    end else begin
+      return sum[2:0];
+    end
+  endfunction
+
+  function automatic logic [2:0] lowest(input logic [4:0] flags);
+    lowest = 3'd0;
+    for (int j = 4; j >= 0; j--) begin
+      if (flags[j]) begin
+        lowest = 3'(j);
+      end
+    end
+  endfunction
+
+  // lane relations, independent of the window
+  logic [7:0] word0;
+  logic [7:0] word1;
+  logic       lane1_behind;
+  logic       lane1_far;
+  logic       lane1_ahead;
+  logic       same_bin;
+  logic       code1_less;
+
+  assign word0        = head_bin0[9:2];
+  assign word1        = head_bin1[9:2];
+  assign lane1_behind = {1'b0, word1} + 9'd4 < {1'b0, word0};
+  assign lane1_far    = {1'b0, word1} > {1'b0, word0} + 9'd4;
+  assign lane1_ahead  = word1 >= word0;
+  assign same_bin     = head_bin1 == head_bin0;
+  assign code1_less   = head_code1 < head_code0;
+
+  // points against the window
+  logic       left0;
+  logic       left1;
+  logic       point_step;
+  logic       flush_step;
+  logic [8:0] offset0;
+  logic [8:0] offset1;
+  logic       keep0;
+  logic       keep1;
+  logic       split;
+  logic       take1;
+  logic       late0;
+  logic       late1;
+  logic       lead1;
+  logic [2:0] lead_offset;
+  logic [7:0] lead_word;
+  logic       move;
+  logic       move_far;
+  logic [2:0] shift;
+  logic [4:0] passed;
+  logic [2:0] position0;
+  logic [2:0] position1;
+  logic       fresh0;
+  logic       fresh1;
+  logic [7:0] reach;
+
+  assign left0      = head_point0 & ~lane0_done & ~points_done;
+  assign left1      = head_point1 & ~points_done;
+  assign point_step = head_valid & (left0 | left1);
+  assign flush_step = head_valid & head_last & ~left0 & ~left1;
+
+  assign offset0 = {1'b0, word0} - {1'b0, base};
+  assign offset1 = {1'b0, word1} - {1'b0, base};
+
+  // lane 1 is judged against the window that lane 0 leaves. when lane 0 would
+  // open a word that lane 1 then pushes out, the lanes take a step each.
+  assign keep0 = left0 & ~offset0[8];
+  assign keep1 = left1 & ~offset1[8] & ~(left0 & lane1_behind);
+  assign split = keep0 & keep1 & lane1_far;
+  assign take1 = keep1 & ~split;
+  assign late0 = left0 & offset0[8];
+  assign late1 = left1 & ~keep1;
+
+  assign lead1       = take1 & (lane1_ahead | ~keep0);
+  assign lead_offset = lead1 ? offset1[2:0] : offset0[2:0];
+  assign lead_word   = lead1 ? word1 : word0;
+  assign move        = (keep0 & (offset0 > 9'd4)) | (take1 & (offset1 > 9'd4));
+  assign move_far    = (keep0 & (offset0 > 9'd8)) | (take1 & (offset1 > 9'd8));
+
+  // the move is lead_offset - 4 words, and only its low bits matter below
+  assign shift = move ? lead_offset - 3'd4 : 3'd0;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      passed[j] = (keep0 & (offset0 > 9'(j + 4))) | (take1 & (offset1 > 9'(j + 4)));
+    end
+  end
+
+  assign position0 = offset0[2:0] - shift;
+  assign position1 = offset1[2:0] - shift;
+  assign reach     = {3'd0, occupied};
+  assign fresh0    = (offset0 > 9'd4) | ~reach[offset0[2:0]];
+  assign fresh1    = (offset1 > 9'd4) | ~reach[offset1[2:0]];
+
+  // leaving words, one a step
+  logic [4:0] leave;
+  logic       leave_any;
+  logic       leave_many;
+  logic [2:0] leave_first;
+  logic [2:0] leave_slot;
+  logic [7:0] leave_word;
+  logic [2:0] step_slot;
+  logic [2:0] point_slot;
+  logic [4:0] point_occupied;
+  logic [4:0] opened;
+  logic [2:0] slot0;
+  logic [2:0] slot1;
+  logic [2:0] near0;
+  logic [2:0] near1;
+  logic [2:0] lead_slot;
+
+  assign leave       = flush_step ? occupied : (occupied & passed);
+  assign leave_any   = leave != 5'd0;
+  assign leave_many  = (leave & (leave - 5'd1)) != 5'd0;
+  assign leave_first = lowest(leave);
+  assign leave_slot  = slot_of(4'(base_slot) + 4'(leave_first));
+  assign leave_word  = base + 8'(leave_first);
+  assign step_slot   = slot_of(4'(base_slot) + 4'(leave_first) + 4'd1);
+
+  // a kept point lies at most eight words past the base unless the whole
+  // window is replaced, and then the slots start again at zero
+  assign near0      = slot_of(4'(base_slot) + offset0[3:0]);
+  assign near1      = slot_of(4'(base_slot) + offset1[3:0]);
+  assign slot0      = move_far ? position0 : near0;
+  assign slot1      = move_far ? position1 : near1;
+  assign lead_slot  = slot_of(4'(lead1 ? near1 : near0) + 4'd1);
+  assign point_slot = move_far ? 3'd0 : (move ? lead_slot : base_slot);
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      opened[j] = (keep0 & (position0 == 3'(j))) | (take1 & (position1 == 3'(j)));
+    end
+  end
+
+  assign point_occupied = (move_far ? 5'd0 : (occupied >> shift)) | opened;
+
+  // output register
+  logic       out_valid;
+  logic       out_has_word;
+  logic       out_end;
+  logic       out_pop;
+  logic       out_free;
+  logic       write0;
+  logic       write1;
+  logic [2:0] write_slot0;
+  logic [2:0] write_slot1;
+  logic [4:0] written;
+  logic       collide;
+  logic       need_push;
+  logic       advance;
+  logic       do_point;
+  logic       do_shift;
+  logic       do_close;
+
+  // a word is read out of the window when it leaves, so it waits one cycle
+  // when the write stage is still merging a point into it
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      logic [2:0] slot;
+      slot       = slot_of(4'(base_slot) + 4'(j));
+      written[j] = (write0 & (write_slot0 == slot)) | (write1 & (write_slot1 == slot));
+    end
+  end
+
+  assign collide   = ((leave & ~(leave - 5'd1)) & written) != 5'd0;
+  assign need_push = flush_step | (point_step & leave_any);
+  assign advance   = head_valid & (~need_push | (out_free & ~(leave_any & collide)));
+  assign do_point  = advance & point_step & ~leave_many;
+  assign do_shift  = advance & leave_many;
+  assign do_close  = advance & flush_step & ~leave_many;
+  assign pop       = do_close | (do_point & ~split & ~head_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base        <= 8'd0;
+      base_slot   <= 3'd0;
+      occupied    <= 5'd0;
+      lane0_done  <= 1'b0;
+      points_done <= 1'b0;
+      late_drop0  <= 1'b0;
+      late_drop1  <= 1'b0;
+    end else if (clear) begin
+      base        <= 8'd0;
+      base_slot   <= 3'd0;
+      occupied    <= 5'd0;
+      lane0_done  <= 1'b0;
+      points_done <= 1'b0;
+      late_drop0  <= 1'b0;
+      late_drop1  <= 1'b0;
+    end else begin
+      late_drop0 <= do_point & late0;
+      late_drop1 <= do_point & late1;
+
+      if (do_close) begin
+        base        <= 8'd0;
+        base_slot   <= 3'd0;
+        occupied    <= 5'd0;
+        lane0_done  <= 1'b0;
+        points_done <= 1'b0;
+      end else if (do_shift) begin
+        base      <= base + 8'(leave_first) + 8'd1;
+        base_slot <= step_slot;
+        occupied  <= occupied >> (leave_first + 3'd1);
+      end else if (do_point) begin
+        if (move) begin
+          base <= lead_word - 8'd4;
+        end
+        base_slot <= point_slot;
+        occupied  <= point_occupied;
+        if (split) begin
+          lane0_done <= 1'b1;
+        end else if (head_last) begin
+          points_done <= 1'b1;
+        end else begin
+          lane0_done <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // write stage
+  logic        init0;
+  logic        init1;
+  logic [1:0]  write_sub0;
+  logic [1:0]  write_sub1;
+  logic        write_fresh0;
+  logic        write_fresh1;
+  logic [15:0] write_code0;
+  logic [15:0] write_code1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write0 <= 1'b0;
+      write1 <= 1'b0;
+    end else if (clear) begin
+      write0 <= 1'b0;
+      write1 <= 1'b0;
+    end else begin
+      write0 <= do_point & keep0 & ~(take1 & same_bin);
+      write1 <= do_point & take1;
+    end
+  end
+
+  // a collision is written once, by lane 1, with the smaller code
+  always_ff @(posedge clk) begin
+    write_slot0  <= slot0;
+    write_slot1  <= slot1;
+    write_sub0   <= head_bin0[1:0];
+    write_sub1   <= head_bin1[1:0];
+    write_fresh0 <= fresh0;
+    write_fresh1 <= fresh1;
+    write_code0  <= head_code0;
+    write_code1  <= (keep0 & same_bin & ~code1_less) ? head_code0 : head_code1;
+  end
+
+  assign init0 = write0 & write_fresh0;
+  assign init1 = write1 & write_fresh1;
+
+  // window words; a word opened by a point starts empty, so the array needs
+  // no reset
+  logic [15:0] window [5][4];
   logic [15:0] old0;
   logic [15:0] old1;
-  logic [15:0] value0;
-  logic [15:0] value01;
-  logic [15:0] value1;
-  logic [15:0] value1_single;
+  logic [15:0] merged0;
+  logic [15:0] merged1;
 
-  assign win_base     = closing ? 8'd0 : base;
-  assign win_top      = closing ? 8'd4 : base_top;
-  assign win_occupied = closing ? '0 : occupied;
-  assign slot0        = p_word0[2:0];
-  assign slot1        = p_word1[2:0];
-
-  // point 0 against the window
-  assign late0   = p_point0 & (p_word0 < win_base);
-  assign keep0   = p_point0 & ~late0;
-  assign inside0 = p_word0 <= win_top;
-  assign move0   = keep0 & ~inside0;
-
-  // point 1 against the window as point 0 left it
-  assign inside1 = p_word1 <= win_top;
-  assign late1   = p_point1 & (move0 ? p_behind : (p_word1 < win_base));
-  assign keep1   = p_point1 & ~late1;
-  assign move1   = keep1 & (move0 ? p_after : ~inside1);
-
-  assign next_base = move1 ? p_back1[7:0] : (move0 ? p_back0[7:0] : win_base);
-
-  // words that the move pushes out of the window, compared against both
-  // possible new bases before the move is known
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      logic past0;
-      logic past1;
-      slot_word[j] = {base[7:3] + 5'(3'(j) < base[2:0]), 3'(j)};
-      past0        = ~p_back0[8] & (slot_word[j] < p_back0[7:0]);
-      past1        = ~p_back1[8] & (slot_word[j] < p_back1[7:0]);
-      evict[j]     = win_occupied[j] & (move1 ? past1 : (move0 & past0));
-    end
-  end
-
-  // a point opens a new word unless its word already holds a point
-  assign fresh0  = ~(win_occupied[slot0] & inside0);
-  assign fresh1  = (p_same_word & keep0) ? fresh0 : ~(win_occupied[slot1] & inside1);
-  assign create0 = keep0 & fresh0;
-  assign create1 = keep1 & fresh1 & ~(p_same_word & keep0);
-  assign spill0  = create0 & keep1 & p_far;
-  assign kill0   = create1 & ~p_same_word & (slot1 == slot0);
-
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      next_occupied[j] = (win_occupied[j] & ~evict[j])
-                       | (create0 & ~spill0 & (slot0 == 3'(j)))
-                       | (create1 & (slot1 == 3'(j)));
-    end
-  end
-
-  // on the cycle after a close every occupied word leaves
-  assign leave    = closing ? occupied : evict;
-  assign end_only = closing & (occupied == '0);
-
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      leave_order[k] = leave[3'(k) + base[2:0]];
-    end
-  end
-
-  // minimum merge, both lanes
-  assign old0 = ring[slot0][p_sub0];
-  assign old1 = ring[slot1][p_sub1];
-
-  assign value0        = (fresh0 || p_code0 < old0) ? p_code0 : old0;
-  assign value01       = (fresh0 || p_code01 < old0) ? p_code01 : old0;
-  assign value1_single = (fresh1 || p_code1 < old1) ? p_code1 : old1;
-  assign value1        = (p_same_bin & keep0) ? value01 : value1_single;
+  assign old0    = window[write_slot0][write_sub0];
+  assign old1    = window[write_slot1][write_sub1];
+  assign merged0 = (write_fresh0 || write_code0 < old0) ? write_code0 : old0;
+  assign merged1 = (write_fresh1 || write_code1 < old1) ? write_code1 : old1;
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < SLOTS; j++) begin
+    for (int s = 0; s < 5; s++) begin
       for (int i = 0; i < 4; i++) begin
-        logic hit0;
-        logic hit1;
-        logic init;
-        hit0 = keep0 & ~kill0 & (slot0 == 3'(j)) & (p_sub0 == 2'(i));
-        hit1 = keep1 & (slot1 == 3'(j)) & (p_sub1 == 2'(i));
-        init = (create0 & (slot0 == 3'(j))) | (create1 & (slot1 == 3'(j)));
-        if (hit1) begin
-          ring[j][i] <= value1;
-        end else if (hit0) begin
-          ring[j][i] <= value0;
-        end else if (init) begin
-          ring[j][i] <= 16'hFFFF;
+        if (write1 && write_slot1 == 3'(s) && write_sub1 == 2'(i)) begin
+          window[s][i] <= merged1;
+        end else if (write0 && write_slot0 == 3'(s) && write_sub0 == 2'(i)) begin
+          window[s][i] <= merged0;
+        end else if ((init0 && write_slot0 == 3'(s)) || (init1 && write_slot1 == 3'(s))) begin
+          window[s][i] <= 16'hFFFF;
         end
-
-        // leaving words are read from here in the next cycle
-        if (keep0 && !fresh0 && slot0 == 3'(j) && p_sub0 == 2'(i)) begin
-          shadow[j][i] <= value0;
-        end else begin
-          shadow[j][i] <= ring[j][i];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base          <= 8'd0;
-      base_top      <= 8'd4;
-      occupied      <= '0;
-      closing       <= 1'b0;
-      close_short   <= 1'b0;
-      close_damaged <= 1'b0;
-      damaged_acc   <= 1'b0;
-      late_drop0    <= 1'b0;
-      late_drop1    <= 1'b0;
-    end else if (clear) begin
-      base          <= 8'd0;
-      base_top      <= 8'd4;
-      occupied      <= '0;
-      closing       <= 1'b0;
-      close_short   <= 1'b0;
-      close_damaged <= 1'b0;
-      damaged_acc   <= 1'b0;
-      late_drop0    <= 1'b0;
-      late_drop1    <= 1'b0;
-    end else begin
-      base       <= next_base;
-      base_top   <= next_base + 8'd4;
-      occupied   <= next_occupied;
-      closing    <= p_last;
-      late_drop0 <= late0;
-      late_drop1 <= late1;
-
-      // damage is gathered over the profile and handed over with its close
-      if (p_last) begin
-        close_short   <= p_short;
-        close_damaged <= (damaged_acc & ~p_first) | p_damaged;
-        damaged_acc   <= 1'b0;
-      end else if (p_valid) begin
-        damaged_acc <= (damaged_acc & ~p_first) | p_damaged;
-      end
-    end
-  end
-
-  // retire stage: leaving words in address order, then the spilled word
-  logic             x_valid;
-  logic [SLOTS-1:0] x_order;
-  logic [7:0]       x_base;
-  logic             x_end;
-  logic             x_end_only;
-  logic             x_short;
-  logic             x_damaged;
-  logic             x_spill;
-  logic [7:0]       x_spill_word;
-  logic [1:0]       x_spill_sub;
-  logic [15:0]      x_spill_code;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x_valid    <= 1'b0;
-      x_order    <= '0;
-      x_base     <= 8'd0;
-      x_end      <= 1'b0;
-      x_end_only <= 1'b0;
-      x_short    <= 1'b0;
-      x_damaged  <= 1'b0;
-      x_spill    <= 1'b0;
-    end else if (clear) begin
-      x_valid    <= 1'b0;
-      x_order    <= '0;
-      x_base     <= 8'd0;
-      x_end      <= 1'b0;
-      x_end_only <= 1'b0;
-      x_short    <= 1'b0;
-      x_damaged  <= 1'b0;
-      x_spill    <= 1'b0;
-    end else begin
-      x_valid    <= (leave != '0) | closing | spill0;
-      x_order    <= leave_order;
-      x_base     <= base;
-      x_end      <= closing;
-      x_end_only <= end_only;
-      x_short    <= close_short;
-      x_damaged  <= close_damaged;
-      x_spill    <= spill0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    x_spill_word <= p_word0;
-    x_spill_sub  <= p_sub0;
-    x_spill_code <= p_code0;
-  end
-
-  // queue positions of this cycle's entries
-  logic [2:0]       tail;
-  logic [2:0]       order_pos [SLOTS];
-  logic [SLOTS-1:0] order_last;
-  logic [3:0]       word_count;
-  logic [2:0]       spill_pos;
-  logic [3:0]       push_count;
-  logic [7:0]       order_addr [SLOTS];
-  logic [63:0]      spill_data;
-
-  always_comb begin
-    logic [2:0] running;
-    running = 3'd0;
-    for (int k = 0; k < SLOTS; k++) begin
-      order_pos[k] = running;
-      running      = running + 3'(x_order[k]);
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      order_last[k] = x_order[k] & ((x_order >> (k + 1)) == '0);
-      order_addr[k] = x_base + 8'(k);
-    end
-  end
-
-  always_comb begin
-    word_count = 4'd0;
-    for (int k = 0; k < SLOTS; k++) begin
-      word_count = word_count + 4'(x_order[k]);
-    end
-  end
-
-  assign spill_pos  = word_count[2:0] + 3'(x_end_only);
-  assign push_count = x_valid ? word_count + 4'(x_end_only) + 4'(x_spill) : 4'd0;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      spill_data[16*i +: 16] = (x_spill_sub == 2'(i)) ? x_spill_code : 16'hFFFF;
-    end
-  end
-
-  // bank write, at most one entry a bank per cycle
-  logic [BANKS-1:0] bank_write;
-  logic [63:0]      bank_data     [BANKS];
-  logic [7:0]       bank_addr     [BANKS];
-  logic [BANKS-1:0] bank_has_word;
-  logic [BANKS-1:0] bank_end;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [SLOTS-1:0] pick_order;
-      logic [SLOTS-1:0] pick_slot;
-      logic             pick_spill;
-      logic             pick_end_only;
-      for (int k = 0; k < SLOTS; k++) begin
-        pick_order[k] = x_valid & x_order[k] & (tail + order_pos[k] == 3'(b));
-      end
-      for (int j = 0; j < SLOTS; j++) begin
-        pick_slot[j] = pick_order[3'(j) - x_base[2:0]];
-      end
-      pick_spill    = x_valid & x_spill & (tail + spill_pos == 3'(b));
-      pick_end_only = x_valid & x_end_only & (tail == 3'(b));
-
-      bank_write[b]    = (pick_order != '0) | pick_spill | pick_end_only;
-      bank_has_word[b] = (pick_order != '0) | pick_spill;
-      bank_end[b]      = pick_end_only | (x_end & ((pick_order & order_last) != '0));
-      bank_data[b]     = pick_spill ? spill_data : 64'd0;
-      bank_addr[b]     = pick_spill ? x_spill_word : 8'd0;
-      for (int j = 0; j < SLOTS; j++) begin
-        if (pick_slot[j]) begin
-          bank_data[b] = bank_data[b] | {shadow[j][3], shadow[j][2], shadow[j][1], shadow[j][0]};
-        end
-      end
-      for (int k = 0; k < SLOTS; k++) begin
-        if (pick_order[k]) begin
-          bank_addr[b] = bank_addr[b] | order_addr[k];
-        end
-      end
-    end
-  end
-
-  // retire queue
-  logic [63:0]  queue_data     [QUEUE_DEPTH];
-  logic [7:0]   queue_addr     [QUEUE_DEPTH];
-  logic         queue_has_word [QUEUE_DEPTH];
-  logic         queue_end      [QUEUE_DEPTH];
-  logic         queue_short    [QUEUE_DEPTH];
-  logic         queue_damaged  [QUEUE_DEPTH];
-  logic [2:0]   write_index [BANKS];
-  logic [2:0]   read_index  [BANKS];
-  logic [2:0]   head;
-  logic [5:0]   queue_count;
-  logic         pop;
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int e = 0; e < BANK_DEPTH; e++) begin
-        if (bank_write[b] && write_index[b] == 3'(e)) begin
-          queue_data[b * BANK_DEPTH + e]     <= bank_data[b];
-          queue_addr[b * BANK_DEPTH + e]     <= bank_addr[b];
-          queue_has_word[b * BANK_DEPTH + e] <= bank_has_word[b];
-          queue_end[b * BANK_DEPTH + e]      <= bank_end[b];
-          queue_short[b * BANK_DEPTH + e]    <= x_short;
-          queue_damaged[b * BANK_DEPTH + e]  <= x_damaged;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail        <= 3'd0;
-      head        <= 3'd0;
-      queue_count <= 6'd0;
-      for (int b = 0; b < BANKS; b++) begin
-        write_index[b] <= 3'd0;
-        read_index[b]  <= 3'd0;
-      end
-    end else if (clear) begin
-      tail        <= 3'd0;
-      head        <= 3'd0;
-      queue_count <= 6'd0;
-      for (int b = 0; b < BANKS; b++) begin
-        write_index[b] <= 3'd0;
-        read_index[b]  <= 3'd0;
-      end
-    end else begin
-      tail        <= tail + push_count[2:0];
-      queue_count <= queue_count + 6'(push_count) - 6'(pop);
-      for (int b = 0; b < BANKS; b++) begin
-        if (bank_write[b]) begin
-          write_index[b] <= (write_index[b] == 3'(BANK_DEPTH - 1)) ? 3'd0 : write_index[b] + 3'd1;
-        end
-      end
-      if (pop) begin
-        head             <= head + 3'd1;
-        read_index[head] <= (read_index[head] == 3'(BANK_DEPTH - 1)) ? 3'd0 : read_index[head] + 3'd1;
       end
     end
   end
 
   // a word that closes its profile is offered first as a word, then as the end
-  logic        out_valid;
-  logic        out_has_word;
-  logic        out_end;
-  logic        out_done;
-  logic [5:0]  head_entry;
-
-  assign out_done   = out_valid & word_ready & (~out_has_word | ~out_end);
-  assign pop        = (queue_count != 6'd0) & (~out_valid | out_done);
-  assign head_entry = 6'(head) * 6'(BANK_DEPTH) + 6'(read_index[head]);
+  assign word_valid = out_valid;
+  assign word_end   = ~out_has_word;
+  assign out_pop    = out_valid & word_ready & ~(out_has_word & out_end);
+  assign out_free   = ~out_valid | out_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid    <= 1'b0;
       out_has_word <= 1'b0;
       out_end      <= 1'b0;
-      word_short   <= 1'b0;
-      word_damaged <= 1'b0;
     end else if (clear) begin
       out_valid    <= 1'b0;
       out_has_word <= 1'b0;
       out_end      <= 1'b0;
-      word_short   <= 1'b0;
-      word_damaged <= 1'b0;
-    end else if (pop) begin
+    end else if ((do_point || do_shift || do_close) && need_push) begin
       out_valid    <= 1'b1;
-      out_has_word <= queue_has_word[head_entry];
-      out_end      <= queue_end[head_entry];
-      word_short   <= queue_short[head_entry];
-      word_damaged <= queue_damaged[head_entry];
-    end else if (out_done) begin
+      out_has_word <= leave_any;
+      out_end      <= do_close;
+    end else if (out_pop) begin
       out_valid    <= 1'b0;
       out_has_word <= 1'b0;
       out_end      <= 1'b0;
@@ -529,48 +564,11 @@ module cru_resampler (
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      word_addr <= queue_addr[head_entry];
-      word_data <= queue_data[head_entry];
-    end
-  end
-
-  assign word_valid = out_valid;
-  assign word_end   = ~out_has_word;
-
-  // every entry that can still reach the queue must have a place in it. a
-  // token in flight adds at most two, because a close rides on the last word
-  // and takes an entry of its own only when no word is left.
-  logic [5:0]              alive;
-  logic [1:0]              born;
-  logic [ISSUE_WINDOW-2:0] allow_history;
-  logic [3:0]              allow_count;
-  logic                    allow_next;
-  logic [6:0]              demand;
-
-  assign demand     = 7'(alive) + 7'(born) + 7'(closing) + 7'({allow_count, 1'b0}) + 7'd2;
-  assign allow_next = demand <= 7'(QUEUE_DEPTH);
-
-  // entries opened by the window stage are added one cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alive         <= 6'd0;
-      born          <= 2'd0;
-      allow_history <= '0;
-      allow_count   <= 4'd0;
-      issue_allow   <= 1'b0;
-    end else if (clear) begin
-      alive         <= 6'd0;
-      born          <= 2'd0;
-      allow_history <= '0;
-      allow_count   <= 4'd0;
-      issue_allow   <= 1'b0;
-    end else begin
-      born          <= 2'(create0) + 2'(create1) + 2'(end_only);
-      alive         <= alive + 6'(born) - 6'(pop);
-      allow_history <= {allow_history[ISSUE_WINDOW-3:0], issue_allow};
-      allow_count   <= allow_count + 4'(allow_next) - 4'(allow_history[ISSUE_WINDOW-2]);
-      issue_allow   <= allow_next;
+    if ((do_point || do_shift || do_close) && need_push) begin
+      word_addr    <= leave_word;
+      word_data    <= {window[leave_slot][3], window[leave_slot][2], window[leave_slot][1], window[leave_slot][0]};
+      word_short   <= head_short;
+      word_damaged <= head_damaged;
     end
   end
 
