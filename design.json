@@ -26,25 +26,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "lin_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "jtag_tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "lin_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_cru_chip",
-    "files": ["tests/tb_cru_chip.sv"],
+    "files": [
+      "tests/tb_cru_chip.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=normal"]
+    "plusargs": [
+      "+test=normal",
+      "+test=conflict",
+      "+test=nopeak",
+      "+test=framing",
+      "+test=workload",
+      "+test=backlog",
+      "+test=spi",
+      "+test=tap",
+      "+test=powerup",
+      "+test=resets",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tests/model/cru_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cru_chip_func.sdc"]},
-  "goal": {"figure": "bench_profile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cru_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_profile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -76,13 +76,11 @@ driver = "sg13g2_buf_4"
 name = ["lin_data*", "lin_valid", "lin_frame"]
 modes = ["shift", "capture"]
 input_ns = [1.0, 4.5]
-against = "pin"
 
 [[timing.port]]
 name = ["lout_z*", "lout_valid", "lout_frame"]
 modes = ["shift", "capture"]
 output_ns = [1.0, 5.0]
-against = "pin"
 
 # output pads
 [[timing.macro_pin]]
