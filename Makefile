@@ -1,0 +1,102 @@
+BUILD ?= build
+THREADS ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC ?= constraints/cru_chip_func.sdc
+SDC_SOURCES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
+
+include tools/tools.mk
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD_DIR := $(abspath $(BUILD))
+FLOW_CONFIG := $(abspath flow/config.mk)
+RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/cru_chip/base
+REPORTS := $(BUILD_DIR)/reports/ihp-sg13g2/cru_chip/base
+LOGS := $(BUILD_DIR)/logs/ihp-sg13g2/cru_chip/base
+STAMPS := $(BUILD_DIR)/stamps
+NETLIST := $(BUILD_DIR)/synth/cru_chip.v
+
+# the flow's own synthesis is never rerun: its outputs come from ours
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) \
+  VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC)) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)) flow/report/export.tcl
+PLACE_SCRIPTS := flow/report/export.tcl flow/report/timing.tcl
+VIEWER_EXE := $(shell command -v openroad)
+
+.PHONY: all ci-flow synth floorplan place check images cts route finish clean FORCE
+
+all: place
+
+ci-flow: place check
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+
+# stages by content: an inputs stamp is rewritten only when the hash of the inputs changes, and a
+# done stamp holds the hash of the stage's database, so a stage whose result is gone is redone
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@hash=$$( { printf '%s\n' $(2); sha256sum $(3); } | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(STAMPS)/$(1).inputs 2>/dev/null)" != "$$hash" ]; then \
+	  echo $$hash > $(STAMPS)/$(1).inputs; echo "$(1): inputs changed"; \
+	fi; \
+	test -f $(4) || touch $(STAMPS)/$(1).inputs
+endef
+
+$(STAMPS)/synth.inputs: FORCE
+	@test -f "$(SDC)" || { echo "No constraints at $(SDC): give SDC=file"; exit 1; }
+	@test -n "$(SYNTH_EXE)" || { echo "The synthesis tool is not installed."; exit 1; }
+	$(call hash_inputs,synth,"$$($(SYNTH_EXE) --version)",$(RTL_FILES) $(SDC_SOURCES) flow/layout.sdc $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk,$(RESULTS)/1_synth.odb)
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	@test -n "$(PLACE_ROUTE_EXE)" || { echo "The place and route tool is not installed."; exit 1; }
+	$(call hash_inputs,floorplan,"$$($(PLACE_ROUTE_EXE) -version)",$(STAMPS)/synth.done flow/config.mk $(FLOORPLAN_SCRIPTS),$(RESULTS)/2_floorplan.def)
+
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
+	$(call hash_inputs,place,,$(STAMPS)/floorplan.done flow/config.mk $(PLACE_SCRIPTS),$(REPORTS)/3_place_timing.rpt)
+
+# synthesis runs inside the flow's make, so that its script reads the flow's libraries and cell lists
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	$(FLOW) YOSYS_EXE=$(SYNTH_EXE) RUN_YOSYS_ARGS=$(SYNTH_SCRIPT) run-yosys 2>&1 | tee $(LOGS)/1_1_synthesis.log
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp flow/layout.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+	cat $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc | sha256sum > $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(FLOW) do-floorplan
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_export
+	cat $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc | sha256sum > $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(FLOW) do-place
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_export
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/timing.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_timing
+	cat $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc | sha256sum > $@
+
+# the check reads the layout as DEF in the open tool's Python, with the flow's own settings
+check: place
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_placed.py) RUN_LOG_NAME_STEM=3_place_check
+
+# pictures come from the open tool, which reads the layout as DEF and draws without a window
+images: place
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) \
+	  RUN_SCRIPT=$(abspath flow/report/images.tcl) STAGE_NAME=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_images
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) \
+	  RUN_SCRIPT=$(abspath flow/report/images.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_images
+
+cts route finish:
+	@echo "The $@ stage is not part of the flow yet: it ends after placement."
+	@exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/objects \
+	  $(BUILD_DIR)/synth $(STAMPS)
+
+FORCE:

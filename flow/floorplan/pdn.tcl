@@ -1,0 +1,27 @@
+# supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, fed from the pads through the ring
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.0 \
+  -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 50.4 -offset 10.0 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 6.0 -pitch 75.6 -offset 20.0 \
+  -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# memories: Metal5 straps across their Metal4 supply pins, joined to the TopMetal1 straps above
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
