@@ -34,7 +34,7 @@ module cru_resampler #(
 );
 
   // one entry is the head register, the rest a circular store behind it
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 24;
 
 
   // tokens at the input
@@ -236,9 +236,12 @@ module cru_resampler #(
   assign head_bin1    = held ? held_bin1 : in_bin1;
   assign head_code1   = held ? held_code1 : in_code1;
 
+  // limit j is base + 4 + j, kept in registers of its own so that the
+  // window compares start straight from flops
   // window position: words base to base + 4 sit in slots base_slot onwards,
   // modulo five, and a word flag is set while the word holds a point
   logic [7:0] base;
+  logic [8:0] limit [5];
   logic [2:0] base_slot;
   logic [4:0] occupied;
   logic       lane0_done;
@@ -263,6 +266,36 @@ module cru_resampler #(
     end
   endfunction
 
+  // a > b as a prefix tree
+  function automatic logic greater(input logic [8:0] a, input logic [8:0] b);
+    logic [8:0] above;
+    logic [8:0] equal;
+    above = a & ~b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 9; span = span * 2) begin
+      for (int i = 8; i >= span; i--) begin
+        above[i] = above[i] | (equal[i] & above[i - span]);
+        equal[i] = equal[i] & equal[i - span];
+      end
+    end
+    return above[8];
+  endfunction
+
+  // the lane relations are made for the held token and for the arriving one
+  // side by side, and the head only selects, so that the head select does
+  // not sit in front of them
+  function automatic logic [2:0] relation(input logic [7:0] first, input logic [7:0] second);
+    relation[2] = greater({1'b0, first}, {1'b0, second} + 9'd4);
+    relation[1] = greater({1'b0, second}, {1'b0, first} + 9'd4);
+    relation[0] = ~greater({1'b0, first}, {1'b0, second});
+  endfunction
+
+  logic [2:0] held_relation;
+  logic [2:0] input_relation;
+
+  assign held_relation  = relation(held_bin0[9:2], held_bin1[9:2]);
+  assign input_relation = relation(in_bin0[9:2], in_bin1[9:2]);
+
   // lane relations, independent of the window
   logic [7:0] word0;
   logic [7:0] word1;
@@ -274,19 +307,38 @@ module cru_resampler #(
 
   assign word0        = head_bin0[9:2];
   assign word1        = head_bin1[9:2];
-  assign lane1_behind = {1'b0, word1} + 9'd4 < {1'b0, word0};
-  assign lane1_far    = {1'b0, word1} > {1'b0, word0} + 9'd4;
-  assign lane1_ahead  = word1 >= word0;
+  assign lane1_behind = held ? held_relation[2] : input_relation[2];
+  assign lane1_far    = held ? held_relation[1] : input_relation[1];
+  assign lane1_ahead  = held ? held_relation[0] : input_relation[0];
   assign same_bin     = head_bin1 == head_bin0;
   assign code1_less   = head_code1 < head_code0;
+
+  // occupied words of the window, from registers only
+  logic [4:0] first_mask;
+  logic [4:0] second_mask;
+  logic [4:0] later_occupied;
+  logic [2:0] first_word;
+  logic       any_occupied;
+  logic       many_occupied;
+
+  assign first_mask     = occupied & ~(occupied - 5'd1);
+  assign later_occupied = occupied & ~first_mask;
+  assign second_mask    = later_occupied & ~(later_occupied - 5'd1);
+  assign first_word     = lowest(occupied);
+  assign any_occupied   = occupied != 5'd0;
+  assign many_occupied  = later_occupied != 5'd0;
 
   // points against the window
   logic       left0;
   logic       left1;
   logic       point_step;
   logic       flush_step;
-  logic [8:0] offset0;
-  logic [8:0] offset1;
+  logic [3:0] offset0;
+  logic [3:0] offset1;
+  logic       before0;
+  logic       before1;
+  logic [4:0] beyond0;
+  logic [4:0] beyond1;
   logic       keep0;
   logic       keep1;
   logic       split;
@@ -294,14 +346,8 @@ module cru_resampler #(
   logic       late0;
   logic       late1;
   logic       lead1;
-  logic [2:0] lead_offset;
-  logic [7:0] lead_word;
   logic       move;
   logic       move_far;
-  logic [2:0] shift;
-  logic [4:0] passed;
-  logic [2:0] position0;
-  logic [2:0] position1;
   logic       fresh0;
   logic       fresh1;
   logic [7:0] reach;
@@ -311,44 +357,43 @@ module cru_resampler #(
   assign point_step = head_valid & (left0 | left1);
   assign flush_step = head_valid & head_last & ~left0 & ~left1;
 
-  assign offset0 = {1'b0, word0} - {1'b0, base};
-  assign offset1 = {1'b0, word1} - {1'b0, base};
-
-  // lane 1 is judged against the window that lane 0 leaves. when lane 0 would
-  // open a word that lane 1 then pushes out, the lanes take a step each.
-  assign keep0 = left0 & ~offset0[8];
-  assign keep1 = left1 & ~offset1[8] & ~(left0 & lane1_behind);
-  assign split = keep0 & keep1 & lane1_far;
-  assign take1 = keep1 & ~split;
-  assign late0 = left0 & offset0[8];
-  assign late1 = left1 & ~keep1;
-
-  assign lead1       = take1 & (lane1_ahead | ~keep0);
-  assign lead_offset = lead1 ? offset1[2:0] : offset0[2:0];
-  assign lead_word   = lead1 ? word1 : word0;
-  assign move        = (keep0 & (offset0 > 9'd4)) | (take1 & (offset1 > 9'd4));
-  assign move_far    = (keep0 & (offset0 > 9'd8)) | (take1 & (offset1 > 9'd8));
-
-  // the move is lead_offset - 4 words, and only its low bits matter below
-  assign shift = move ? lead_offset - 3'd4 : 3'd0;
+  // word positions are compared with the window edges directly, so that no
+  // subtraction sits in front of the decision; bit j of beyond is set when
+  // the word lies more than j + 4 words past the base
+  assign offset0 = word0[3:0] - base[3:0];
+  assign offset1 = word1[3:0] - base[3:0];
+  assign before0 = greater({1'b0, base}, {1'b0, word0});
+  assign before1 = greater({1'b0, base}, {1'b0, word1});
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      passed[j] = (keep0 & (offset0 > 9'(j + 4))) | (take1 & (offset1 > 9'(j + 4)));
+      beyond0[j] = greater({1'b0, word0}, limit[j]);
+      beyond1[j] = greater({1'b0, word1}, limit[j]);
     end
   end
 
-  assign position0 = offset0[2:0] - shift;
-  assign position1 = offset1[2:0] - shift;
-  assign reach     = {3'd0, occupied};
-  assign fresh0    = (offset0 > 9'd4) | ~reach[offset0[2:0]];
-  assign fresh1    = (offset1 > 9'd4) | ~reach[offset1[2:0]];
+  // lane 1 is judged against the window that lane 0 leaves. when lane 0 would
+  // open a word that lane 1 then pushes out, the lanes take a step each.
+  assign keep0 = left0 & ~before0;
+  assign keep1 = left1 & ~before1 & ~(left0 & lane1_behind);
+  assign split = keep0 & keep1 & lane1_far;
+  assign take1 = keep1 & ~split;
+  assign late0 = left0 & before0;
+  assign late1 = left1 & ~keep1;
 
-  // leaving words, one a step
-  logic [4:0] leave;
+  assign lead1       = take1 & (lane1_ahead | ~keep0);
+  assign move        = (keep0 & beyond0[0]) | (take1 & beyond1[0]);
+  assign move_far    = (keep0 & beyond0[4]) | (take1 & beyond1[4]);
+
+  assign reach     = {3'd0, occupied};
+  assign fresh0    = beyond0[0] | ~reach[offset0[2:0]];
+  assign fresh1    = beyond1[0] | ~reach[offset1[2:0]];
+
+  // leaving words, one a step. the words that the points pass form a run from
+  // the base, so the first of them is the first occupied word and only the
+  // first two occupied words need a look.
   logic       leave_any;
   logic       leave_many;
-  logic [2:0] leave_first;
   logic [2:0] leave_slot;
   logic [7:0] leave_word;
   logic [2:0] step_slot;
@@ -361,30 +406,78 @@ module cru_resampler #(
   logic [2:0] near1;
   logic [2:0] lead_slot;
 
-  assign leave       = flush_step ? occupied : (occupied & passed);
-  assign leave_any   = leave != 5'd0;
-  assign leave_many  = (leave & (leave - 5'd1)) != 5'd0;
-  assign leave_first = lowest(leave);
-  assign leave_slot  = slot_of(4'(base_slot) + 4'(leave_first));
-  assign leave_word  = base + 8'(leave_first);
-  assign step_slot   = slot_of(4'(base_slot) + 4'(leave_first) + 4'd1);
+  assign leave_any  = flush_step ? any_occupied : ((keep0 & ((beyond0 & first_mask) != 5'd0)) | (take1 & ((beyond1 & first_mask) != 5'd0)));
+  assign leave_many = flush_step ? many_occupied : ((keep0 & ((beyond0 & second_mask) != 5'd0)) | (take1 & ((beyond1 & second_mask) != 5'd0)));
+  assign leave_slot = slot_of(4'(base_slot) + 4'(first_word));
+  assign leave_word = base + 8'(first_word);
+  assign step_slot  = slot_of(4'(base_slot) + 4'(first_word) + 4'd1);
 
   // a kept point lies at most eight words past the base unless the whole
-  // window is replaced, and then the slots start again at zero
-  assign near0      = slot_of(4'(base_slot) + offset0[3:0]);
-  assign near1      = slot_of(4'(base_slot) + offset1[3:0]);
-  assign slot0      = move_far ? position0 : near0;
-  assign slot1      = move_far ? position1 : near1;
-  assign lead_slot  = slot_of(4'(lead1 ? near1 : near0) + 4'd1);
-  assign point_slot = move_far ? 3'd0 : (move ? lead_slot : base_slot);
+  // window is replaced, and then the slots start again at zero. each lane is
+  // worked out as the one that leads a move, and the decision only selects.
+  logic [2:0] slot_at [10];
+  logic [2:0] relative0;
+  logic [2:0] relative1;
+  logic [4:0] stay_occupied;
+  logic [4:0] lead0_occupied;
+  logic [4:0] lead1_occupied;
+  logic [7:0] lead0_base;
+  logic [7:0] lead1_base;
+  logic [8:0] lead0_limit [5];
+  logic [8:0] lead1_limit [5];
+  logic [8:0] step_limit [5];
+  logic [8:0] lead_limit [5];
+  logic [2:0] lead0_slot;
+  logic [2:0] lead1_slot;
+
+  assign relative0 = word0[2:0] - word1[2:0] + 3'd4;
+  assign relative1 = word1[2:0] - word0[2:0] + 3'd4;
 
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      opened[j] = (keep0 & (position0 == 3'(j))) | (take1 & (position1 == 3'(j)));
+    for (int k = 0; k < 10; k++) begin
+      slot_at[k] = slot_of(4'(base_slot) + 4'(k));
     end
   end
 
-  assign point_occupied = (move_far ? 5'd0 : (occupied >> shift)) | opened;
+  assign near0      = slot_at[offset0];
+  assign near1      = slot_at[offset1];
+  assign slot0      = move_far ? (lead1 ? relative0 : 3'd4) : near0;
+  assign slot1      = move_far ? (lead1 ? 3'd4 : relative1) : near1;
+  assign lead0_slot = slot_at[offset0 + 4'd1];
+  assign lead1_slot = slot_at[offset1 + 4'd1];
+  assign lead_slot  = lead1 ? lead1_slot : lead0_slot;
+  assign point_slot = move_far ? 3'd0 : (move ? lead_slot : base_slot);
+  assign lead0_base = word0 - 8'd4;
+  assign lead1_base = word1 - 8'd4;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      lead0_limit[j] = {1'b0, word0} + 9'(j);
+      lead1_limit[j] = {1'b0, word1} + 9'(j);
+      step_limit[j]  = limit[j] + 9'(first_word) + 9'd1;
+      lead_limit[j]  = ({9{lead1}} & lead1_limit[j]) | ({9{~lead1}} & lead0_limit[j]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      opened[j]         = (keep0 & (offset0[2:0] == 3'(j))) | (take1 & (offset1[2:0] == 3'(j)));
+      lead0_occupied[j] = (j == 4) | (take1 & (relative1 == 3'(j)));
+      lead1_occupied[j] = (j == 4) | (keep0 & (relative0 == 3'(j)));
+    end
+  end
+
+  assign stay_occupied = occupied | opened;
+
+  always_comb begin
+    if (!move) begin
+      point_occupied = stay_occupied;
+    end else if (lead1) begin
+      point_occupied = lead1_occupied | (move_far ? 5'd0 : occupied >> (offset1[2:0] - 3'd4));
+    end else begin
+      point_occupied = lead0_occupied | (move_far ? 5'd0 : occupied >> (offset0[2:0] - 3'd4));
+    end
+  end
 
   // output register
   logic       out_valid;
@@ -414,7 +507,7 @@ module cru_resampler #(
     end
   end
 
-  assign collide   = ((leave & ~(leave - 5'd1)) & written) != 5'd0;
+  assign collide   = (first_mask & written) != 5'd0;
   assign need_push = flush_step | (point_step & leave_any);
   assign advance   = head_valid & (~need_push | (out_free & ~(leave_any & collide)));
   assign do_point  = advance & point_step & ~leave_many;
@@ -431,6 +524,9 @@ module cru_resampler #(
       points_done <= 1'b0;
       late_drop0  <= 1'b0;
       late_drop1  <= 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        limit[j] <= 9'(j + 4);
+      end
     end else if (clear) begin
       base        <= 8'd0;
       base_slot   <= 3'd0;
@@ -439,6 +535,9 @@ module cru_resampler #(
       points_done <= 1'b0;
       late_drop0  <= 1'b0;
       late_drop1  <= 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        limit[j] <= 9'(j + 4);
+      end
     end else begin
       late_drop0 <= do_point & late0;
       late_drop1 <= do_point & late1;
@@ -449,13 +548,18 @@ module cru_resampler #(
         occupied    <= 5'd0;
         lane0_done  <= 1'b0;
         points_done <= 1'b0;
+        for (int j = 0; j < 5; j++) begin
+          limit[j] <= 9'(j + 4);
+        end
       end else if (do_shift) begin
-        base      <= base + 8'(leave_first) + 8'd1;
+        base      <= base + 8'(first_word) + 8'd1;
+        limit     <= step_limit;
         base_slot <= step_slot;
-        occupied  <= occupied >> (leave_first + 3'd1);
+        occupied  <= occupied >> (first_word + 3'd1);
       end else if (do_point) begin
         if (move) begin
-          base <= lead_word - 8'd4;
+          base <= lead1 ? lead1_base : lead0_base;
+          limit <= lead_limit;
         end
         base_slot <= point_slot;
         occupied  <= point_occupied;
@@ -563,8 +667,10 @@ module cru_resampler #(
     end
   end
 
+  // the output register loads whenever it is free, since it stays invalid
+  // unless an entry is pushed
   always_ff @(posedge clk) begin
-    if ((do_point || do_shift || do_close) && need_push) begin
+    if (out_free) begin
       word_addr    <= leave_word;
       word_data    <= {window[leave_slot][3], window[leave_slot][2], window[leave_slot][1], window[leave_slot][0]};
       word_short   <= head_short;
