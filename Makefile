@@ -27,9 +27,28 @@ FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)) fl
 PLACE_SCRIPTS := flow/report/export.tcl flow/report/timing.tcl
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all ci-flow synth floorplan place check images cts route finish clean FORCE
+.PHONY: all ci ci-model ci-function ci-early ci-flow synth floorplan place check images cts route finish clean FORCE
 
 all: place
+
+# landing checks, run by the README's test command
+ci: ci-model ci-function ci-flow ci-equiv ci-early
+
+# the model's own checks, and the committed cases equal to what the generator writes now
+ci-model:
+	python3 tests/model/test_model.py
+	rm -rf $(BUILD_DIR)/cases
+	mkdir -p $(BUILD_DIR)/cases
+	CASES_DIR=$(BUILD_DIR)/cases python3 tests/model/gen_cases.py > $(BUILD_DIR)/cases/summary.txt
+	diff -r -x summary.txt tests/cases $(BUILD_DIR)/cases
+
+# function checks of the sign-off tool: lock, design, testbench and mutants
+ci-function:
+	signoff run signoff/cru_chip.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function
+
+# constraints and placement checks of the sign-off tool on the placed layout
+ci-early: place
+	signoff run signoff/cru_chip.toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
 
 ci-flow: place check
 

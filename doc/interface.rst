@@ -195,22 +195,29 @@ behind the words already sent.
 Throughput
 ----------
 
-The gather issues one beat a cycle. A beat takes a second cycle when its two
-lanes need different rows of one grid bank. With cy0 and cy1 the row cells
-of lanes 0 and 1, that happens exactly when both lanes have a peak and
-|cy1 - cy0| is at least 3 and not 2 modulo 4. A lane without a peak never
-causes a second cycle.
+The chip is built with one lane (``LANES`` = 1). The gather then takes two
+cycles for every beat, one for each lane, whatever the peaks, and one cycle
+for a close token. One lane drains 70 M beats a second, so a sender keeps
+``lin_valid`` high for at most 70% of a profile's cycles. The sustained rate is
+one 2,048-point profile every 2,142 ``lin_clk`` cycles, about 46,700 profiles a
+second.
 
 ``profile_cycles`` counts core cycles from the first issue of a profile's
 beat to the moment that the profile is handed to the output side, less the
 cycles in which the gather waits for a beat of that profile. It is read in
 PROFILE_CYCLES and PROFILE_CYCLES_MAX. It equals the profile's beats plus its
 second cycles plus an overhead for filling and draining the pipeline of at
-most 24 cycles. The required limit of 1,500 cycles therefore holds for every
-profile of 1,024 beats with at most 452 second cycles.
+most 24 cycles. With one lane every beat has a second cycle, so a 1,024-beat
+profile takes at most 2,072 cycles against the limit of 3,000. CONFLICT_CYCLES
+reads the profile's second cycles, which with one lane equal its beats.
 
-At one profile every 1,071 ``lin_clk`` cycles, no beat is dropped while no
-1,024 consecutive beats hold more than 452 beats with a second cycle.
+The design also builds with two lanes (``LANES`` = 2), where the gather issues
+one beat a cycle and a beat takes a second cycle only when its two lanes need
+different rows of one grid bank. With cy0 and cy1 the row cells of lanes 0 and
+1, that happens exactly when both lanes have a peak and |cy1 - cy0| is at least
+3 and not 2 modulo 4. A lane without a peak never causes a second cycle. The
+limit there is 1,500 cycles, met with at most 452 second cycles in a
+1,024-beat profile, at one profile every 1,071 ``lin_clk`` cycles.
 
 SPI
 ---

@@ -17,8 +17,10 @@ floorplan and the budgets.
 Data path
 ---------
 
-A 2,048-point profile arrives as 1,024 beats on the link clock. The core clock
-processes one beat a cycle with ``LANES`` = 2.
+A 2,048-point profile arrives as 1,024 beats on the link clock. The chip is
+built with one lane (``LANES`` = 1): the gather takes two cycles for every beat,
+one for each lane, and one interpolator and one binner serve both lanes in
+turn. The design also builds with two lanes, which issue one beat a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +387,38 @@ Signals route on Metal1 to Metal5.
 Budgets
 -------
 
+Lane count
+~~~~~~~~~~
+
+The lane count was chosen at the first synthesis, to come nearest the
+requirement's estimate of 31,000 cells. Both counts come from the same
+synthesis run of one RTL revision (see the run records, synthesis of the lane
+count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - registers
+     - cycles per profile
+     - profiles a second
+   * - 1
+     - 30,251
+     - 5,039
+     - 3,000 at most
+     - 46,700
+   * - 2
+     - 39,358
+     - 5,670
+     - 1,500 at most
+     - 93,000
+
+The requirements accept one or two lanes with the cycle budget scaling as
+3,000 / lanes, so the chip is built with one lane. The specification's locked
+sign-off goal of 1,500 cycles a profile states the two-lane budget, and stays
+open for the one-lane chip with that reason.
+
 Throughput
 ~~~~~~~~~~
 
@@ -396,29 +430,26 @@ FIFO. It therefore measures the core and not the sender. It is
    profile_cycles = beats + second cycles + overhead
 
 where the overhead of filling the pipeline from the gather to the resampler
-(about 10 cycles), flushing at most five words and handing over is at most 24
-cycles. For a 1,024-beat profile the limit of 1,500 cycles holds with up to
-1,500 - 1,024 - 24 = 452 second cycles.
+(about 12 cycles), flushing at most five words and handing over is at most 24
+cycles. With one lane every beat has a second cycle, so a 1,024-beat profile
+takes at most 2,072 cycles against the limit of 3,000.
 
-The stress workload sends one 2,048-point profile every 1,071 link cycles,
-which is 93,000 profiles a second, with ``lin_valid`` high for 1,024
-consecutive cycles of each. Its profiles hold steps and occlusions, and their
-second cycles are clustered across each profile boundary, at most 440 in any
-1,024 consecutive beats.
+The stress workload sends one 2,048-point profile every 2,142 link cycles,
+which is 46,700 profiles a second, with ``lin_valid`` high 7 of every 10
+cycles while the profile lasts, and holds steps and occlusions.
 
 Input FIFO
 ~~~~~~~~~~
 
-A beat with a second cycle takes 14.28 ns against 10 ns of arrival, so a run
-of c such beats builds a backlog of 0.43 c beats. The worst case that the
-design accepts without loss is 452 second cycles in any 1,024 consecutive
-beats, which leaves a backlog of about 194 beats of the FIFO's 256, and the
-remainder covers the pipeline and the reset handshake. The stress workload's
-440 leave about 189.
+One lane drains 70 M beats a second, so the sender keeps ``lin_valid`` high
+for at most 70% of a profile's cycles, and the FIFO only absorbs the jitter of
+that pacing, the close tokens and the pipeline's short stalls.
 
-With ``LANES`` = 1 a beat always takes two cycles, so the budget is 3,000
-cycles a profile, one profile per 2,142 link cycles, and ``lin_valid`` high at
-most 70% of a profile's cycles, since one lane drains 70 M beats a second.
+With two lanes a beat with a second cycle takes 14.28 ns against 10 ns of
+arrival, so a run of c such beats builds a backlog of 0.43 c beats. The worst
+case accepted there without loss is 452 second cycles in any 1,024 consecutive
+beats, which leaves a backlog of about 194 of the FIFO's 256 entries, at one
+profile every 1,071 link cycles.
 
 Timing
 ~~~~~~
@@ -460,7 +491,7 @@ Cell budget
    :header-rows: 1
 
    * - unit
-     - planned cells (``LANES`` = 2)
+     - planned cells, two lanes
    * - gather and crossbar
      - 5,000
    * - interpolators

@@ -401,6 +401,9 @@ module tb_cru_chip;
   localparam logic [15:0] HAND_X_SCALE = 16'h0100;
   localparam logic [4:0] HAND_BIN_SHIFT = 5'd9;
 
+  // the chip is built with one lane, which the bench cannot read from it
+  localparam int LANES = 1;
+
   // reference model for the hand-written profiles
   localparam int SLOTS = 8;
   logic [29:0] profile_beat [SLOTS][BINS];
@@ -464,7 +467,9 @@ module tb_cru_chip;
     for (int k = 0; k < BINS; k++) begin
       row[0] = int'(profile_beat[slot][k][14:0]);
       row[1] = int'(profile_beat[slot][k][29:15]);
-      if (row[0] != NO_PEAK && row[1] != NO_PEAK) begin
+      if (LANES == 1) begin
+        profile_conflicts[slot]++;
+      end else if (row[0] != NO_PEAK && row[1] != NO_PEAK) begin
         difference = row_cell(row[1]) - row_cell(row[0]);
         if (difference < 0) difference = -difference;
         if (difference >= 3 && difference % 4 != 2) profile_conflicts[slot]++;
@@ -536,24 +541,35 @@ module tb_cru_chip;
   endtask
 
   // link sender
+  localparam int PACE_BEATS = 7;
+  localparam int PACE_WINDOW = 10;
   logic [31:0] send_queue[$];
   int unsigned sent_beats = 0;
+  bit pace_link = 1'b1;
 
+  // While pace_link is set, a beat waits until it would be at most the seventh valid beat in ten
+  // lin_clk cycles, the rate one lane drains. Case files are driven line by line, as written.
   initial begin
     logic [31:0] beat;
+    bit recent_valid[$];
+    int recent_beats;
     forever begin
       @(posedge lin_clk_drive);
       #(LINK_DRIVE_DELAY);
-      if (send_queue.size() != 0) begin
+      recent_beats = 0;
+      foreach (recent_valid[i]) recent_beats += recent_valid[i];
+      if (send_queue.size() != 0 && (!pace_link || recent_beats < PACE_BEATS)) begin
         beat = send_queue.pop_front();
         lin_valid_drive = beat[31];
         lin_frame_drive = beat[30];
         lin_data_drive = beat[29:0];
-        sent_beats++;
+        if (beat[31]) sent_beats++;
       end else begin
         lin_valid_drive = 1'b0;
         lin_frame_drive = 1'b0;
       end
+      recent_valid.push_back(lin_valid_drive);
+      if (recent_valid.size() > PACE_WINDOW - 1) void'(recent_valid.pop_front());
     end
   end
 
@@ -567,7 +583,7 @@ module tb_cru_chip;
     repeat (2) @(posedge lin_clk_drive);
   endtask
 
-  // returns on the lin_clk edge that samples the count-th beat driven from now on
+  // returns on the lin_clk edge that samples the count-th valid beat driven from now on
   task automatic wait_beats(input int unsigned count);
     int unsigned target;
     target = sent_beats + count;
@@ -1017,7 +1033,7 @@ module tb_cru_chip;
     while (bin_lines < CASE_BINS && case_bins[bin_lines][20] == 1'b0) bin_lines++;
     cycle_lines = 0;
     while (cycle_lines < CASE_PROFILES && case_cycles[cycle_lines][16] == 1'b0) cycle_lines++;
-    if (info_lines < 12) fail($sformatf("info.hex holds %0d lines, expected 12", info_lines));
+    if (info_lines < 13) fail($sformatf("info.hex holds %0d lines, expected 13", info_lines));
     if (regs_lines != 3) fail($sformatf("regs.hex holds %0d lines, expected 3", regs_lines));
     if (case_info[0] == 16'hFFFF || grid_lines != case_info[0])
       fail($sformatf("grid.hex holds %0d lines, info.hex gives %04h", grid_lines, case_info[0]));
@@ -1048,6 +1064,7 @@ module tb_cru_chip;
                                        IRQ_DAMAGED_PROFILE, IRQ_FIFO_OVERFLOW};
 
     read_case(grid_lines, beat_lines, bin_lines, cycle_lines);
+    pace_link = 1'b0;
     start_chip();
     grid_clear();
     for (int i = 0; i < grid_lines; i++) begin
@@ -1110,9 +1127,13 @@ module tb_cru_chip;
         model_max = case_cycles[i][15:0];
     spi_read(PROFILE_CYCLES_MAX, value);
     note($sformatf("PROFILE_CYCLES_MAX %0d, model issue cycles %0d", value, model_max));
+    if (test_name == "workload") $display("FIGURE profile_cycles %0d", value);
+    if (test_name == "workload" || test_name == "backlog") begin
+      if (case_info[12][15:0] == 16'hFFFF) fail("info.hex gives no profile cycle limit on line 12");
+      if (value > case_info[12][15:0])
+        fail($sformatf("PROFILE_CYCLES_MAX %0d above the limit of %0d", value, case_info[12][15:0]));
+    end
     if (test_name == "workload") begin
-      $display("FIGURE profile_cycles %0d", value);
-      if (value > 1500) fail($sformatf("PROFILE_CYCLES_MAX %0d above the limit of 1500", value));
       spi_read(FIFO_PEAK, value);
       note($sformatf("FIFO_PEAK %0d of 256 beats", value));
       if ($isunknown(value) || value > 256) fail($sformatf("FIFO_PEAK reads %0d", value));
@@ -1430,9 +1451,14 @@ module tb_cru_chip;
       spi_write(IRQ_ENABLE, 32'h3FF);
     end
     #(length);
+
+    // The old traffic stops three cycles before the release, so that pacing lets the frame beat out
+    // on the first lin_clk edge after it.
     @(posedge lin_clk_drive);
     #1;
     send_queue.delete();
+    repeat (PACE_WINDOW - PACE_BEATS) @(posedge lin_clk_drive);
+    #1;
     send_profile(slot_next, 0, BINS, 1'b1);
     #2;
     rst_n_drive = 1'b1;

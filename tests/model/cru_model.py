@@ -7,6 +7,9 @@ CODE_MAX = 0xFFFE
 COUNTER_MAX = 0xFFFF
 VALUE_MAX = (1 << 20) - 1
 
+# the specification's profile cycle limit for each LANES setting
+CYCLE_LIMIT = {1: 3000, 2: 1500}
+
 COUNTERS = (
     "PROFILE_COUNT",
     "OVERFLOW_COUNT",
@@ -31,7 +34,7 @@ def interpolate(q00, q10, q01, q11, fx, fy):
     return min(max(q, 0), VALUE_MAX)
 
 
-def lanes(data):
+def lane_rows(data):
     return data & 0x7FFF, (data >> 15) & 0x7FFF
 
 
@@ -71,6 +74,7 @@ class Profile:
         self.word = 0
         self.beats = 0
         self.second_cycles = 0
+        self.conflicts = 0
         self.damaged = False
         self.short = False
         self.window_moves = 0
@@ -96,8 +100,11 @@ class Profile:
 
 
 class Chip:
-    def __init__(self, grid, x_origin=0, x_scale=0x100, bin_shift=8):
+    def __init__(self, grid, x_origin=0, x_scale=0x100, bin_shift=8, lanes=1):
+        if lanes not in CYCLE_LIMIT:
+            raise ValueError(f"LANES = {lanes} is not built")
         self.grid = grid
+        self.lanes = lanes
         self.x_origin = x_origin & VALUE_MAX
         self.x_scale = x_scale & 0xFFFF
         self.bin_shift = bin_shift & 0x1F
@@ -133,8 +140,10 @@ class Chip:
 
         gap = self.gap
         self.gap = False
+        closing = 0
         if frame:
             if self.profile is not None:
+                closing = 1
                 self.close()
             self.profile = Profile()
             self.framed = True
@@ -147,12 +156,16 @@ class Chip:
 
         profile = self.profile
         profile.damaged |= gap
-        row0, row1 = lanes(data)
+        row0, row1 = lane_rows(data)
         column = 2 * profile.beats
         profile.beats += 1
         conflict = second_cycle(row0, row1)
-        profile.second_cycles += conflict
-        self.costs.append(1 + conflict)
+        profile.conflicts += conflict
+
+        # with one lane, lane 1 always takes a cycle of its own, peak or not
+        second = 1 if self.lanes == 1 else int(conflict)
+        profile.second_cycles += second
+        self.costs.append(closing + 1 + second)
 
         for lane, row in enumerate((row0, row1)):
             if row != NO_PEAK:
@@ -203,9 +216,10 @@ class Chip:
                 yield index == 0, code
 
 
-# The input buffer fill if beats entered it at once and left at one issue
-# cycle each (two with a second cycle), with 100 MHz in and 140 MHz out.
-# Pipeline latency and output waits are ignored, so this is an estimate.
+# The input buffer fill if beats entered it at once and left at their issue
+# cycles (one, two with a second cycle, one more behind a close token), with
+# 100 MHz in and 140 MHz out. Pipeline latency and output waits are ignored,
+# so this is an estimate.
 def estimate_fill(lines, costs):
     arrivals = [14 * index for index, line in enumerate(lines) if line[0]]
     written = 0

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import sys
 
-from cru_model import (EMPTY, NO_PEAK, Chip, Grid, Profile, cell, estimate_fill,
+from cru_model import (CYCLE_LIMIT, EMPTY, NO_PEAK, Chip, Grid, Profile, cell, estimate_fill,
                        interpolate, largest_window, second_cycle)
 
 failures = []
@@ -78,17 +78,28 @@ def test_conflict_rule():
     check("no peak lane 1", second_cycle(row(6), NO_PEAK), False)
     check("no peak lane 0", second_cycle(NO_PEAK, row(2)), False)
 
-    chip = Chip(small_grid())
-    chip.run([
+    lines = [
         beat(row(0), row(3), frame=True),
         beat(row(0), NO_PEAK),
         beat(row(2), row(4)),
         beat(row(1), row(5)),
         beat(0x7FFE, row(6)),
-    ])
+    ]
+    chip = Chip(small_grid(), lanes=2)
+    chip.run(lines)
     chip.stop()
     check("issue cycles", chip.closed[0].issue_cycles, 8)
     check("conflict cycles", chip.registers()["CONFLICT_CYCLES"], 3)
+
+    # one lane: two cycles a beat, whether the lanes conflict or have a peak
+    single = Chip(small_grid())
+    single.run(lines)
+    single.stop()
+    check("single lane issue cycles", single.closed[0].issue_cycles, 10)
+    check("single lane second cycles", single.registers()["CONFLICT_CYCLES"], 5)
+    check("single lane bank conflicts", single.closed[0].conflicts, 3)
+    check("single lane costs", single.costs, [2] * 5)
+    check("single lane bins", single.closed[0].bins, chip.closed[0].bins)
 
 
 def test_window():
@@ -136,7 +147,7 @@ def test_chip_late_and_collision():
 
 
 def test_framing():
-    chip = Chip(small_grid(), x_origin=0, x_scale=1, bin_shift=10)
+    chip = Chip(small_grid(), x_origin=0, x_scale=1, bin_shift=10, lanes=2)
     lines = [(0, 0, 0)] * 3
     lines += [beat(0, 0)] * 2
     lines += [(0, 1, 0)]
@@ -160,6 +171,17 @@ def test_framing():
     check("output bins", len(output), 3 * 1024)
     check("output frames", [index for index, (frame, _) in enumerate(output) if frame], [0, 1024, 2048])
 
+    single = Chip(small_grid(), x_origin=0, x_scale=1, bin_shift=10)
+    single.run(lines)
+    single.stop()
+    check("single lane cycles", [profile.issue_cycles for profile in single.closed], [20, 2048, 4])
+    check("single lane counters", single.counters, chip.counters)
+    check("single lane output", list(single.output()), output)
+
+    # the frame that closes a short profile costs one more cycle for the close token
+    check("close token costs", [single.costs[index] for index in (0, 2, 12, 1036, 1041, 1042)],
+          [1, 2, 3, 1, 2, 2])
+
     chip = Chip(small_grid())
     chip.beat(1, 0)
     chip.beat(0, 0)
@@ -180,6 +202,25 @@ def test_helpers():
     check("fill without conflicts", estimate_fill(quiet, [1] * 100)[0], 1)
     check("fill with conflicts", estimate_fill(quiet, [2] * 100)[0] in range(28, 32), True)
 
+    # one lane keeps up with seven beats in ten lin_clk cycles, and falls behind at eight
+    fills = []
+    for busy in (7, 8):
+        paced = ([beat(0, 0)] * busy + [(0, 0, 0)] * (10 - busy)) * 300
+        fills.append(estimate_fill(paced, [2] * (300 * busy))[0])
+    check("single lane fill at 7 in 10", fills[0] <= 4, True)
+    check("single lane fill at 8 in 10", fills[1] >= 256, True)
+
+
+def test_lanes():
+    check("default lanes", Chip(Grid()).lanes, 1)
+    check("cycle limits", (CYCLE_LIMIT[1], CYCLE_LIMIT[2]), (3000, 1500))
+    try:
+        Chip(Grid(), lanes=3)
+        failures.append("lanes 3")
+        print("FAIL lanes 3: accepted")
+    except ValueError:
+        pass
+
 
 test_interpolation()
 test_cells()
@@ -188,6 +229,7 @@ test_window()
 test_chip_late_and_collision()
 test_framing()
 test_helpers()
+test_lanes()
 
 if failures:
     print(f"{len(failures)} checks failed")
