@@ -34,7 +34,7 @@ module cru_resampler #(
 );
 
   // one entry is the head register, the rest a circular store behind it
-  localparam int DEPTH = 24;
+  localparam int DEPTH = 14;
 
 
   // tokens at the input
@@ -257,15 +257,6 @@ module cru_resampler #(
     end
   endfunction
 
-  function automatic logic [2:0] lowest(input logic [4:0] flags);
-    lowest = 3'd0;
-    for (int j = 4; j >= 0; j--) begin
-      if (flags[j]) begin
-        lowest = 3'(j);
-      end
-    end
-  endfunction
-
   // a > b as a prefix tree
   function automatic logic greater(input logic [8:0] a, input logic [8:0] b);
     logic [8:0] above;
@@ -312,21 +303,6 @@ module cru_resampler #(
   assign lane1_ahead  = held ? held_relation[0] : input_relation[0];
   assign same_bin     = head_bin1 == head_bin0;
   assign code1_less   = head_code1 < head_code0;
-
-  // occupied words of the window, from registers only
-  logic [4:0] first_mask;
-  logic [4:0] second_mask;
-  logic [4:0] later_occupied;
-  logic [2:0] first_word;
-  logic       any_occupied;
-  logic       many_occupied;
-
-  assign first_mask     = occupied & ~(occupied - 5'd1);
-  assign later_occupied = occupied & ~first_mask;
-  assign second_mask    = later_occupied & ~(later_occupied - 5'd1);
-  assign first_word     = lowest(occupied);
-  assign any_occupied   = occupied != 5'd0;
-  assign many_occupied  = later_occupied != 5'd0;
 
   // points against the window
   logic       left0;
@@ -389,14 +365,10 @@ module cru_resampler #(
   assign fresh0    = beyond0[0] | ~reach[offset0[2:0]];
   assign fresh1    = beyond1[0] | ~reach[offset1[2:0]];
 
-  // leaving words, one a step. the words that the points pass form a run from
-  // the base, so the first of them is the first occupied word and only the
-  // first two occupied words need a look.
-  logic       leave_any;
-  logic       leave_many;
-  logic [2:0] leave_slot;
-  logic [7:0] leave_word;
-  logic [2:0] step_slot;
+  // the words that the points pass form a run from the base, so the leaving
+  // words are the occupied ones under a mask that fills from bit 0
+  logic [4:0] leave_mask;
+  logic [4:0] leaving;
   logic [2:0] point_slot;
   logic [4:0] point_occupied;
   logic [4:0] opened;
@@ -406,11 +378,8 @@ module cru_resampler #(
   logic [2:0] near1;
   logic [2:0] lead_slot;
 
-  assign leave_any  = flush_step ? any_occupied : ((keep0 & ((beyond0 & first_mask) != 5'd0)) | (take1 & ((beyond1 & first_mask) != 5'd0)));
-  assign leave_many = flush_step ? many_occupied : ((keep0 & ((beyond0 & second_mask) != 5'd0)) | (take1 & ((beyond1 & second_mask) != 5'd0)));
-  assign leave_slot = slot_of(4'(base_slot) + 4'(first_word));
-  assign leave_word = base + 8'(first_word);
-  assign step_slot  = slot_of(4'(base_slot) + 4'(first_word) + 4'd1);
+  assign leave_mask = flush_step ? 5'b11111 : (({5{keep0}} & beyond0) | ({5{take1}} & beyond1));
+  assign leaving    = leave_mask & occupied;
 
   // a kept point lies at most eight words past the base unless the whole
   // window is replaced, and then the slots start again at zero. each lane is
@@ -425,7 +394,6 @@ module cru_resampler #(
   logic [7:0] lead1_base;
   logic [8:0] lead0_limit [5];
   logic [8:0] lead1_limit [5];
-  logic [8:0] step_limit [5];
   logic [8:0] lead_limit [5];
   logic [2:0] lead0_slot;
   logic [2:0] lead1_slot;
@@ -454,7 +422,6 @@ module cru_resampler #(
     for (int j = 0; j < 5; j++) begin
       lead0_limit[j] = {1'b0, word0} + 9'(j);
       lead1_limit[j] = {1'b0, word1} + 9'(j);
-      step_limit[j]  = limit[j] + 9'(first_word) + 9'd1;
       lead_limit[j]  = ({9{lead1}} & lead1_limit[j]) | ({9{~lead1}} & lead0_limit[j]);
     end
   end
@@ -479,41 +446,117 @@ module cru_resampler #(
     end
   end
 
-  // output register
-  logic       out_valid;
-  logic       out_has_word;
-  logic       out_end;
-  logic       out_pop;
-  logic       out_free;
-  logic       write0;
-  logic       write1;
-  logic [2:0] write_slot0;
-  logic [2:0] write_slot1;
-  logic [4:0] written;
-  logic       collide;
-  logic       need_push;
-  logic       advance;
-  logic       do_point;
-  logic       do_shift;
-  logic       do_close;
+  // retire queue: every leaving word is copied into a store of its own
+  // window slot, and a queue of slot numbers and profile ends keeps the order
+  localparam int ORDER = 8;
 
-  // a word is read out of the window when it leaves, so it waits one cycle
-  // when the write stage is still merging a point into it
+  logic        write0;
+  logic        write1;
+  logic [2:0]  write_slot0;
+  logic [2:0]  write_slot1;
+  logic [4:0]  pending;
+  logic [2:0]  order_slot    [ORDER];
+  logic        order_end     [ORDER];
+  logic        end_held;
+  logic        end_short;
+  logic        end_damaged;
+  logic [3:0]  order_write;
+  logic [3:0]  order_read;
+  logic [3:0]  order_fill;
+  logic [2:0]  first_word;
+  logic [2:0]  rank [5];
+  logic [2:0]  occupied_count;
+  logic [2:0]  candidate_slot [6];
+  logic [4:0]  blocked_word;
+  logic        blocked;
+  logic [4:0]  pending_set;
+  logic        word_take;
+  logic        advance;
+  logic        do_point;
+  logic        do_close;
+
+  assign order_fill = order_write - order_read;
+
+  // rank of each occupied word among the occupied words below it
   always_comb begin
+    logic [2:0] count;
+    count      = 3'd0;
+    first_word = 3'd0;
+    for (int j = 4; j >= 0; j--) begin
+      if (occupied[j]) begin
+        first_word = 3'(j);
+      end
+    end
     for (int j = 0; j < 5; j++) begin
-      logic [2:0] slot;
-      slot       = slot_of(4'(base_slot) + 4'(j));
-      written[j] = (write0 & (write_slot0 == slot)) | (write1 & (write_slot1 == slot));
+      rank[j] = count;
+      count   = count + 3'(occupied[j]);
+    end
+    occupied_count = count;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      candidate_slot[k] = 3'd0;
+      for (int j = 0; j < 5; j++) begin
+        if (occupied[j] && rank[j] == 3'(k)) begin
+          candidate_slot[k] = slot_at[j];
+        end
+      end
     end
   end
 
-  assign collide   = (first_mask & written) != 5'd0;
-  assign need_push = flush_step | (point_step & leave_any);
-  assign advance   = head_valid & (~need_push | (out_free & ~(leave_any & collide)));
-  assign do_point  = advance & point_step & ~leave_many;
-  assign do_shift  = advance & leave_many;
-  assign do_close  = advance & flush_step & ~leave_many;
-  assign pop       = do_close | (do_point & ~split & ~head_last);
+  // a leaving word needs its slot store free, and a close waits while the
+  // end before it is queued. the queue then never holds more than five words
+  // and one end, so it needs no count of its own.
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      blocked_word[j] = occupied[j] & pending[slot_at[j]];
+    end
+  end
+
+  assign blocked       = ((leave_mask & blocked_word) != 5'd0) | (flush_step & end_held);
+  assign advance       = head_valid & ~blocked;
+  assign do_point      = advance & point_step;
+  assign do_close      = advance & flush_step;
+  assign pop           = do_close | (do_point & ~split & ~head_last);
+
+  // the pointers after each possible cut are made from registers, and the
+  // leave mask only selects one of them
+  logic [6:0] cut;
+  logic [3:0] cut_pushes [7];
+  logic [3:0] write_cut;
+
+  always_comb begin
+    cut[0] = ~leave_mask[0];
+    for (int c = 1; c < 5; c++) begin
+      cut[c] = leave_mask[c - 1] & ~leave_mask[c];
+    end
+    cut[5] = leave_mask[4] & ~flush_step;
+    cut[6] = flush_step;
+    for (int c = 0; c < 5; c++) begin
+      cut_pushes[c] = 4'(rank[c]);
+    end
+    cut_pushes[5] = 4'(occupied_count);
+    cut_pushes[6] = 4'(occupied_count) + 4'd1;
+  end
+
+  always_comb begin
+    write_cut = 4'd0;
+    for (int c = 0; c < 7; c++) begin
+      write_cut = write_cut | ({4{cut[c]}} & (order_write + cut_pushes[c]));
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      pending_set[s] = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        if (leaving[j] && slot_at[j] == 3'(s)) begin
+          pending_set[s] = advance;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -551,11 +594,6 @@ module cru_resampler #(
         for (int j = 0; j < 5; j++) begin
           limit[j] <= 9'(j + 4);
         end
-      end else if (do_shift) begin
-        base      <= base + 8'(first_word) + 8'd1;
-        limit     <= step_limit;
-        base_slot <= step_slot;
-        occupied  <= occupied >> (first_word + 3'd1);
       end else if (do_point) begin
         if (move) begin
           base <= lead1 ? lead1_base : lead0_base;
@@ -625,57 +663,146 @@ module cru_resampler #(
   assign merged0 = (write_fresh0 || write_code0 < old0) ? write_code0 : old0;
   assign merged1 = (write_fresh1 || write_code1 < old1) ? write_code1 : old1;
 
-  always_ff @(posedge clk) begin
+  logic [15:0] window_next [5][4];
+
+  always_comb begin
     for (int s = 0; s < 5; s++) begin
       for (int i = 0; i < 4; i++) begin
         if (write1 && write_slot1 == 3'(s) && write_sub1 == 2'(i)) begin
-          window[s][i] <= merged1;
+          window_next[s][i] = merged1;
         end else if (write0 && write_slot0 == 3'(s) && write_sub0 == 2'(i)) begin
-          window[s][i] <= merged0;
+          window_next[s][i] = merged0;
         end else if ((init0 && write_slot0 == 3'(s)) || (init1 && write_slot1 == 3'(s))) begin
-          window[s][i] <= 16'hFFFF;
+          window_next[s][i] = 16'hFFFF;
+        end else begin
+          window_next[s][i] = window[s][i];
         end
       end
     end
   end
 
-  // a word that closes its profile is offered first as a word, then as the end
-  assign word_valid = out_valid;
-  assign word_end   = ~out_has_word;
-  assign out_pop    = out_valid & word_ready & ~(out_has_word & out_end);
-  assign out_free   = ~out_valid | out_pop;
+  always_ff @(posedge clk) begin
+    window <= window_next;
+  end
+
+  // slot stores follow their window word until it leaves, taking the value
+  // that the write stage merges in the same cycle, so a leaving word never
+  // waits for a merge
+  logic [63:0] pending_data [5];
+  logic [7:0]  pending_addr [5];
+  logic [7:0]  slot_addr [5];
+
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      slot_addr[s] = base + 8'(slot_of(4'(s) + 4'd5 - 4'(base_slot)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 5; s++) begin
+      if (!pending[s]) begin
+        pending_data[s] <= {window_next[s][3], window_next[s][2], window_next[s][1], window_next[s][0]};
+        pending_addr[s] <= slot_addr[s];
+      end
+    end
+  end
+
+  // queue entries beyond the fill are written with the words that would
+  // leave next, so that the window decision only moves the write pointer
+  logic [2:0] head_slot;
+  logic [3:0] read_next;
+  logic [3:0] fill_kept;
+  logic [4:0] pending_free;
+  logic [2:0] entry_slot    [ORDER];
+  logic       entry_end     [ORDER];
+
+  assign word_take    = word_valid & word_ready;
+  assign pending_free = (word_take && !word_end) ? 5'd1 << head_slot : 5'd0;
+  assign read_next    = order_read + 4'(word_take);
+  assign fill_kept    = order_fill - 4'(word_take);
+
+  always_comb begin
+    for (int e = 0; e < ORDER; e++) begin
+      logic [2:0] offset;
+      offset = 3'(e) - order_write[2:0];
+      if (offset < 3'd6 && 4'(offset) + order_fill < 4'(ORDER)) begin
+        entry_slot[e] = candidate_slot[offset];
+        entry_end[e]  = offset == occupied_count;
+      end else begin
+        entry_slot[e] = order_slot[e];
+        entry_end[e]  = order_end[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_slot <= entry_slot;
+    order_end  <= entry_end;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid    <= 1'b0;
-      out_has_word <= 1'b0;
-      out_end      <= 1'b0;
+      order_write <= 4'd0;
+      order_read  <= 4'd0;
+      end_held    <= 1'b0;
+      pending     <= 5'd0;
+      word_valid  <= 1'b0;
+      word_end    <= 1'b0;
     end else if (clear) begin
-      out_valid    <= 1'b0;
-      out_has_word <= 1'b0;
-      out_end      <= 1'b0;
-    end else if ((do_point || do_shift || do_close) && need_push) begin
-      out_valid    <= 1'b1;
-      out_has_word <= leave_any;
-      out_end      <= do_close;
-    end else if (out_pop) begin
-      out_valid    <= 1'b0;
-      out_has_word <= 1'b0;
-      out_end      <= 1'b0;
-    end else if (out_valid && word_ready) begin
-      out_has_word <= 1'b0;
+      order_write <= 4'd0;
+      order_read  <= 4'd0;
+      end_held    <= 1'b0;
+      pending     <= 5'd0;
+      word_valid  <= 1'b0;
+      word_end    <= 1'b0;
+    end else begin
+      if (advance) begin
+        order_write <= write_cut;
+      end
+      order_read <= read_next;
+      end_held   <= (end_held & ~(word_take & word_end)) | do_close;
+      pending    <= (pending & ~pending_free) | pending_set;
+      word_valid <= (fill_kept != 4'd0) | (advance & (flush_step | (leaving != 5'd0)));
+      if (fill_kept == 4'd0) begin
+        word_end <= occupied == 5'd0;
+      end else begin
+        word_end <= order_end[read_next[2:0]];
+      end
     end
   end
 
-  // the output register loads whenever it is free, since it stays invalid
-  // unless an entry is pushed
+  // the end flags follow the head token until its close is queued
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      word_addr    <= leave_word;
-      word_data    <= {window[leave_slot][3], window[leave_slot][2], window[leave_slot][1], window[leave_slot][0]};
-      word_short   <= head_short;
-      word_damaged <= head_damaged;
+    if (!end_held) begin
+      end_short   <= head_short;
+      end_damaged <= head_damaged;
     end
   end
+
+  // the slot and end limits keep the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear && advance) begin
+      assert (write_cut - order_read <= 4'(ORDER));
+    end
+  end
+
+  // the head entry is decoded into registers, so only the data passes a
+  // slot select on its way out. when the queue runs empty, the head is the
+  // first word that the window decision may retire in this cycle.
+  always_ff @(posedge clk) begin
+    if (fill_kept == 4'd0) begin
+      head_slot    <= candidate_slot[0];
+      word_addr    <= base + 8'(first_word);
+      word_short   <= head_short;
+      word_damaged <= head_damaged;
+    end else begin
+      head_slot    <= order_slot[read_next[2:0]];
+      word_addr    <= pending_addr[order_slot[read_next[2:0]]];
+      word_short   <= end_short;
+      word_damaged <= end_damaged;
+    end
+  end
+
+  assign word_data = pending_data[head_slot];
 
 endmodule
