@@ -5,6 +5,7 @@ SDC ?= constraints/cru_chip_func.sdc
 SDC_SOURCES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
 
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
@@ -24,15 +25,15 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)) flow/report/export.tcl
-PLACE_SCRIPTS := flow/report/export.tcl flow/report/timing.tcl
+PLACE_SCRIPTS := flow/report/export.tcl flow/report/timing.tcl flow/report/checks.tcl $(wildcard constraints/*)
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all ci ci-model ci-function ci-early ci-flow synth floorplan place check images cts route finish clean FORCE
+.PHONY: all ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check images cts route finish clean FORCE
 
 all: place
 
 # landing checks, run by the README's test command
-ci: ci-model ci-function ci-flow ci-equiv ci-early
+ci: ci-model bench ci-function ci-flow ci-equiv ci-early
 
 # the model's own checks, and the committed cases equal to what the generator writes now
 ci-model:
@@ -77,7 +78,7 @@ $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
 	$(call hash_inputs,floorplan,"$$($(PLACE_ROUTE_EXE) -version)",$(STAMPS)/synth.done flow/config.mk $(FLOORPLAN_SCRIPTS),$(RESULTS)/2_floorplan.def)
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call hash_inputs,place,,$(STAMPS)/floorplan.done flow/config.mk $(PLACE_SCRIPTS),$(REPORTS)/3_place_timing.rpt)
+	$(call hash_inputs,place,,$(STAMPS)/floorplan.done flow/config.mk $(PLACE_SCRIPTS),$(REPORTS)/3_place_timing_func.rpt)
 
 # synthesis runs inside the flow's make, so that its script reads the flow's libraries and cell lists
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
@@ -96,7 +97,11 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(FLOW) do-place
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_export
-	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/timing.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_timing
+	for mode in func bist; do \
+	  $(FLOW) run RUN_SCRIPT=$(abspath flow/report/timing.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_timing_$$mode \
+	    TIMING_MODE=$$mode CONSTRAINTS_DIR=$(abspath constraints) || exit 1; \
+	done
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/checks.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_checks
 	cat $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc | sha256sum > $@
 
 # the check reads the layout as DEF in the open tool's Python, with the flow's own settings
@@ -119,3 +124,5 @@ clean:
 	  $(BUILD_DIR)/synth $(STAMPS)
 
 FORCE:
+
+include tools/equiv.mk
