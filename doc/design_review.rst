@@ -34,13 +34,13 @@ their ``+test`` argument.
    * - R4
      - The input FIFO, not the cycle budget, was the binding limit for clustered conflicts.
      - high
-     - The budget is stated as at most 452 second cycles in any 1,024 consecutive beats, which bounds the backlog at about 194 of 256 entries. ``LANES`` = 1 has its own pacing.
+     - With two lanes the budget is at most 452 second cycles in any 1,024 consecutive beats, which bounds the backlog at about 194 of 256 entries. The chip is built with one lane, where the sender keeps ``lin_valid`` high at most 70% of a profile's cycles.
      - bench ``workload`` and ``backlog`` (no drop, peak fill), bench ``framing`` (overflow)
    * - R5
      - The no-peak code clamps to row cell 30, so a lane without a peak caused bank conflicts for a point that is discarded.
      - medium
-     - A lane without a peak makes no bank request.
-     - bench ``nopeak`` (profile_cycles equals the model's count with no extra cycles)
+     - A lane without a peak makes no bank request. With one lane every beat takes two cycles whatever its peaks, so a lane without a peak costs nothing extra there either.
+     - bench ``nopeak`` (profile_cycles within the model's count plus the fill and flush overhead)
    * - R6
      - BIST started under live traffic broke the macros' enable rules and silently wiped the grid.
      - medium
@@ -70,7 +70,7 @@ their ``+test`` argument.
      - Profiles A, B and C arrive every 1,071 link cycles. A's last beats and C's first beats conflict. B waits for A to be sent before it can swap, and the wait adds to C's conflict backlog, overflowing the FIFO although every profile stays under 1,500 cycles.
      - high
      - The next profile is written into the buffer being sent, behind the transmitter's cleared words.
-     - bench ``backlog``
+     - bench ``backlog`` (with one lane, a short middle profile closes while the first is still being sent, so the third is written behind the transmitter)
    * - P2
      - Empty bins had no code, and the 20-bit to 16-bit Z conversion was undefined.
      - high

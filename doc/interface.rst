@@ -510,8 +510,10 @@ Memory test
 
 BIST_START holds the data path in reset, clears RUN, runs March C- on all 11
 memories and sets GRID_LOST. The input buffer is tested through both of its
-ports. The test takes about 2,600 core cycles. BIST_BUSY is set meanwhile,
-then BIST_DONE and the result. SPI access to registers works during the test.
+ports. March C- takes 2,560 memory cycles, and the whole test ends between
+2,560 and 2,620 core cycles after the Update-IR that loads BIST_START, when
+BIST_DONE is set and the BIST_DONE interrupt is raised. BIST_BUSY is set
+meanwhile. SPI access to registers works during the test.
 Writes of RUN, GRID_DATA and GRID_CLEAR are refused. Loading BIST_START again
 after the test has finished starts a new test.
 

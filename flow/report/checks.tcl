@@ -7,3 +7,18 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# every supply pin of an instance is on a supply net
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  utl::error FLW 732 "[llength $unconnected] supply pins are on no net, such as [lindex $unconnected 0]"
+}
+utl::info FLW 733 "every supply pin is on a supply net"

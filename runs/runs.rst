@@ -1,0 +1,81 @@
+Runs
+====
+
+One line for each run that decided something. Slack is setup at the slow
+corner in the func mode with 5% OCV and 0.2 ns uncertainty, in ns; before the
+clock tree clocks are ideal. Overflow is the global placer's final overflow.
+Hold, routing overflow and DRC wait for the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, two lanes
+     - 96d42a9
+     - synthesis
+     - -2.64 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 57,406 cells
+     - First synthesis
+   * - first placement, two lanes
+     - 96d42a9 and later edits
+     - placement
+     - -0.83 inside, -0.91 link outputs
+     - -47.3
+     - 
+     - 
+     - 
+     - 38,424 cells, 56.6%
+     - Placement
+   * - lane count
+     - e331cf0
+     - synthesis
+     - -1.37 (two), -1.29 (one)
+     - 
+     - 
+     - 
+     - 
+     - 39,358 and 30,251 cells
+     - Lane count
+   * - placement, two lanes
+     - e331cf0
+     - placement
+     - -0.35 inside, -1.20 link outputs
+     - -21.9
+     - 
+     - 0.0998
+     - 
+     - 39,450 cells, 57.4%
+     - Placement
+   * - placement, one lane
+     - 6a39b54
+     - placement
+     - -0.45 inside, -0.95 link outputs
+     - -19.8
+     - 
+     - 0.0992
+     - 
+     - 30,810 cells, 53.2%
+     - Placement
+   * - placement, one lane, resampler word drain
+     - 0a2825b
+     - placement
+     - -0.294 inside (bist -0.250), -0.960 link outputs
+     - -16.4
+     - 
+     - 0.0992
+     - 
+     - 31,868 cells, 53.9%
+     - Placement
