@@ -742,6 +742,7 @@ module tb_cru_chip;
   int jtag_pulse_at;
   logic [127:0] jtag_in;
   logic [127:0] jtag_out;
+  logic [127:0] jtag_pause = '0;
 
   task automatic tap_clock(input bit tms, input logic tdi, output logic tdo);
     @(negedge jtag_tck_drive);
@@ -769,7 +770,7 @@ module tb_cru_chip;
         tms = jtag_kind == JTAG_IR ? '{1, 1, 0, 0} : '{1, 0, 0, 0};
         for (int i = 0; i < (jtag_kind == JTAG_IR ? 4 : 3); i++) tap_clock(tms[i], 1'b0, tdo);
         for (int i = 0; i < jtag_length; i++) begin
-          tap_clock(i == jtag_length - 1, jtag_in[i], jtag_out[i]);
+          tap_clock(i == jtag_length - 1 || jtag_pause[i], jtag_in[i], jtag_out[i]);
           if (jtag_kind == JTAG_DR && i == jtag_pulse_at) begin
             fork
               begin
@@ -780,26 +781,46 @@ module tb_cru_chip;
               end
             join_none
           end
+
+          // A pause after bit i drives tdi to the opposite of that bit through Exit1-DR, three
+          // cycles of Pause-DR and Exit2-DR, so a register that shifts outside Shift-DR shows it.
+          if (jtag_pause[i] && i != jtag_length - 1) begin
+            repeat (3) tap_clock(1'b0, !jtag_in[i], tdo);
+            tap_clock(1'b1, !jtag_in[i], tdo);
+            tap_clock(1'b0, !jtag_in[i], tdo);
+            if (tap_state != SHIFT_DR)
+              fail($sformatf("TAP model in %s after a pause, not Shift-DR", tap_state.name()));
+          end
         end
-        tap_clock(1'b1, 1'b0, tdo);
-        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b1, jtag_pause != 0 && !jtag_in[jtag_length - 1], tdo);
+        tap_clock(1'b0, jtag_pause != 0 && !jtag_in[jtag_length - 1], tdo);
       end
       jtag_done++;
     end
   end
 
+  // last Update-IR, on its falling tck edge, and last rise of irq
+  realtime update_ir_time = 0;
+  realtime irq_rise_time = 0;
+
+  always @(negedge jtag_tck_drive) if (tap_state == UPDATE_IR) update_ir_time = $realtime;
+
+  always @(posedge irq) irq_rise_time = $realtime;
+
   task automatic jtag_reset_by_tms();
     jtag_kind = JTAG_RESET;
+    jtag_pause = '0;
     jtag_requests++;
     wait (jtag_requests == jtag_done);
   endtask
 
   task automatic jtag_dr(input int length, input logic [127:0] data_in, output logic [127:0] data_out,
-                         input int pulse_at);
+                         input int pulse_at, input logic [127:0] pause = '0);
     jtag_kind = JTAG_DR;
     jtag_length = length;
     jtag_in = data_in;
     jtag_pulse_at = pulse_at;
+    jtag_pause = pause;
     jtag_requests++;
     wait (jtag_requests == jtag_done);
     data_out = jtag_out;
@@ -810,6 +831,7 @@ module tb_cru_chip;
     jtag_length = 4;
     jtag_in = 128'(code);
     jtag_pulse_at = -1;
+    jtag_pause = '0;
     jtag_requests++;
     wait (jtag_requests == jtag_done);
     if (jtag_out[3:0] !== 4'b0001)
@@ -823,11 +845,12 @@ module tb_cru_chip;
       fail($sformatf("%s: IDCODE shifted out %08h, expected %08h", what, data_out[31:0], IDCODE_VALUE));
   endtask
 
-  task automatic expect_bypass(input int length, input int pulse_at, input string what);
+  task automatic expect_bypass(input int length, input int pulse_at, input string what,
+                               input logic [127:0] pause = '0);
     logic [127:0] data_in;
     logic [127:0] data_out;
     for (int i = 0; i < length; i++) data_in[i] = 1'((i * 7 + i / 3) % 2);
-    jtag_dr(length, data_in, data_out, pulse_at);
+    jtag_dr(length, data_in, data_out, pulse_at, pause);
     if (data_out[0] !== 1'b0) fail($sformatf("%s: bypass register did not capture 0", what));
     for (int i = 1; i < length; i++)
       if (data_out[i] !== data_in[i - 1])
@@ -1317,11 +1340,14 @@ module tb_cru_chip;
   // TAP instructions, memory test, rst_n and the TAP
   task automatic run_tap();
     int slots[$];
+    realtime start;
+    real cycles;
 
     start_chip();
     expect_idcode(-1, "after jtag_trst_n");
     load_instruction(IR_BYPASS, "BYPASS");
     expect_bypass(40, -1, "BYPASS");
+    expect_bypass(24, -1, "BYPASS through Pause-DR", 128'h418);
     load_instruction(4'b0110, "unused code 0110");
     expect_bypass(9, -1, "unused code 0110");
     jtag_reset_by_tms();
@@ -1350,6 +1376,28 @@ module tb_cru_chip;
     expect_register(IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE, "memory test done");
     expect_bist_pass("memory test");
     expect_start_refused("RUN after the memory test");
+
+    // memory test length up to the BIST_DONE interrupt, GRID_DATA refused meanwhile
+    spi_write(IRQ_STATUS, 32'h3FF);
+    spi_write(IRQ_ENABLE, IRQ_BIST_DONE);
+    spi_write(GRID_ADDR, 32'h2A5);
+    expect_irq_pin(1'b0, "before the timed memory test");
+    load_instruction(IR_BIST_START, "timed BIST_START");
+    start = update_ir_time;
+    grid_data_frame('{48'h1_2345_6789A});
+    expect_register(IRQ_STATUS, IRQ_GRID_REFUSED, IRQ_GRID_REFUSED | IRQ_BIST_DONE,
+                    "GRID_DATA during the memory test");
+    expect_register(GRID_ADDR, 32'h2A5, 32'hFFFF_FFFF, "GRID_DATA during the memory test");
+    wait_status(BIST_BUSY | BIST_DONE, BIST_DONE, 20, "timed memory test");
+    if (irq !== 1'b1 || irq_rise_time <= start)
+      fail($sformatf("timed memory test: irq is %b, with no rise after the Update-IR of BIST_START", irq));
+    cycles = (irq_rise_time - start) / clk_period;
+    note($sformatf("BIST_DONE interrupt %0.1f core cycles after the Update-IR of BIST_START", cycles));
+    if (cycles < 2560.0 || cycles > 2620.0)
+      fail($sformatf("timed memory test: BIST_DONE interrupt %0.1f core cycles after Update-IR, %s", cycles,
+                     "expected 2560 to 2620"));
+    expect_bist_pass("timed memory test");
+    spi_write(IRQ_ENABLE, 0);
     configure_small("after the memory test");
 
     // memory test started while a profile streams
