@@ -12,6 +12,7 @@ SHELL := /usr/bin/env bash
 
 BUILD_DIR := $(abspath $(BUILD))
 FLOW_CONFIG := $(abspath flow/config.mk)
+LATE_CONFIG := $(abspath flow/route.mk)
 RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/cru_chip/base
 REPORTS := $(BUILD_DIR)/reports/ihp-sg13g2/cru_chip/base
 LOGS := $(BUILD_DIR)/logs/ihp-sg13g2/cru_chip/base
@@ -19,13 +20,21 @@ STAMPS := $(BUILD_DIR)/stamps
 NETLIST := $(BUILD_DIR)/synth/cru_chip.v
 
 # the flow's own synthesis is never rerun: its outputs come from ours
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) \
+FLOW_ARGUMENTS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW = $(MAKE) $(FLOW_ARGUMENTS) DESIGN_CONFIG=$(FLOW_CONFIG)
+LATE_FLOW = $(MAKE) $(FLOW_ARGUMENTS) DESIGN_CONFIG=$(LATE_CONFIG)
 
 FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)) flow/report/export.tcl
 PLACE_SCRIPTS := flow/report/export.tcl flow/report/timing.tcl flow/report/checks.tcl $(wildcard constraints/*)
+CTS_SCRIPTS := flow/route.mk flow/layout.sdc $(wildcard flow/cts/*.tcl) flow/report/export.tcl \
+  flow/report/tree_timing.tcl $(wildcard constraints/*)
+ROUTE_SCRIPTS := flow/route.mk $(wildcard flow/route/*.tcl) flow/report/export.tcl flow/report/tree_timing.tcl
+FINISH_SCRIPTS := flow/route.mk $(wildcard flow/finish/*) flow/report/tree_timing.tcl
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
 .PHONY: all ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check images cts route finish clean FORCE
@@ -43,9 +52,9 @@ ci-model:
 	CASES_DIR=$(BUILD_DIR)/cases python3 tests/model/gen_cases.py > $(BUILD_DIR)/cases/summary.txt
 	diff -r -x summary.txt tests/cases $(BUILD_DIR)/cases
 
-# function checks of the sign-off tool: lock, design, testbench and mutants
+# function checks of the sign-off tool: lock, design, testbench, coverage and mutants
 ci-function:
-	signoff run signoff/cru_chip.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function
+	signoff run signoff/cru_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 # constraints and placement checks of the sign-off tool on the placed layout
 ci-early: place
@@ -56,6 +65,9 @@ ci-flow: place check
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
 
 # stages by content: an inputs stamp is rewritten only when the hash of the inputs changes, and a
 # done stamp holds the hash of the stage's database, so a stage whose result is gone is redone
@@ -115,9 +127,57 @@ images: place
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) \
 	  RUN_SCRIPT=$(abspath flow/report/images.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_images
 
-cts route finish:
-	@echo "The $@ stage is not part of the flow yet: it ends after placement."
-	@exit 1
+# setup and hold in each mode, at each corner alone
+define tree_timing
+	for mode in func bist; do \
+	  for corner in slow fast; do \
+	    $(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/tree_timing.tcl) STAGE_NAME=$(1) \
+	      RUN_LOG_NAME_STEM=$(1)_timing_$${mode}_$${corner} TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	      PARASITICS=$(2) CONSTRAINTS_DIR=$(abspath constraints) || exit 1; \
+	  done; \
+	done
+endef
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,cts,,$(STAMPS)/place.done flow/config.mk $(CTS_SCRIPTS),$(REPORTS)/4_cts_timing_func_slow.rpt)
+
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,route,,$(STAMPS)/cts.done flow/config.mk $(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.def)
+
+$(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,finish,,$(STAMPS)/route.done flow/config.mk $(FINISH_SCRIPTS),$(RESULTS)/6_final.gds)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(LATE_FLOW) do-cts
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=4_cts RUN_LOG_NAME_STEM=4_cts_export
+	$(call tree_timing,4_cts,placement)
+	cat $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc | sha256sum > $@
+
+# Global routing is judged before the detailed route starts. The router writes the congestion
+# report of its last update only where overflow is left, so a stale one is removed first.
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	rm -f $(REPORTS)/congestion*.rpt
+	$(LATE_FLOW) do-5_1_grt
+	@! grep -q 'violation type' $(REPORTS)/congestion_post_recover_power.rpt 2>/dev/null || \
+	  { echo "Global routing ends with overflow: see $(REPORTS)/congestion_post_recover_power.rpt"; exit 1; }
+	$(call tree_timing,5_1_grt,global_routing)
+	$(LATE_FLOW) do-5_2_route
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_2_route.sdc
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=5_2_route RUN_LOG_NAME_STEM=5_2_route_export
+	cat $(RESULTS)/5_2_route.odb | sha256sum > $@
+
+# The kit's seal ring goes into the merge, and its metal fill into the merged layout. Its fill of
+# Activ and poly is left out, since that step alone takes far longer than the whole layout flow.
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs
+	$(LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(call tree_timing,6_final,extracted)
+	set -- $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
+	  $(RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$1 -rd height=$$2 -rd output=$(RESULTS)/6_seal_ring.gds
+	$(LATE_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged SEAL_GDS=$(RESULTS)/6_seal_ring.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(RESULTS)/6_final.gds \
+	  $(RESULTS)/6_1_merged.gds 2>&1 | tee $(LOGS)/6_2_metal_fill.log
+	cat $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds | sha256sum > $@
 
 clean:
 	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(BUILD_DIR)/objects \
