@@ -119,6 +119,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 # the check reads the layout as DEF in the open tool's Python, with the flow's own settings
 check: place
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_placed.py) RUN_LOG_NAME_STEM=3_place_check
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_topmetal2.py) RUN_LOG_NAME_STEM=3_place_topmetal2
 
 # pictures come from the open tool, which reads the layout as DEF and draws without a window
 images: place

@@ -19,6 +19,9 @@ and seen to fail, then on the good input and seen to pass.
    * - placement checks (``flow/report/checks.tcl``)
      - a copy of the placed database with the VDD pin of ``u_core.u_regs.irq`` taken off its net
      - "FLW-0732 1 supply pins are on no net", exit 1
+   * - ``make check`` (``flow/check_topmetal2.py``)
+     - a copy of the placed DEF with a second 6 um VDD strap on TopMetal2, 3 um from the first over 1,313 um
+     - "FAIL VDD and VDD ... gap 3.00 um over 1313.4 um", make error 1
    * - ``make ci-equiv``
      - a copy of the placed netlist with cell ``_26747_`` changed from ``sg13g2_nand2_1`` to ``sg13g2_nor2_1``
      - no proof within the 600 s budget, 230 differing points, the changed cell named as the suspect, make error 2
