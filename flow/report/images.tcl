@@ -25,7 +25,7 @@ proc save_views {} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
   save_image -resolution $resolution ${prefix}_cells.png
-  save_image -resolution [expr {$die_height / 600.0}] ${prefix}_cells_small.png
+  save_image -resolution [expr {$die_height / 900.0}] ${prefix}_cells_small.png
 
   # placement density and estimated congestion
   gui::set_display_controls "Heat Maps/Placement Density" visible true
