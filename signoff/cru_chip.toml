@@ -2,9 +2,9 @@ include = "signoff/cru_chip.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/cru_chip.synth.v"
-def = "build/place/cru_chip.place.def"
-gds = "build/final/cru_chip.gds"
+synth = "build/synth/cru_chip.v"
+def = "build/results/ihp-sg13g2/cru_chip/base/6_final.def"
+gds = "build/results/ihp-sg13g2/cru_chip/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
