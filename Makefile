@@ -31,8 +31,8 @@ FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)) fl
 PLACE_SCRIPTS := flow/report/export.tcl flow/report/timing.tcl flow/report/checks.tcl $(wildcard constraints/*)
 CTS_SCRIPTS := flow/route.mk flow/layout.sdc $(wildcard flow/cts/*.tcl) flow/report/export.tcl \
   flow/report/tree_timing.tcl $(wildcard constraints/*)
-ROUTE_SCRIPTS := flow/route.mk $(wildcard flow/route/*.tcl) flow/report/export.tcl flow/report/tree_timing.tcl
-FINISH_SCRIPTS := flow/route.mk $(wildcard flow/finish/*) flow/report/tree_timing.tcl
+ROUTE_SCRIPTS := flow/route.mk $(wildcard flow/route/*.tcl) tools/routed_repair.tcl flow/report/export.tcl flow/report/tree_timing.tcl
+FINISH_SCRIPTS := flow/route.mk flow/report/routed_checks.tcl flow/report/tree_timing.tcl
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
@@ -171,6 +171,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 # Activ and poly is left out, since that step alone takes far longer than the whole layout flow.
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	$(LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/routed_checks.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_checks
 	$(call tree_timing,6_final,extracted)
 	set -- $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
 	  $(RESULTS)/6_final.def); \

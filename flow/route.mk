@@ -1,0 +1,22 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Settings read only after placement. They stay out of config.mk, whose every line is an input of
+# synthesis, floorplan and placement, so that a change here reruns no stage up to placement.
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts/repair.tcl
+export LAYOUT_SDC_FILE = $(FLOW_DIR)/layout.sdc
+export MODE_SDC_FILE := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/layers.tcl
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(REPO_DIR)/tools/routed_repair.tcl
+
+# finish
+export USE_FILL = 0
