@@ -29,8 +29,6 @@ set link_outputs [get_ports {lout_z* lout_valid lout_frame}]
 set_output_delay -clock clk_link_out -max 5.0 $link_outputs
 set_output_delay -clock clk_link_out -min 1.0 $link_outputs
 
-# lout_clk is the reference of the link outputs, and this delay only marks the port as constrained, since no clock is timed as data to it
-set_output_delay -clock clk_link 0.0 [get_ports lout_clk]
 
 # test access port
 set tap_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
