@@ -79,3 +79,13 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 
      - 31,868 cells, 53.9%
      - Placement
+   * - first route, one lane
+     - 418f100
+     - GDS with seal ring and fill
+     - -0.240 (func and bist, slow, extracted)
+     - -0.368
+     - +0.101 (fast)
+     - 0
+     - 0 (router)
+     - not measured
+     - First route

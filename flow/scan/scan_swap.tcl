@@ -46,9 +46,10 @@ foreach name [lsort $flops] {
   }
 
   if {$swapped % $tie_fanout == 0} {
-    set tie_name scan_tie_[expr {$swapped / $tie_fanout}]
-    set tie_net [odb::dbNet_create $block $tie_name]
-    set tie_inst [odb::dbInst_create $block $tie_master $tie_name]
+    # the net's name differs from the cell's, since a netlist reader takes both for one name
+    set tie_index [expr {$swapped / $tie_fanout}]
+    set tie_net [odb::dbNet_create $block scan_tie_net_$tie_index]
+    set tie_inst [odb::dbInst_create $block $tie_master scan_tie_$tie_index]
     [$tie_inst findITerm $tie_port] connect $tie_net
   }
   [$scan_inst findITerm SCE] connect $tie_net
