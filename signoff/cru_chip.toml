@@ -28,7 +28,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-
+# the list replaces the kit's: the I/O cells and bond pads are not in it, and the layout checks read both
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # modes, func first as the main one
 [[mode]]
@@ -145,8 +147,15 @@ reason = "memory test results, static once done is set, captured by the TAP only
 
 # scan
 [[inserted]]
-hold = { test_mode = 0, "u_core.u_scan_out_*/A" = 0 }
+hold = { test_mode = 0 }
 ports = ["lin_data[0]", "lin_data[1]", "lin_data[2]", "lin_data[3]", "lin_data[4]", "lin_data[5]", "lin_data[6]", "lin_data[7]",
          "lin_data[8]", "lin_data[9]", "lin_data[10]", "lin_data[11]", "lin_data[12]", "lin_data[13]", "lin_data[14]", "lin_data[15]"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, with test_mode as scan enable, lin_data[15:0] as chain inputs and the chain ends on the scan output buffers that lout_z[15:0] take in scan mode"
+
+# synthesis keeps every register but simplifies the order queue's next state with facts that hold
+# from reset on, which a register-by-register comparison cannot follow; the sequential equivalence
+# check of the placed netlist against the RTL proves them
+[[retimed]]
+registers = ["u_core.u_resampler.order_end*", "u_core.u_resampler.word_end"]
+reason = "synthesis simplifies the resampler's word-order queue with facts that hold from reset on; the sequential equivalence check proves these registers"
