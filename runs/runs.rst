@@ -89,3 +89,13 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0 (router)
      - not measured
      - First route
+   * - first whole sign-off run
+     - 38408c9
+     - sign-off
+     - +0.651 setup, all modes and corners
+     - 0
+     - -0.440 (shift and capture)
+     - 0
+     - 23 (density rules)
+     - 646,050 um2 of cells, 53.1%
+     - First sign-off run
