@@ -37,9 +37,13 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check images cts route finish clean FORCE
+.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check images cts route finish clean FORCE
 
 all: place
+
+# the whole sign-off of the routed layout, and the project's own checks of it
+signoff: finish check
+	signoff run signoff/cru_chip.toml
 
 # landing checks, run by the README's test command
 ci: ci-model bench ci-function ci-flow ci-equiv ci-early

@@ -214,8 +214,8 @@ reads the profile's second cycles, which with one lane equal its beats.
 The design also builds with two lanes (``LANES`` = 2), where the gather issues
 one beat a cycle and a beat takes a second cycle only when its two lanes need
 different rows of one grid bank. With cy0 and cy1 the row cells of lanes 0 and
-1, that happens exactly when both lanes have a peak and |cy1 - cy0| is at least
-3 and not 2 modulo 4. A lane without a peak never causes a second cycle. The
+1, that happens exactly when both lanes have a peak and cy0 and cy1 differ by at least 3 and by an amount
+that is not 2 modulo 4. A lane without a peak never causes a second cycle. The
 limit there is 1,500 cycles, met with at most 452 second cycles in a
 1,024-beat profile, at one profile every 1,071 ``lin_clk`` cycles.
 

@@ -130,7 +130,7 @@ Grid cells have a pitch of 32 columns and 32 rows. Node (cx, cy) lies in bank
 the column cell, so each lane needs banks of both column parities and of two
 consecutive row residues, and nodes common to both lanes are read once. With
 row cells cy0 and cy1 the lanes need rows {cy0, cy0 + 1} and {cy1, cy1 + 1}.
-For d = |cy1 - cy0| these four rows have distinct residues modulo 4 when d is
+With d the distance between cy0 and cy1, these four rows have distinct residues modulo 4 when d is
 at most 2 or d is 2 modulo 4, so only d >= 3 with d not 2 modulo 4 makes two
 lanes want different rows of one bank. The beat then takes one extra cycle,
 never more: lane 0's rows are read first, lane 1's second.
