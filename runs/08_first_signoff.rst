@@ -44,8 +44,12 @@ Failures and what followed:
   random cycles. Both reruns used ``--only``.
 * slack: hold in shift and capture, 14 endpoints, worst -0.440 ns at the slow
   corner, all on the input FIFO's Gray pointer into its synchronizer. The scan
-  modes time ``clk`` and ``lin_clk`` together, the chains are not stitched,
-  and the flow repairs hold only in func.
+  modes timed ``clk`` and ``lin_clk`` together, the chains are not stitched,
+  and the flow repairs hold only in func. The capture constraints now treat
+  the two domains as the functional modes do, since a capture cycle pulses
+  only one of the two clocks; a rerun of the slack check (``--only``) then
+  passed capture at every corner. Shift stays open until the chains are
+  stitched and their scan enable selects the scan input.
 * electrical: the output pads' bond pads carry a 1.909 ns slew into the 10 pF
   board load at the slow corner, against the default 1.2 ns. The pads' own
   pins on the same nets are listed as board-facing, but the list refuses the
