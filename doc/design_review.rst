@@ -90,7 +90,7 @@ their ``+test`` argument.
      - In capture, a crossing between the core and link domains relies on two tester clocks aligned within 50 ps.
      - medium
      - Only one of ``clk`` and ``lin_clk`` is pulsed in each capture cycle. The scan hand-off states the rule.
-     - scan hand-off document (not yet written)
+     - capture constraints, which bound the core and link crossings as the functional modes do (sign-off slack check in capture); the scan hand-off that states the rule for pattern generation is not written yet
    * - P6
      - The east side had 19 fast outputs and no I/O supply pad.
      - medium
