@@ -14,7 +14,12 @@ ci-equiv: $(STAMPS)/synth.done $(PLACED_NETLIST)
 	@test -n "$(EQUIVALENCE_EXE)" || { echo "The equivalence checker is not installed."; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	cp $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v
+# Scan is compared in functional mode: the copy holds every scan enable pin and the scan output
+# buffers' inputs low, as the RTL does. Port constants cannot do it, since they stop at the pad cells.
+	perl -0777 -pe 's/( sg13g2_sdfrbpq_\d+ [^;]*?\.SCE\()[^()]*\)/$${1}1\x27b0)/g; s/( sg13g2_buf_1 \\u_core\.u_scan_out_\d+ [^;]*?\.A\()[^()]*\)/$${1}1\x27b0)/g' \
+	  $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	test "$$(grep -c "SCE(1'b0)" $(EQUIV_DIR)/in/net.v)" = "$$(grep -c '^ *sg13g2_sdfrbpq_' $(EQUIV_DIR)/in/net.v)"
+	test "$$(grep -c "u_scan_out_[0-9]* *(.A(1'b0)" $(EQUIV_DIR)/in/net.v)" = 16
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 
 # the libraries that synthesis read, in its order, the memories' too
