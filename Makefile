@@ -18,6 +18,7 @@ REPORTS := $(BUILD_DIR)/reports/ihp-sg13g2/cru_chip/base
 LOGS := $(BUILD_DIR)/logs/ihp-sg13g2/cru_chip/base
 STAMPS := $(BUILD_DIR)/stamps
 NETLIST := $(BUILD_DIR)/synth/cru_chip.v
+SCAN_CHAINS := $(REPORTS)/3_place_scan_chains.txt
 
 # the flow's own synthesis is never rerun: its outputs come from ours
 FLOW_ARGUMENTS = --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -27,8 +28,8 @@ FLOW_ARGUMENTS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW = $(MAKE) $(FLOW_ARGUMENTS) DESIGN_CONFIG=$(FLOW_CONFIG)
 LATE_FLOW = $(MAKE) $(FLOW_ARGUMENTS) DESIGN_CONFIG=$(LATE_CONFIG)
 
-FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl flow/scan/*.tcl)) flow/report/export.tcl
-PLACE_SCRIPTS := flow/report/export.tcl flow/report/timing.tcl flow/report/checks.tcl $(wildcard constraints/*)
+FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl)) flow/scan/scan_swap.tcl flow/report/export.tcl
+PLACE_SCRIPTS := flow/scan/scan_stitch.tcl flow/report/export.tcl flow/report/timing.tcl flow/report/checks.tcl $(wildcard constraints/*)
 CTS_SCRIPTS := flow/route.mk flow/layout.sdc $(wildcard flow/cts/*.tcl) flow/report/export.tcl \
   flow/report/tree_timing.tcl $(wildcard constraints/*)
 ROUTE_SCRIPTS := flow/route.mk $(wildcard flow/route/*.tcl) tools/routed_repair.tcl flow/report/export.tcl flow/report/tree_timing.tcl
@@ -37,13 +38,19 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check images cts route finish clean FORCE
+.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-scan-check final-scan-sim images cts route finish clean FORCE
 
 all: place
 
-# the whole sign-off of the routed layout, and the project's own checks of it
-signoff: finish check
-	signoff run signoff/cru_chip.toml
+# The whole sign-off of the routed layout, then the project's own checks of it. Every own check
+# runs even when sign-off or another check fails, and any failure fails the target.
+FINAL_CHECKS := final-check final-scan-check final-scan-sim
+
+signoff: finish
+	status=0; \
+	signoff run signoff/cru_chip.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 # landing checks, run by the README's test command
 ci: ci-model bench ci-function ci-flow ci-equiv ci-early
@@ -64,7 +71,11 @@ ci-function:
 ci-early: place
 	signoff run signoff/cru_chip.toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
 
-ci-flow: place check
+# the flow to placement with its checks, the committed chain definition equal to the layout's,
+# and a scan shift through the placed netlist
+ci-flow: place check $(SCAN_CHAINS)
+	diff doc/scan_chains.txt $(SCAN_CHAINS)
+	$(MAKE) --no-print-directory scan-sim
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -124,6 +135,32 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 check: place
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_placed.py) RUN_LOG_NAME_STEM=3_place_check
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_topmetal2.py) RUN_LOG_NAME_STEM=3_place_topmetal2
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_scan.py) RUN_LOG_NAME_STEM=3_place_scan_check
+
+# the scan chain definition, traced from the placed layout; doc/scan_chains.txt is its committed copy
+$(SCAN_CHAINS): $(STAMPS)/place.done flow/scan/scan_chains.py
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/scan/scan_chains.py) \
+	  RUN_LOG_NAME_STEM=3_place_scan_chains SCAN_CHAINS=$@
+
+scan-chains: $(SCAN_CHAINS)
+	cp $(SCAN_CHAINS) doc/scan_chains.txt
+
+# the placement, keep-out, wire-layer, pad, macro and TopMetal2 checks on the final layout
+FINAL_DEF := $(RESULTS)/6_final.def
+
+final-check: finish
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_placed.py) RUN_LOG_NAME_STEM=6_final_check \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(REPORTS)/6_final_check.txt
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_topmetal2.py) RUN_LOG_NAME_STEM=6_final_topmetal2 \
+	  CHECK_DEF=$(FINAL_DEF)
+
+# the chains after the clock tree, repair and routing, and a shift through them in the final netlist
+final-scan-check: finish
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_scan.py) RUN_LOG_NAME_STEM=6_final_scan_check \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_REPORT=$(REPORTS)/6_final_scan_check.txt
+
+final-scan-sim: finish $(SCAN_CHAINS)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v
 
 # pictures come from the open tool, which reads the layout as DEF and draws without a window
 images: place
@@ -192,3 +229,4 @@ clean:
 FORCE:
 
 include tools/equiv.mk
+include tools/scan.mk

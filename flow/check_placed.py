@@ -52,6 +52,16 @@ def overlaps(box, area):
             and box.yMin() < area[3] and box.yMax() > area[1])
 
 
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
 def floorplan_macros(path):
     with open(path) as floorplan:
         text = floorplan.read()
@@ -86,9 +96,13 @@ def check_keepout(block, keepout, notes, failures):
                and box.xMax() >= keepout[2] and box.yMax() >= keepout[3] for box in hard):
         failures.append("no hard placement blockage covers the keep-out")
 
+    # the final report deletes routing blockages, so a routed layout is judged by its shapes alone
+    routed = any(net.getWire() is not None for net in block.getNets())
     obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                   if overlaps(obstruction.getBBox(), keepout)}
     for layer in block.getTech().getLayers():
+        if routed:
+            break
         if layer.getType() == "ROUTING" and layer.getName() != KEEPOUT_LAYER and layer.getName() not in obstructed:
             failures.append(f"the keep-out has no routing blockage on {layer.getName()}")
 
@@ -111,10 +125,7 @@ def check_keepout(block, keepout, notes, failures):
                     shapes.add(f"{box.getTechLayer().getName()} of {net.getName()}")
         wire = net.getWire()
         if wire is not None:
-            shape = odb.dbShape()
-            shapes_of_wire = odb.dbWireShapeItr()
-            shapes_of_wire.begin(wire)
-            while shapes_of_wire.next(shape):
+            for shape in wire_shapes(wire):
                 if overlaps(shape.getBox(), keepout):
                     shapes.add(f"a wire of {net.getName()}")
                     break
@@ -134,7 +145,7 @@ def check_utilization(block, keepout, notes, failures):
         master = inst.getMaster()
         if master.isBlock():
             memory_area += master.getWidth() * master.getHeight()
-        elif master.isCore():
+        elif master.isCore() and master.getType() != "CORE_SPACER":
             cell_area += master.getWidth() * master.getHeight()
     core = block.getCoreArea()
     free_area = core.dx() * core.dy() - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
@@ -144,6 +155,33 @@ def check_utilization(block, keepout, notes, failures):
     notes.append("utilization %.1f %% (planned %.0f %%)" % (utilization, UTILIZATION_TARGET))
     if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
         failures.append("utilization %.1f %% is outside %.0f to %.0f %%" % ((utilization,) + UTILIZATION_RANGE))
+
+
+def check_wires(block, notes, failures):
+    levels = {layer.getName(): layer.getRoutingLevel()
+              for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"}
+    top_level = levels[TOP_SIGNAL_LAYER]
+    shape_count = 0
+    above = {}
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for shape in wire_shapes(wire):
+            shape_count += 1
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layer = via.getTopLayer()
+            else:
+                layer = shape.getTechLayer()
+            if levels.get(layer.getName(), 0) > top_level:
+                above.setdefault(net.getName(), layer.getName())
+    notes.append(f"signal wire shapes: {shape_count}, on a layer above {TOP_SIGNAL_LAYER}: {len(above)} nets")
+    if above:
+        name = sorted(above)[0]
+        failures.append(f"{len(above)} signal nets are routed above {TOP_SIGNAL_LAYER}, such as {name} on {above[name]}")
 
 
 def check_pads(block, notes, failures):
@@ -255,6 +293,7 @@ def main():
     check_settings(block, notes, failures)
     check_keepout(block, keepout, notes, failures)
     check_utilization(block, keepout, notes, failures)
+    check_wires(block, notes, failures)
     check_pads(block, notes, failures)
     check_macros(block, floorplan_path, notes, failures)
     check_scan(block, notes, failures)

@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED = 7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/scan_stitch.tcl
 
 # route
 export MIN_ROUTING_LAYER = Metal2

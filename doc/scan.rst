@@ -1,0 +1,78 @@
+Scan Hand-off
+=============
+
+This manual gives what a pattern generator and a tester need to shift and
+capture the scan chains of ``cru_chip``. The chain order itself is in the scan
+chain definition, which is traced from the placed layout and committed beside
+this manual.
+
+Chains
+------
+
+Every flop except the TAP's is a scan flop (``sg13g2_sdfrbpq_1``). Sixteen
+chains run from ``lin_data[n]`` to ``lout_z[n]``, for n from 0 to 15. Position 1
+of a chain is next to its scan input, so the bit shifted in first leaves first.
+The chains are balanced within 10 flops. Where a chain passes from a
+``clk_core`` flop to a ``clk_link`` flop or back, a lockup latch
+(``sg13g2_dllrq_1``, transparent while the clock of the flop before it is low)
+sits between them. A lockup latch adds no shift cycle and holds no state that a
+pattern must set.
+
+The scan chain definition lists, for each chain, its scan input and output, its
+length and its lockup latches, then every element in shift order with its
+clock. It is rewritten by ``make scan-chains`` from the placed layout, and CI
+fails when the committed copy differs from the layout.
+
+Not on a chain:
+
+- the TAP's own flops, which select scan mode and must keep it while the chains
+  shift,
+- the 11 SRAMs, whose enables the wrappers hold low in scan mode. Their read-data
+  flops and BIST comparators are scan flops, so a memory read captures nothing
+  and the memory outputs need no model in the patterns.
+
+Entering scan mode
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pins
+   * - reset the TAP
+     - ``jtag_trst_n`` low, or five TCK cycles with ``jtag_tms`` high
+   * - load the instruction SCAN_MODE (``0010``)
+     - IR scan on ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``; scan mode starts at Update-IR
+   * - hold the chip reset inactive
+     - ``rst_n`` high for the whole test, since ``rst_n`` clears the scan mode flop
+   * - leave the TAP in Run-Test/Idle
+     - ``jtag_tms`` low, ``jtag_tck`` may stop
+
+Scan mode ends when the TAP is reset or another instruction is loaded, or when
+``rst_n`` is asserted. In scan mode the asynchronous resets of the core and link
+domains are held inactive, the clock gates are enabled by their test input, and
+``lout_z[15:0]`` carry the chain outputs. ``test_mode`` is the scan enable: high
+to shift, low to capture.
+
+Shift
+-----
+
+The tester drives ``clk`` and ``lin_clk`` in phase at 40 ns with ``test_mode``
+high. Scan inputs are applied 1.0 ns to 4.5 ns after the rising clock edge, and
+scan outputs are valid within 5.0 ns of the rising edge at ``lout_clk``, which
+follows ``lin_clk``. The longest chain sets the number of shift cycles.
+
+Capture
+-------
+
+With ``test_mode`` low, the tester gives capture cycles of 20 ns. Only one of
+``clk`` and ``lin_clk`` may be pulsed in each capture cycle. A path between the
+two domains (the input FIFO's and the transmitter's Gray pointers and
+handshakes) is then launched by one capture and captured by a later one, never
+by the same edge pair, so the pattern generator must not pulse both clocks in
+one capture. The layout is timed on that rule in the capture mode of the
+constraints, and does not meet hold between the domains without it.
+
+``jtag_tck`` stays stopped during capture. ``spi_sclk``, ``spi_cs_n`` and
+``spi_mosi`` enter through synchronizers and may be held at any value. ``rst_n``
+stays high.
