@@ -38,13 +38,13 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-scan-check final-scan-sim images cts route finish clean FORCE
+.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-scan-check final-scan-sim final-gate images cts route finish clean FORCE
 
 all: place
 
 # The whole sign-off of the routed layout, then the project's own checks of it. Every own check
 # runs even when sign-off or another check fails, and any failure fails the target.
-FINAL_CHECKS := final-check final-scan-check final-scan-sim
+FINAL_CHECKS := final-check final-scan-check final-scan-sim final-gate
 
 signoff: finish
 	status=0; \
@@ -162,6 +162,10 @@ final-scan-check: finish
 final-scan-sim: finish $(SCAN_CHAINS)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v
 
+# BIST through the TAP, and power-up with only rst_n, on the final netlist from X
+final-gate: finish
+	$(MAKE) --no-print-directory -k gate-bist gate-powerup GATE_NETLIST=$(RESULTS)/6_final.v
+
 # pictures come from the open tool, which reads the layout as DEF and draws without a window
 images: place
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) \
@@ -230,3 +234,4 @@ FORCE:
 
 include tools/equiv.mk
 include tools/scan.mk
+include tools/gate.mk

@@ -1,0 +1,287 @@
+`timescale 1ns / 1ps
+
+module tb_gate_bist;
+
+  localparam real CLK_PERIOD = 7.142;
+  localparam real LIN_PERIOD = 10.0;
+  localparam real TCK_PERIOD = 100.0;
+  localparam real SPI_HALF_PERIOD = 50.0;
+  localparam real SPI_FRAME_GAP = 100.0;
+  localparam real RESET_LENGTH = 200.0;
+  localparam real WATCHDOG = 200_000.0;
+
+  localparam int MEMORIES = 11;
+  localparam int RESULT_BITS = 100;
+  localparam real TEST_CYCLES_MIN = 2560.0;
+  localparam real TEST_CYCLES_MAX = 2620.0;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_START = 4'b0011;
+  localparam logic [3:0] IR_BIST_READ = 4'b0100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10C5_A001;
+
+  localparam logic [6:0] STATUS = 7'h02;
+  localparam logic [6:0] IRQ_STATUS = 7'h03;
+  localparam logic [6:0] IRQ_ENABLE = 7'h04;
+  localparam logic [6:0] BIST_RESULT = 7'h15;
+  localparam logic [31:0] BIST_BUSY = 32'h08;
+  localparam logic [31:0] BIST_DONE = 32'h10;
+  localparam logic [31:0] BIST_FAIL = 32'h20;
+  localparam logic [31:0] IRQ_BIST_DONE = 32'h200;
+
+  logic        clk = 1'b0;
+  logic        lin_clk = 1'b0;
+  logic [29:0] lin_data = '0;
+  logic        lin_valid = 1'b0;
+  logic        lin_frame = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        jtag_tck = 1'b0;
+  logic        jtag_tms = 1'b1;
+  logic        jtag_tdi = 1'b0;
+  logic        jtag_trst_n = 1'b1;
+  logic        test_mode = 1'b0;
+  wire         lout_clk;
+  wire  [15:0] lout_z;
+  wire         lout_valid;
+  wire         lout_frame;
+  wire         spi_miso;
+  wire         jtag_tdo;
+  wire         irq;
+
+  cru_chip dut (
+    .lin_clk    (lin_clk),
+    .lin_data   (lin_data),
+    .lin_valid  (lin_valid),
+    .lin_frame  (lin_frame),
+    .lout_clk   (lout_clk),
+    .lout_z     (lout_z),
+    .lout_valid (lout_valid),
+    .lout_frame (lout_frame),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .jtag_tck   (jtag_tck),
+    .jtag_tms   (jtag_tms),
+    .jtag_tdi   (jtag_tdi),
+    .jtag_trst_n(jtag_trst_n),
+    .jtag_tdo   (jtag_tdo),
+    .test_mode  (test_mode),
+    .irq        (irq)
+  );
+
+  // clocks, mutually asynchronous
+  initial begin
+    #0.9;
+    forever begin
+      clk = 1'b1;
+      #(CLK_PERIOD / 2.0);
+      clk = 1'b0;
+      #(CLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #(LIN_PERIOD / 2.0) lin_clk = ~lin_clk;
+  end
+
+  initial begin
+    #27.9;
+    forever #(TCK_PERIOD / 2.0) jtag_tck = ~jtag_tck;
+  end
+
+  initial begin
+    #(WATCHDOG);
+    $fatal(1, "watchdog expired at %0.1f ns", $realtime);
+  end
+
+  // tms and tdi change on the falling edge of tck, tdo is taken on the rising edge
+  task automatic tap_clock(input logic tms, input logic tdi, output logic tdo);
+    @(negedge jtag_tck);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  // from Run-Test/Idle through one scan back to Run-Test/Idle
+  realtime update_time;
+
+  task automatic tap_scan(input bit instruction, input int length, input logic [127:0] data_in,
+                          output logic [127:0] data_out);
+    logic tdo;
+    data_out = '0;
+    tap_clock(1'b1, 1'b0, tdo);
+    if (instruction) tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) tap_clock(i == length - 1, data_in[i], data_out[i]);
+
+    // the update acts on the falling edge in Update-IR or Update-DR
+    tap_clock(1'b1, 1'b0, tdo);
+    @(negedge jtag_tck);
+    update_time = $realtime;
+    jtag_tms = 1'b0;
+    @(posedge jtag_tck);
+  endtask
+
+  task automatic load_instruction(input logic [3:0] code);
+    logic [127:0] data_out;
+    tap_scan(1'b1, 4, 128'(code), data_out);
+    if (data_out[3:0] !== 4'b0001)
+      $fatal(1, "Capture-IR shifted out %b before instruction %b, expected 0001", data_out[3:0], code);
+  endtask
+
+  // spi master, mode 0, one register per frame
+  task automatic spi_frame(input bit write, input logic [6:0] address, input logic [31:0] data_in,
+                           output logic [31:0] data_out);
+    logic [39:0] transmit;
+    logic [39:0] receive;
+    transmit = {write, address, data_in};
+    spi_cs_n = 1'b0;
+    for (int i = 39; i >= 0; i--) begin
+      spi_mosi = transmit[i];
+      #(SPI_HALF_PERIOD);
+      receive[i] = spi_miso;
+      spi_sclk = 1'b1;
+      #(SPI_HALF_PERIOD);
+      spi_sclk = 1'b0;
+    end
+    #(SPI_HALF_PERIOD);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SPI_FRAME_GAP);
+    data_out = receive[31:0];
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    spi_frame(1'b1, address, data, ignored);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
+    spi_frame(1'b0, address, '0, data);
+  endtask
+
+  // first rise of irq after the test starts
+  realtime irq_rise = 0;
+  bit irq_armed = 1'b0;
+
+  always @(posedge irq) if (irq_armed && irq_rise == 0) irq_rise = $realtime;
+
+  function automatic string memory_name(input int m);
+    if (m < 8) return $sformatf("grid bank %0d", m);
+    if (m < 10) return $sformatf("profile buffer %0d", m - 8);
+    return "input buffer";
+  endfunction
+
+  string problems[$];
+
+  initial begin
+    logic tdo;
+    logic [127:0] data_out;
+    logic [127:0] result;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [31:0] bist_result;
+    realtime start;
+    real cycles;
+
+    // both resets start high so that their assertion is an edge
+    #0.1;
+    rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    jtag_trst_n = 1'b1;
+    #500;
+
+    // Test-Logic-Reset by tms as well, then Run-Test/Idle
+    repeat (5) tap_clock(1'b1, 1'b0, tdo);
+    tap_clock(1'b0, 1'b0, tdo);
+
+    tap_scan(1'b0, 32, '0, data_out);
+    $display("IDCODE %08h", data_out[31:0]);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      $fatal(1, "IDCODE shifted out %08h, expected %08h", data_out[31:0], IDCODE_VALUE);
+
+    spi_write(IRQ_STATUS, 32'h3FF);
+    spi_write(IRQ_ENABLE, IRQ_BIST_DONE);
+    if (irq !== 1'b0) $fatal(1, "irq is %b before the memory test, expected 0", irq);
+
+    // memory test
+    irq_armed = 1'b1;
+    load_instruction(IR_BIST_START);
+    start = update_time;
+    $display("BIST_START loaded at %0.1f ns", start);
+    spi_read(STATUS, status);
+    $display("STATUS %08h during the test", status);
+    if ((status & (BIST_BUSY | BIST_DONE)) !== BIST_BUSY)
+      problems.push_back($sformatf("STATUS reads %08h during the test, expected BIST_BUSY set and BIST_DONE clear",
+                                   status));
+    fork
+      wait (irq_rise != 0);
+      #((TEST_CYCLES_MAX + 200.0) * CLK_PERIOD);
+    join_any
+    disable fork;
+    if (irq_rise == 0) begin
+      problems.push_back($sformatf("no BIST_DONE interrupt within %0.0f core cycles of Update-IR",
+                                   TEST_CYCLES_MAX + 200.0));
+    end else begin
+      cycles = (irq_rise - start) / CLK_PERIOD;
+      $display("BIST_DONE interrupt %0.1f core cycles after Update-IR", cycles);
+      if (cycles < TEST_CYCLES_MIN || cycles > TEST_CYCLES_MAX)
+        problems.push_back($sformatf("BIST_DONE interrupt %0.1f core cycles after Update-IR, expected %0.0f to %0.0f",
+                                     cycles, TEST_CYCLES_MIN, TEST_CYCLES_MAX));
+    end
+
+    // result map through the TAP
+    load_instruction(IR_BIST_READ);
+    tap_scan(1'b0, RESULT_BITS, '0, result);
+    $display("BIST_READ result map");
+    $display("  done  %b", result[0]);
+    $display("   m  fail  first failing address  memory");
+    for (int m = 0; m < MEMORIES; m++)
+      $display("  %2d  %b     %02h                     %s", m, result[1 + 9 * m], result[2 + 9 * m +: 8], memory_name(m));
+    if (result[0] !== 1'b1) problems.push_back($sformatf("BIST_READ done bit is %b", result[0]));
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (result[1 + 9 * m] !== 1'b0)
+        problems.push_back($sformatf("%s fails (flag %b, first failing address %02h)", memory_name(m),
+                                     result[1 + 9 * m], result[2 + 9 * m +: 8]));
+      else if ($isunknown(result[2 + 9 * m +: 8]))
+        problems.push_back($sformatf("%s has an unknown first failing address", memory_name(m)));
+    end
+
+    // the same result in the registers
+    spi_read(STATUS, status);
+    spi_read(IRQ_STATUS, irq_status);
+    spi_read(BIST_RESULT, bist_result);
+    $display("STATUS %08h  IRQ_STATUS %08h  BIST_RESULT %08h  irq %b", status, irq_status, bist_result, irq);
+    if ((status & (BIST_BUSY | BIST_DONE | BIST_FAIL)) !== BIST_DONE)
+      problems.push_back($sformatf("STATUS reads %08h, expected BIST_DONE set and BIST_BUSY and BIST_FAIL clear",
+                                   status));
+    if ((irq_status & IRQ_BIST_DONE) !== IRQ_BIST_DONE)
+      problems.push_back($sformatf("IRQ_STATUS reads %08h, expected BIST_DONE set", irq_status));
+    if (bist_result !== 32'h0001_0000)
+      problems.push_back($sformatf("BIST_RESULT reads %08h, expected 00010000", bist_result));
+    if (irq !== 1'b1) problems.push_back($sformatf("irq is %b after the memory test, expected 1", irq));
+
+    if (problems.size() != 0) begin
+      foreach (problems[i]) $display("problem: %s", problems[i]);
+      $fatal(1, "%s", problems[0]);
+    end
+    $display("GATE BIST PASS");
+    $finish;
+  end
+
+endmodule
+
+// bond pads have no simulation model
+module bondpad_70x70 (inout wire pad);
+endmodule
