@@ -375,7 +375,12 @@ Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 inside the pad ring is fed by the 5 VDD
-and 5 VSS pads. TopMetal1 straps run north-south, cross every Metal1 rail and
+and 5 VSS pads. Each of these pads has its own strap, up to 30 um wide, from
+its rail to the ring of its net. A VDD strap runs on TopMetal2, which the pad
+leaves free above its rails. A VSS strap runs on TopMetal2 on the west side and
+on TopMetal1 on the south and north sides, where it passes under the outer VDD
+ring. The other pads join the ring on the west and east sides only, and carry
+no supply current of their own. TopMetal1 straps run north-south, cross every Metal1 rail and
 are joined to them by via stacks, and stop at the keep-out's south edge.
 TopMetal2 straps run east-west and are the only metal over the keep-out.
 Metal5 straps run east-west across each SRAM to reach its Metal4 ``VDD!``,

@@ -37,6 +37,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/floorplan/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/floorplan/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan/pad_straps.tcl
 export DONT_BUFFER_PORTS = 1
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 0 0
