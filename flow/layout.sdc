@@ -8,3 +8,10 @@ unset_case_analysis [get_pins {u_core.u_tap.scan_mode_active*/Q}]
 # scan mode comes from one test access port register that stays static while the chip runs,
 # so paths from it are not timed in the layout; sign-off holds it by case analysis in each mode
 set_false_path -from [get_cells {u_core.u_tap.scan_mode_active*}]
+
+# In shift the tester drives clk and lin_clk in phase, so a path between the core and link clocks
+# must hold as within one clock. The layout takes back the functional modes' hold exceptions on
+# those crossings, so that the scan inputs, lockup latches and synchronizer inputs get their hold
+# repair; sign-off judges them in the shift mode.
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+unset_path_exceptions -hold -from [get_clocks clk_link] -to [get_clocks clk_core]

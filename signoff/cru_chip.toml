@@ -153,6 +153,15 @@ ports = ["lin_data[0]", "lin_data[1]", "lin_data[2]", "lin_data[3]", "lin_data[4
 stage = "layout"
 reason = "scan flops and chains are added in the layout, with test_mode as scan enable, lin_data[15:0] as chain inputs and the chain ends on the scan output buffers that lout_z[15:0] take in scan mode"
 
+# In capture, lout_z[15:0] show the last flop of each chain, most of them on clk_core, against the
+# forwarded link clock. The tester strobes them only while shifting, with both clocks in phase.
+[[crossing]]
+scheme = "other"
+from = ["u_core.*"]
+to = ["lout_z*"]
+modes = ["capture"]
+reason = "scan chain outputs on lout_z[15:0], which the tester strobes only in shift, where clk and lin_clk run in phase; the capture cycle never samples them"
+
 # synthesis keeps every register but simplifies the order queue's next state with facts that hold
 # from reset on, which a register-by-register comparison cannot follow; the sequential equivalence
 # check of the placed netlist against the RTL proves them
