@@ -38,17 +38,19 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-scan-check final-scan-sim final-gate images cts route finish clean FORCE
+.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images cts route finish clean FORCE
 
 all: place
 
 # The whole sign-off of the routed layout, then the project's own checks of it. Every own check
 # runs even when sign-off or another check fails, and any failure fails the target.
-FINAL_CHECKS := final-check final-scan-check final-scan-sim final-gate
+FINAL_CHECKS := final-check final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew
+
+SIGNOFF_ARGS ?=
 
 signoff: finish
 	status=0; \
-	signoff run signoff/cru_chip.toml || status=1; \
+	signoff run signoff/cru_chip.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
@@ -165,6 +167,30 @@ final-scan-sim: finish $(SCAN_CHAINS)
 # BIST through the TAP, and power-up with only rst_n, on the final netlist from X
 final-gate: finish
 	$(MAKE) --no-print-directory -k gate-bist gate-powerup GATE_NETLIST=$(RESULTS)/6_final.v
+
+# Static IR drop per rail at 1.25 times the workload's power, fed from the supply pads alone. The
+# power is sign-off's figure for the workload, so sign-off runs first.
+SIGNOFF_REPORT := $(BUILD_DIR)/signoff/cru_chip/report.json
+
+final-ir: finish
+	@test -f $(SIGNOFF_REPORT) || { echo "No sign-off report at $(SIGNOFF_REPORT): its power figure sets the load"; exit 1; }
+	power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SIGNOFF_REPORT)) && \
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/ir_drop.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_ir_drop \
+	  CONSTRAINTS_DIR=$(abspath constraints) WORKLOAD_POWER_MW=$$power POWER_SCALE=1.25 SUPPLY_VOLTAGE=1.2 \
+	  IR_DROP_LIMIT_PCT=2.0
+
+# hold buffers against 8% of the standard-cell area
+final-hold-area: finish
+	$(LATE_FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_hold_area.py) STAGE_NAME=6_final \
+	  RUN_LOG_NAME_STEM=6_final_hold_area HOLD_AREA_LIMIT_PCT=8.0
+
+# the output pads' board load and slews inside their Liberty tables, at each corner
+final-pad-slew: finish
+	for corner in slow typ fast; do \
+	  $(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/check_pad_slew.tcl) STAGE_NAME=6_final \
+	    RUN_LOG_NAME_STEM=6_final_pad_slew_$$corner TIMING_CORNER=$$corner CONSTRAINTS_DIR=$(abspath constraints) \
+	    IO_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib || exit 1; \
+	done
 
 # pictures come from the open tool, which reads the layout as DEF and draws without a window
 images: place

@@ -25,7 +25,7 @@ their ``+test`` argument.
      - A TAP that powers up holding SCAN_MODE or BIST_START stops a board that leaves TRST high, and no reset recovers it.
      - high
      - ``rst_n`` clears the flops that drive SCAN_MODE and BIST_START until the instruction is loaded again (replaces resetting the TAP from ``rst_n``, see P4). The integration notes advise a pull-down on TRST.
-     - bench ``powerup``; four-state simulation with TRST high
+     - bench ``powerup``; ``make gate-powerup``, the four-state run of the final netlist with TRST high and only ``rst_n`` asserted
    * - R3
      - With only first beats marked, a short profile or a dropped beat shifts every later profile's boundary.
      - high
@@ -45,22 +45,22 @@ their ``+test`` argument.
      - BIST started under live traffic broke the macros' enable rules and silently wiped the grid.
      - medium
      - BIST_START holds the data path in reset, waits for both FIFO sides to go idle, changes the BIST enables with idle cycles, and leaves GRID_LOST set.
-     - bench ``tap`` (BIST during streaming); BIST through the TAP on the final netlist (not yet run)
+     - bench ``tap`` (BIST during streaming); ``make gate-bist``, BIST through the TAP on the final netlist with its result map
    * - R7
      - East-west TopMetal1 straps ran parallel to the cell rails and fed rails boxed in by macros from nowhere.
      - high
      - TopMetal1 runs north-south over every rail, TopMetal2 east-west, Metal5 over the SRAMs.
-     - the flow's power grid check in CI; sign-off grid and ir checks (not yet run)
+     - the flow's supply-pin check in CI; sign-off grid and ir checks; ``make final-ir``, static drop per rail at 1.25 times the workload's power fed from the supply pads alone; the TopMetal2 spacing check
    * - R8
      - A 10 pF board load is above every output pad's Liberty limit.
      - medium
      - The load stands. The output pads' board-facing pins are held to their delay tables' range.
-     - sign-off electrical and slack checks on the east pins (not yet run on a routed layout)
+     - sign-off electrical and slack checks on the east pins; ``make final-pad-slew``, the board load and slews inside the pads' tables at each corner, standing in where sign-off refuses to list the bond pads
    * - R9
      - The central column between the bank columns was overfull at about 90% density.
      - medium
      - The central column holds only the gather, crossbar and read-data flops. Channel halos are 10 um. No written flags per profile-buffer word.
-     - placement density check of the floorplan in CI
+     - placement density check of the floorplan in CI; utilization of the final layout in ``make final-check``
    * - R10
      - The row cell formula, read literally, used the whole 15-bit code.
      - medium
@@ -90,7 +90,7 @@ their ``+test`` argument.
      - In capture, a crossing between the core and link domains relies on two tester clocks aligned within 50 ps.
      - medium
      - Only one of ``clk`` and ``lin_clk`` is pulsed in each capture cycle. The scan hand-off states the rule.
-     - capture constraints, which bound the core and link crossings as the functional modes do (sign-off slack check in capture); the scan hand-off that states the rule for pattern generation is not written yet
+     - capture constraints, which bound the core and link crossings as the functional modes do (sign-off slack check in capture); the Scan Hand-off, section Capture
    * - P6
      - The east side had 19 fast outputs and no I/O supply pad.
      - medium

@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan"))
 
 from scan_chains import (ChainError, plain, port_of_pad, read_layout, scan_flops, source, trace_chain,  # noqa: E402
-                         CHAIN_COUNT)
+                         CHAIN_COUNT, PASS_CELL)
 
 BALANCE = 10
 ORDER_MARGIN = 1.3
@@ -140,13 +140,13 @@ def check_scan_enable(block, notes, failures):
         fanout[net.getName()] = len(loads)
         for iterm in loads:
             inst = iterm.getInst()
-            if re.match(r"^sg13g2_buf_", inst.getMaster().getName()):
-                out = inst.findITerm("X").getNet()
+            if PASS_CELL.match(inst.getMaster().getName()):
+                out = (inst.findITerm("X") or inst.findITerm("Y")).getNet()
                 if out is not None and out.getName() not in tree:
                     tree.add(out.getName())
                     pending.append(out)
     widest = max(fanout, key=fanout.get)
-    notes.append(f"scan enable {plain(scan_en.getName())}: {len(tree) - 1} buffers, "
+    notes.append(f"scan enable {plain(scan_en.getName())}: {len(tree) - 1} buffers and inverters, "
                  f"largest fanout {fanout[widest]} on {plain(widest)}")
     if fanout[widest] > MAX_FANOUT:
         failures.append(f"scan enable net {plain(widest)} has a fanout of {fanout[widest]}, above {MAX_FANOUT}")

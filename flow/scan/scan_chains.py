@@ -8,7 +8,7 @@ CHAIN_COUNT = 16
 SCAN_IN_PORT = "lin_data[{}]"
 SCAN_OUT_PORT = "lout_z[{}]"
 SCAN_OUT_BUFFER = "u_core.u_scan_out_{}"
-PASS_CELL = re.compile(r"^sg13g2_(buf|inv)_")
+PASS_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 INPUT_PAD = "sg13g2_IOPadIn"
 
