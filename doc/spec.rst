@@ -312,8 +312,29 @@ The core area is the standard cells and SRAMs at 53% utilization plus the
    * - die, adding 35 um of core ring, 180 um of I/O cell and 140 um of bond pad and seal ring a side
      - about 2,390 um square
 
-A side of the die then has room for 21 pad sites. The outline is fixed at RTL
-freeze from the measured area.
+A side of the die then has room for 21 pad sites.
+
+The RTL is frozen, and the outline with it. Synthesis of the frozen RTL gives
+31,776 standard cells of 501,918 um2 and the 11 SRAMs of 849,427 um2. Scan,
+the clock trees and repair bring the cells to about 650,000 um2 in the routed
+layout, close to the 589,000 um2 planned above, so the planned outline stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,390 x 2,390 um, 5,712,100 um2
+   * - core
+     - (355.20, 355.32) to (2034.80, 2034.68) um, 1,679.6 x 1,679.4 um
+   * - keep-out
+     - the north-east 300 x 300 um of the core
+   * - utilization of the core less the keep-out
+     - 53.8% after placement, 55.1% in the routed layout
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and CI runs coverage.
 
 Pads by side
 ~~~~~~~~~~~~

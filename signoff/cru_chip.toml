@@ -147,11 +147,17 @@ reason = "memory test results, static once done is set, captured by the TAP only
 
 # scan
 [[inserted]]
-hold = { test_mode = 0 }
+hold = { test_mode = 0, "u_core.u_scan_out_*/A" = 0 }
 ports = ["lin_data[0]", "lin_data[1]", "lin_data[2]", "lin_data[3]", "lin_data[4]", "lin_data[5]", "lin_data[6]", "lin_data[7]",
          "lin_data[8]", "lin_data[9]", "lin_data[10]", "lin_data[11]", "lin_data[12]", "lin_data[13]", "lin_data[14]", "lin_data[15]"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, with test_mode as scan enable, lin_data[15:0] as chain inputs and the chain ends on the scan output buffers that lout_z[15:0] take in scan mode"
+
+# lockup latches between the core and link clocks' stretches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches that the scan stitcher places where a chain passes between the clk_core and clk_link trees; transparent only while the clock of the flop before them is low, and idle outside shift"
 
 # In capture, lout_z[15:0] show the last flop of each chain, most of them on clk_core, against the
 # forwarded link clock. The tester strobes them only while shifting, with both clocks in phase.
