@@ -33,18 +33,18 @@ PLACE_SCRIPTS := flow/scan/scan_stitch.tcl flow/report/export.tcl flow/report/ti
 CTS_SCRIPTS := flow/route.mk flow/layout.sdc $(wildcard flow/cts/*.tcl) flow/report/export.tcl \
   flow/report/tree_timing.tcl $(wildcard constraints/*)
 ROUTE_SCRIPTS := flow/route.mk $(wildcard flow/route/*.tcl) tools/routed_repair.tcl flow/report/export.tcl flow/report/tree_timing.tcl
-FINISH_SCRIPTS := flow/route.mk flow/report/routed_checks.tcl flow/report/tree_timing.tcl
+FINISH_SCRIPTS := flow/route.mk flow/report/routed_checks.tcl flow/report/tree_timing.tcl flow/finish/fill.py
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images cts route finish clean FORCE
+.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images cts route finish clean FORCE
 
 all: place
 
 # The whole sign-off of the routed layout, then the project's own checks of it. Every own check
 # runs even when sign-off or another check fails, and any failure fails the target.
-FINAL_CHECKS := final-check final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew
+FINAL_CHECKS := final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew
 
 SIGNOFF_ARGS ?=
 
@@ -156,6 +156,11 @@ final-check: finish
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_topmetal2.py) RUN_LOG_NAME_STEM=6_final_topmetal2 \
 	  CHECK_DEF=$(FINAL_DEF)
 
+# nothing but TopMetal2 inside the keep-out of the final GDS, fill included
+final-keepout: finish
+	klayout -b -r $(abspath flow/check_keepout_gds.py) -rd gds_path=$(RESULTS)/6_final.gds -rd def_path=$(FINAL_DEF) \
+	  | tee $(REPORTS)/6_final_keepout.txt
+
 # the chains after the clock tree, repair and routing, and a shift through them in the final netlist
 final-scan-check: finish
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_scan.py) RUN_LOG_NAME_STEM=6_final_scan_check \
@@ -238,8 +243,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=5_2_route RUN_LOG_NAME_STEM=5_2_route_export
 	cat $(RESULTS)/5_2_route.odb | sha256sum > $@
 
-# The kit's seal ring goes into the merge, and its metal fill into the merged layout. Its fill of
-# Activ and poly is left out, since that step alone takes far longer than the whole layout flow.
+# The kit's seal ring goes into the merge. The fill of Activ, poly and Metal1 to Metal5 is the
+# project's own: the kit's filler does not finish its Activ and poly step on this die, leaves the
+# sparse windows under their metal density, and fills the keep-out.
 $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	$(LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/routed_checks.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_checks
@@ -248,8 +254,8 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	  $(RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$1 -rd height=$$2 -rd output=$(RESULTS)/6_seal_ring.gds
 	$(LATE_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged SEAL_GDS=$(RESULTS)/6_seal_ring.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(RESULTS)/6_final.gds \
-	  $(RESULTS)/6_1_merged.gds 2>&1 | tee $(LOGS)/6_2_metal_fill.log
+	$(KIT_KLAYOUT) -r $(abspath flow/finish/fill.py) -rd input=$(RESULTS)/6_1_merged.gds -rd def_path=$(RESULTS)/6_final.def \
+	  -rd threads=$(THREADS) -rd output=$(RESULTS)/6_final.gds 2>&1 | tee $(LOGS)/6_2_fill.log
 	cat $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds | sha256sum > $@
 
 clean:

@@ -146,7 +146,9 @@ foreach layer [$tech getLayers] {
   odb::dbObstruction_create $block $layer $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
 }
 
-# rows stop at the keep-out, and short of the macros by their channel halo
+# Rows stop two sites short of the keep-out, since a cell's well and implant reach past its
+# outline, and short of the macros by their channel halo.
+set keepout_gap_sites 2
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} {
@@ -156,7 +158,7 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set spacing [$row getSpacing]
   set orient [$row getOrient]
-  set sites [expr {($keepout_x0 - [$box xMin]) / $spacing}]
+  set sites [expr {($keepout_x0 - [$box xMin]) / $spacing - $keepout_gap_sites}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $spacing
 }
