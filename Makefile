@@ -38,7 +38,7 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images cts route finish clean FORCE
+.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images final-images cts route finish clean FORCE
 
 all: place
 
@@ -203,6 +203,11 @@ images: place
 	  RUN_SCRIPT=$(abspath flow/report/images.tcl) STAGE_NAME=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_images
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) \
 	  RUN_SCRIPT=$(abspath flow/report/images.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_images
+
+# the routed layout; doc/images/cru_chip_routed.png is a copy of its small view
+final-images: finish
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) \
+	  RUN_SCRIPT=$(abspath flow/report/images.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_images
 
 # setup and hold in each mode, at each corner alone
 define tree_timing

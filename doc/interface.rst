@@ -455,6 +455,12 @@ discarded. ``rst_n`` does not reset the TAP controller, as IEEE 1149.1
 requires, but it does cancel the effect of SCAN_MODE and BIST_START until one
 of them is loaded into the instruction register again.
 
+A TAP that powers up in the instruction path can pass Update-IR on its way to
+Test-Logic-Reset when a board resets it with ``jtag_tms`` high, and so load a
+random instruction for a few ``jtag_tck`` cycles. A board that resets the TAP
+that way must assert ``rst_n`` afterwards, or hold ``jtag_trst_n`` low until
+``jtag_tck`` runs.
+
 Test access port
 ----------------
 

@@ -52,3 +52,6 @@ and seen to fail, then on the good input and seen to pass.
    * - ``make final-pad-slew``
      - on the layout of 0c59266, a copy of the constraints with a 40 pF board load, and a copy of the pad Liberty with its ``c2p`` arc renamed
      - "OUTSIDE load, pad slew, bond slew" on all 22 output pads at the slow corner; "unreadable: no c2p to pad arc"; make error 2 each
+   * - ``make final-keepout`` (``flow/check_keepout_gds.py``)
+     - the final GDS of a7170ae, filled by the kit's filler, before the rows stopped short of the keep-out
+     - "FAIL" on Metal1 to Metal5 and TopMetal1 fill (2,550 to 3,660 shapes a layer) and on the well and implant of the row-end cells (0.07 to 0.24 um inside), exit 1

@@ -99,3 +99,33 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 23 (density rules)
      - 646,050 um2 of cells, 53.1%
      - First sign-off run
+   * - scan stitched
+     - 380a5c8
+     - GDS, sign-off slack check
+     - +0.127 (func, a scan input)
+     - 0
+     - -1.223 (shift, 29 endpoints)
+     - 0
+     - 
+     - 16 chains of 322 to 327 flops
+     - Scan chains, shift hold and supply straps
+   * - shift hold closed, supply straps
+     - a7170ae
+     - whole sign-off
+     - +0.649
+     - 0
+     - +0.096
+     - 0
+     - 23 (density rules)
+     - 652,940 um2 of cells
+     - Scan chains, shift hold and supply straps
+   * - own fill, RTL freeze
+     - 27cf952
+     - whole sign-off from a clean checkout
+     - +0.465
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 653,287 um2 of cells, 55.1%
+     - Sign-off at RTL freeze

@@ -20,6 +20,7 @@ proc save_views {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $resolution ${prefix}_layout.png
+  save_image -resolution [expr {$die_height / 900.0}] ${prefix}_layout_small.png
 
   # cells and macros without the supply grid and the nets
   gui::set_display_controls "Nets/*" visible false
