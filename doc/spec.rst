@@ -370,8 +370,10 @@ Macros follow the data flow from north-west to south-east.
 
 * The input FIFO is in the north-west beside the link input pads, pins facing
   south, with the link receiver between it and the pads.
-* The keep-out fills the north-east corner of the core. No cell, signal wire or
-  TopMetal1 shape enters it, and only TopMetal2 crosses it.
+* The keep-out fills the north-east corner of the core. No cell, signal wire,
+  fill or TopMetal1 shape enters it, and only TopMetal2 crosses it. Rows stop
+  two sites short of it, because a cell's well and implant reach past its
+  outline.
 * The eight grid banks form two columns of four. Even column parity is west,
   odd is east, and the gather and crossbar sit in the central column between
   them. In each column the banks with row residues 0 and 1 face each other

@@ -73,6 +73,16 @@ The own checks in the same run all passed. Excerpts of their reports::
   hold buffers: 628, 6751.4 um2, 1.034% of 653205.8 um2 (limit 8.0%)
   output pads: all 22 inside their tables at the slow, typical and fast corners
 
+The flow's own timing reports of the final layout disagree with sign-off on
+the pads. They read 2.3 ns through an input pad of ``lin_data`` where
+sign-off's path reports read about 1 ns, and show the scan inputs missing their
+bound of one link cycle by up to 2.5 ns in func and ``jtag_tdo`` missing by
+0.18 ns, which sign-off's slack check does not see. The flow's repair therefore
+puts more hold delay on the scan inputs than the shift mode needs. The cause
+was not found; the flow and sign-off read different copies of the pad Liberty
+(the platform's and the kit's), which differ in their cell lists and
+``dont_use`` flags and in no timing table (compared at the slow corner).
+
 Not run in this checkout: the lock check, which needs the locked limits beside
 the project and runs in CI. Not checked anywhere: the fill's effect on timing
 (extraction runs before fill), electromigration on the supply straps, and the
