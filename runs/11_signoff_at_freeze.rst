@@ -51,7 +51,16 @@ items, each with an own check standing in (``signoff/pending``).
      - 2.08 m
      - 2.20 m
 
-The own checks in the same run all passed. Excerpts of their reports::
+A second ``make signoff``, without ``--record``, on a clean checkout of
+9797269 (the rows removed, the layout unchanged) read the same figures and
+ended::
+
+  SIGNOFF OPEN cru_chip (not signed off): 26 passed; open: routing,
+  electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+It took 44 minutes, 38 of them in DRC, with a landing check running beside it.
+
+The own checks in both runs all passed. Excerpts of their reports::
 
   placement check (final DEF)
     standard cells 653287 um2, memories 849427 um2, core less keep-out 2728772 um2

@@ -129,3 +129,13 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 653,287 um2 of cells, 55.1%
      - Sign-off at RTL freeze
+   * - sign-off at RTL freeze, repeated
+     - 9797269
+     - whole sign-off from a clean checkout, SIGNOFF OPEN
+     - +0.465
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 653,287 um2 of cells, 55.1%
+     - Sign-off at RTL freeze
