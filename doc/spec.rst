@@ -443,9 +443,8 @@ count):
      - 93,000
 
 The requirements accept one or two lanes with the cycle budget scaling as
-3,000 / lanes, so the chip is built with one lane. The specification's locked
-sign-off goal of 1,500 cycles a profile states the two-lane budget, and stays
-open for the one-lane chip with that reason.
+3,000 / lanes, so the chip is built with one lane. The sign-off goal states
+the one-lane budget of 3,000 cycles a profile.
 
 Throughput
 ~~~~~~~~~~

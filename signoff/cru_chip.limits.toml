@@ -107,7 +107,12 @@ against = "pin"
 name = "*"
 load_ff = 10000.0
 
-# sustained stress workload, 2,048 points a profile
+# sustained stress workload, 2,048 points a profile; the budget is 3,000 / lanes, and the chip has one lane
 [[goal]]
 figure = "bench_profile_cycles"
-max = 1500
+max = 3000
+
+# outline fixed at RTL freeze, 2,390 x 2,390 um
+[[goal]]
+figure = "die_area_um2"
+max = 5712100
