@@ -17,7 +17,15 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
-set_max_transition 1.2 [current_design]
+
+# slew
+# The timer holds each pin to the least of the design's limit, its port's and its Liberty's, so a
+# port cannot be given more than the design. The design's limit is therefore the board-facing one.
+# The output pads drive the 10 pF load with 1.91 ns edges at the slow corner, inside their delay
+# tables and their pins' own 2.5 ns. The link outputs need edges within a fifth of the 10 ns link
+# period; the host outputs run at 10 MHz at most (SPI, TCK) and need less. The layout repairs the
+# core to 1.2 ns on its own.
+set_max_transition 2.0 [current_design]
 
 # link input
 set link_inputs [get_ports {lin_data* lin_valid lin_frame}]

@@ -1,5 +1,8 @@
 source $::env(SDC_FILE)
 
+# the core's edges are held to 1.2 ns in the layout, within the board-facing 2.0 ns that sign-off reads
+set_max_transition 1.2 [current_design]
+
 # the scan enable stays free in the layout, so that the shift paths get their hold repair,
 # while sign-off holds it by case analysis in each mode
 unset_case_analysis [get_ports test_mode]
