@@ -22,6 +22,18 @@ export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
+# pads and bond pads, read here rather than by the platform so that the flow reads its own copy of
+# the bond pad's view (flow/floorplan/bondpad_lef.py)
+export LOAD_ADDITIONAL_FILES = 0
+IO_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+BONDPAD_LEF := $(WORK_HOME)/objects/ihp-sg13g2/bondpad_70x70.lef
+$(shell mkdir -p $(dir $(BONDPAD_LEF)) && python3 $(FLOW_DIR)/floorplan/bondpad_lef.py $(IO_DIR)/lef/bondpad_70x70.lef $(BONDPAD_LEF))
+export ADDITIONAL_LEFS += $(IO_DIR)/lef/sg13g2_io.lef $(BONDPAD_LEF)
+export ADDITIONAL_TYP_LIBS += $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export ADDITIONAL_SLOW_LIBS += $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export ADDITIONAL_GDS += $(IO_DIR)/gds/sg13g2_io.gds $(IO_DIR)/gds/bondpad_70x70.gds
+
 # corners
 export CORNERS = slow fast
 
