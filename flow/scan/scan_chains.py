@@ -11,6 +11,8 @@ SCAN_OUT_BUFFER = "u_core.u_scan_out_{}"
 PASS_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 INPUT_PAD = "sg13g2_IOPadIn"
+SCAN_ENABLE_GATE = re.compile(r"^sg13g2_and2_")
+SCAN_MODE_INSTRUCTION = "SCAN_MODE (IR 0010, 4 bits)"
 
 
 class ChainError(Exception):
@@ -146,10 +148,41 @@ def trace_chains(block):
     return [trace_chain(block, chain) for chain in range(CHAIN_COUNT)]
 
 
-def write_definition(chains, path):
-    lines = ["# cru_chip scan chains, written from the placed layout by make scan-chains",
-             "# Scan mode is the TAP instruction SCAN_MODE with test_mode high as the scan enable and rst_n",
-             "# held high. Position 1 is next to the scan input, so the bit shifted in first leaves first.",
+def scan_enable(chains):
+    """The port that selects shift at every flop, and its active level."""
+    found = set()
+    for elements in chains:
+        for kind, name, _, inst in elements:
+            if kind != "flop":
+                continue
+            gate, inversions = source(inst.findITerm("SCE"))
+            if gate is None or not SCAN_ENABLE_GATE.match(master_of(gate)):
+                raise ChainError(f"the scan enable of {name} is not driven by an AND gate")
+            ports = set()
+            for pin in ("A", "B"):
+                output, more = source(gate.getInst().findITerm(pin))
+                if output is not None and master_of(output).startswith(INPUT_PAD):
+                    ports.add((port_of_pad(output.getInst()), "low" if (inversions + more) % 2 else "high"))
+            if len(ports) != 1:
+                raise ChainError(f"the scan enable of {name} comes from {len(ports)} input ports")
+            found |= ports
+    if len(found) != 1:
+        raise ChainError(f"the flops have {len(found)} scan enables: {sorted(found)}")
+    return found.pop()
+
+
+def write_definition(chains, enable, path):
+    lengths = [sum(1 for element in elements if element[0] == "flop") for elements in chains]
+    clocks = sorted({element[2] or "?" for elements in chains for element in elements if element[0] == "flop"})
+    lines = ["# cru_chip scan chains, generated from the placed layout by make scan-chains",
+             f"# Scan mode is the TAP instruction {SCAN_MODE_INSTRUCTION}, active from its Update-IR",
+             "# while rst_n is held high.",
+             f"# Scan enable {enable[0]}, active {enable[1]}: {enable[0]} {enable[1]} shifts, "
+             f"{'low' if enable[1] == 'high' else 'high'} captures.",
+             f"# Scan clocks {', '.join(clocks)}, rising edge, driven in phase while shifting.",
+             f"# Chain n runs from {SCAN_IN_PORT.format('n')} to {SCAN_OUT_PORT.format('n')}, "
+             f"and a full load or unload takes {max(lengths)} shift cycles.",
+             "# Position 1 is next to the scan input, so the bit shifted in first leaves first.",
              "# Lockup latches are transparent while their clock is low and add no shift cycle.",
              "",
              "chain  scan_in       scan_out    length  lockup_latches"]
@@ -178,10 +211,11 @@ def main():
     block = design.getBlock()
     try:
         chains = trace_chains(block)
+        enable = scan_enable(chains)
     except ChainError as error:
         print(f"scan chains: {error}")
         sys.exit(1)
-    write_definition(chains, output)
+    write_definition(chains, enable, output)
     lengths = [sum(1 for element in elements if element[0] == "flop") for elements in chains]
     lockups = sum(len(elements) for elements in chains) - sum(lengths)
     print(f"scan chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "

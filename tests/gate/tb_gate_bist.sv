@@ -4,16 +4,24 @@ module tb_gate_bist;
 
   localparam real CLK_PERIOD = 7.142;
   localparam real LIN_PERIOD = 10.0;
-  localparam real TCK_PERIOD = 100.0;
   localparam real SPI_HALF_PERIOD = 50.0;
   localparam real SPI_FRAME_GAP = 100.0;
   localparam real RESET_LENGTH = 200.0;
   localparam real WATCHDOG = 200_000.0;
+  localparam int MAX_VECTORS = 8192;
+  localparam int REPORTED = 10;
 
   localparam int MEMORIES = 11;
   localparam int RESULT_BITS = 100;
   localparam real TEST_CYCLES_MIN = 2560.0;
   localparam real TEST_CYCLES_MAX = 2620.0;
+
+  // tap states as the converter codes them
+  localparam logic [3:0] RESET = 4'd0;
+  localparam logic [3:0] DRSHIFT = 4'd4;
+  localparam logic [3:0] DRUPDATE = 4'd8;
+  localparam logic [3:0] IRSHIFT = 4'd11;
+  localparam logic [3:0] IRUPDATE = 4'd15;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_START = 4'b0011;
@@ -91,9 +99,17 @@ module tb_gate_bist;
     forever #(LIN_PERIOD / 2.0) lin_clk = ~lin_clk;
   end
 
+  // the converter checks the file's FREQUENCY against the same TCK period
+  real tck_period;
+  string vector_file;
+  logic [47:0] vectors [MAX_VECTORS];
+
   initial begin
+    if (!$value$plusargs("tck_period_ns=%f", tck_period)) $fatal(1, "no +tck_period_ns given");
+    if (!$value$plusargs("svf_vectors=%s", vector_file)) $fatal(1, "no +svf_vectors given");
+    $readmemh(vector_file, vectors);
     #27.9;
-    forever #(TCK_PERIOD / 2.0) jtag_tck = ~jtag_tck;
+    forever #(tck_period / 2.0) jtag_tck = ~jtag_tck;
   end
 
   initial begin
@@ -101,41 +117,71 @@ module tb_gate_bist;
     $fatal(1, "watchdog expired at %0.1f ns", $realtime);
   end
 
-  // tms and tdi change on the falling edge of tck, tdo is taken on the rising edge
-  task automatic tap_clock(input logic tms, input logic tdi, output logic tdo);
-    @(negedge jtag_tck);
-    jtag_tms = tms;
-    jtag_tdi = tdi;
-    @(posedge jtag_tck);
-    tdo = jtag_tdo;
-  endtask
+  // SVF replay: tms, tdi and trst_n change on the falling edge of tck, tdo is taken on the rising edge
+  realtime start;
+  int compared = 0;
+  int mismatches = 0;
+  logic [31:0] idcode = 'x;
+  logic [RESULT_BITS-1:0] result = 'x;
+  bit idcode_read = 1'b0;
+  bit result_read = 1'b0;
+  bit test_loaded = 1'b0;
+  bit replay_done = 1'b0;
 
-  // from Run-Test/Idle through one scan back to Run-Test/Idle
-  realtime update_time;
-
-  task automatic tap_scan(input bit instruction, input int length, input logic [127:0] data_in,
-                          output logic [127:0] data_out);
+  task automatic replay();
+    logic [47:0] vector;
+    logic [15:0] line;
+    logic [15:0] bit_index;
+    logic [3:0] state;
+    logic [3:0] instruction_in = 'x;
+    logic [3:0] instruction = 'x;
+    logic [127:0] data_out = 'x;
     logic tdo;
-    data_out = '0;
-    tap_clock(1'b1, 1'b0, tdo);
-    if (instruction) tap_clock(1'b1, 1'b0, tdo);
-    tap_clock(1'b0, 1'b0, tdo);
-    tap_clock(1'b0, 1'b0, tdo);
-    for (int i = 0; i < length; i++) tap_clock(i == length - 1, data_in[i], data_out[i]);
+    int index;
+    for (index = 0; index < MAX_VECTORS; index++) begin
+      vector = vectors[index];
+      if ($isunknown(vector)) $fatal(1, "vector %0d of %s is unknown, the file has no end", index, vector_file);
+      if (vector[8]) break;
+      {line, bit_index, state} = vector[47:12];
 
-    // the update acts on the falling edge in Update-IR or Update-DR
-    tap_clock(1'b1, 1'b0, tdo);
-    @(negedge jtag_tck);
-    update_time = $realtime;
-    jtag_tms = 1'b0;
-    @(posedge jtag_tck);
-  endtask
+      @(negedge jtag_tck);
+      jtag_trst_n = vector[0];
+      jtag_tms = vector[1];
+      jtag_tdi = vector[2];
 
-  task automatic load_instruction(input logic [3:0] code);
-    logic [127:0] data_out;
-    tap_scan(1'b1, 4, 128'(code), data_out);
-    if (data_out[3:0] !== 4'b0001)
-      $fatal(1, "Capture-IR shifted out %b before instruction %b, expected 0001", data_out[3:0], code);
+      // the instruction acts on this falling edge
+      if (state == RESET || !vector[0]) instruction = IR_IDCODE;
+      if (state == IRUPDATE) begin
+        instruction = instruction_in;
+        if (instruction == IR_BIST_START) begin
+          start = $realtime;
+          test_loaded = 1'b1;
+        end
+      end
+
+      @(posedge jtag_tck);
+      tdo = jtag_tdo;
+      if (vector[4]) begin
+        compared++;
+        if (tdo !== vector[3]) begin
+          mismatches++;
+          if (mismatches <= REPORTED)
+            $display("svf line %0d, bit %0d: TDO %b, expected %b", line, bit_index, tdo, vector[3]);
+        end
+      end
+      if (state == IRSHIFT && bit_index < 4) instruction_in[bit_index] = vector[2];
+      if (state == DRSHIFT && bit_index < 128) data_out[bit_index] = tdo;
+      if (state == DRUPDATE && instruction == IR_IDCODE) begin
+        idcode = data_out[31:0];
+        idcode_read = 1'b1;
+      end
+      if (state == DRUPDATE && instruction == IR_BIST_READ) begin
+        result = data_out[RESULT_BITS-1:0];
+        result_read = 1'b1;
+      end
+    end
+    if (index == MAX_VECTORS) $fatal(1, "%s has no end within %0d vectors", vector_file, MAX_VECTORS);
+    replay_done = 1'b1;
   endtask
 
   // spi master, mode 0, one register per frame
@@ -184,55 +230,53 @@ module tb_gate_bist;
   string problems[$];
 
   initial begin
-    logic tdo;
-    logic [127:0] data_out;
-    logic [127:0] result;
     logic [31:0] status;
     logic [31:0] irq_status;
     logic [31:0] bist_result;
-    realtime start;
     real cycles;
 
-    // both resets start high so that their assertion is an edge
+    // both resets start high so that their assertion is an edge, and the board holds TRST at power-up
     #0.1;
     rst_n = 1'b0;
     jtag_trst_n = 1'b0;
     #(RESET_LENGTH);
     rst_n = 1'b1;
-    jtag_trst_n = 1'b1;
     #500;
-
-    // Test-Logic-Reset by tms as well, then Run-Test/Idle
-    repeat (5) tap_clock(1'b1, 1'b0, tdo);
-    tap_clock(1'b0, 1'b0, tdo);
-
-    tap_scan(1'b0, 32, '0, data_out);
-    $display("IDCODE %08h", data_out[31:0]);
-    if (data_out[31:0] !== IDCODE_VALUE)
-      $fatal(1, "IDCODE shifted out %08h, expected %08h", data_out[31:0], IDCODE_VALUE);
 
     spi_write(IRQ_STATUS, 32'h3FF);
     spi_write(IRQ_ENABLE, IRQ_BIST_DONE);
     if (irq !== 1'b0) $fatal(1, "irq is %b before the memory test, expected 0", irq);
 
-    // memory test
+    // the SVF file, with a register read while the test runs
     irq_armed = 1'b1;
-    load_instruction(IR_BIST_START);
-    start = update_time;
-    $display("BIST_START loaded at %0.1f ns", start);
-    spi_read(STATUS, status);
-    $display("STATUS %08h during the test", status);
-    if ((status & (BIST_BUSY | BIST_DONE)) !== BIST_BUSY)
-      problems.push_back($sformatf("STATUS reads %08h during the test, expected BIST_BUSY set and BIST_DONE clear",
-                                   status));
     fork
-      wait (irq_rise != 0);
-      #((TEST_CYCLES_MAX + 200.0) * CLK_PERIOD);
-    join_any
-    disable fork;
-    if (irq_rise == 0) begin
-      problems.push_back($sformatf("no BIST_DONE interrupt within %0.0f core cycles of Update-IR",
-                                   TEST_CYCLES_MAX + 200.0));
+      replay();
+      begin
+        wait (test_loaded || replay_done);
+        if (test_loaded) begin
+          $display("BIST_START loaded at %0.1f ns", start);
+          spi_read(STATUS, status);
+          $display("STATUS %08h during the test", status);
+          if ((status & (BIST_BUSY | BIST_DONE)) !== BIST_BUSY)
+            problems.push_back($sformatf("STATUS reads %08h during the test, expected BIST_BUSY set and BIST_DONE clear",
+                                         status));
+        end
+      end
+    join
+    $display("SVF %s: %0d TDO bits compared, %0d mismatches", vector_file, compared, mismatches);
+    if (mismatches != 0) problems.push_back($sformatf("%0d TDO bits differ from the SVF file", mismatches));
+    if (compared == 0) problems.push_back("the SVF file compares no TDO bit");
+
+    if (!idcode_read) problems.push_back("the SVF file reads no IDCODE");
+    else begin
+      $display("IDCODE %08h", idcode);
+      if (idcode !== IDCODE_VALUE)
+        problems.push_back($sformatf("IDCODE shifted out %08h, expected %08h", idcode, IDCODE_VALUE));
+    end
+
+    if (!test_loaded) problems.push_back("the SVF file loads no BIST_START");
+    else if (irq_rise == 0) begin
+      problems.push_back("no BIST_DONE interrupt during the SVF file");
     end else begin
       cycles = (irq_rise - start) / CLK_PERIOD;
       $display("BIST_DONE interrupt %0.1f core cycles after Update-IR", cycles);
@@ -241,9 +285,9 @@ module tb_gate_bist;
                                      cycles, TEST_CYCLES_MIN, TEST_CYCLES_MAX));
     end
 
-    // result map through the TAP
-    load_instruction(IR_BIST_READ);
-    tap_scan(1'b0, RESULT_BITS, '0, result);
+    // result map from the BIST_READ scan
+    if (!result_read) problems.push_back("the SVF file reads no BIST_READ result");
+    $display("BIST_READ %025h", result);
     $display("BIST_READ result map");
     $display("  done  %b", result[0]);
     $display("   m  fail  first failing address  memory");
