@@ -4,6 +4,12 @@ GATE_NETLIST ?= $(RESULTS)/6_final.v
 GATE_DIR = $(BUILD_DIR)/gate
 GATE_TIMEOUT ?= 300
 
+# the BIST run replays the tester's SVF file as one vector per TCK cycle, and the converter holds
+# the file's FREQUENCY to the bench's TCK
+GATE_SVF ?= tests/gate/cru_chip_bist.svf
+GATE_TCK_PERIOD_NS = 100
+gate-bist: GATE_ARGUMENTS = +svf_vectors=svf_vectors.hex +tck_period_ns=$(GATE_TCK_PERIOD_NS)
+
 .PHONY: gate gate-bist gate-powerup
 
 gate: gate-bist gate-powerup
@@ -13,6 +19,8 @@ gate-bist gate-powerup: gate-%:
 	@test -f "$(GATE_NETLIST)" || { echo "No netlist at $(GATE_NETLIST): give GATE_NETLIST=file"; exit 1; }
 	rm -rf $(GATE_DIR)/$*
 	mkdir -p $(GATE_DIR)/$*
+	$(if $(filter bist,$*),python3 tests/gate/svf_vectors.py --tck-period-ns $(GATE_TCK_PERIOD_NS) \
+	  $(GATE_SVF) $(GATE_DIR)/$*/svf_vectors.hex)
 	{ echo "+define+FUNCTIONAL"; \
 	  for sram in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do \
 	    echo $(KIT_VIEWS)/sg13g2_sram/verilog/$$sram.v; done; \
@@ -23,9 +31,9 @@ gate-bist gate-powerup: gate-%:
 	  echo $(abspath $(GATE_NETLIST)); \
 	  echo $(abspath tests/gate/tb_gate_$*.sv); } > $(GATE_DIR)/$*/files.f
 	cd $(GATE_DIR)/$* && timeout $(GATE_TIMEOUT) $(SIMULATOR_EXE) sim -f files.f --top tb_gate_$* \
-	  --timescale 1ns/1ps -nospecify --seed 1 --threads 1 --build-threads 1 > $*.log 2>&1; \
+	  --timescale 1ns/1ps -nospecify --seed 1 --threads 1 --build-threads 1 $(GATE_ARGUMENTS) > $*.log 2>&1; \
 	status=$$?; \
 	test $$status != 124 || echo "The $* run was stopped after $(GATE_TIMEOUT) s."; \
-	grep -v '^- ' $*.log | tail -25; \
+	grep -v '^- ' $*.log | tail -40; \
 	last=$$(grep -v '^- ' $*.log | grep -v '^\s*$$' | tail -1); \
 	test $$status = 0 && test "$$last" = "GATE $$(echo $* | tr a-z A-Z) PASS"
