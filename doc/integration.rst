@@ -1,0 +1,457 @@
+Integration Notes
+=================
+
+``cru_chip`` is a single die of 2,390 x 2,390 um in IHP SG13G2. A ring of the
+kit's I/O cells holds its 81 pads, 65 for signals and 16 for supplies. Each
+pad has a 70 x 70 um bond pad (the kit's ``bondpad_70x70``) on its outer edge,
+and the kit's seal ring surrounds the whole. The core runs from a 1.2 V supply
+and the I/O cells from 3.3 V. The behaviour at the pins is given in the
+Interface manual, and the internal organisation in the Specification. These
+notes give what a board and a package need from the die.
+
+Figures measured on the layout change with every sign-off run, so each one
+below names its run. Most come from ``make signoff`` on a clean checkout of
+commit 9797269, which is called the sign-off run of 9797269 below.
+
+Die and pad ring
+----------------
+
+Coordinates are in um from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - item
+     - extent
+     - source
+   * - die
+     - (0, 0) to (2390, 2390)
+     - Specification, Floorplan
+   * - seal ring
+     - 25 to 36.4 um in from each die edge
+     - seal ring GDS of the sign-off run of 9797269
+   * - bond pads
+     - 70 to 140 um in from the edge, centres 105 um in, each centred on its
+       I/O cell
+     - final DEF of the sign-off run of 9797269
+   * - I/O cells and corner cells
+     - 140 to 320 um in from the edge
+     - Specification, Floorplan
+   * - core supply ring
+     - 320 to 355 um in from the edge
+     - Specification, Floorplan
+   * - core
+     - (355.20, 355.32) to (2034.80, 2034.68)
+     - Specification, Floorplan
+   * - keep-out
+     - (1734.72, 1733.64) to (2034.72, 2033.64)
+     - final DEF of the sign-off run of 9797269
+
+The keep-out holds no cell, signal wire, fill or TopMetal1 shape. Only the
+TopMetal2 supply straps cross it (Specification, Macro placement).
+
+The pads of a side are spread evenly over the 1,750 um between its two corner
+cells, so the pitch follows the number of pads on the side. The order of the
+pads and the centre of every bond pad are listed in the Pinout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 28 12
+
+   * - side
+     - pads
+     - signal pads
+     - supply pads
+     - pitch
+   * - west
+     - 21
+     - ``lin_data[16:0]``
+     - 2 VDD, 2 VSS
+     - 83 um
+   * - north
+     - 20
+     - ``lin_clk``, ``lin_valid``, ``lin_frame``, ``lin_data[29:17]``
+     - VDD, VSS, IOVDD, IOVSS
+     - 87 um
+   * - east
+     - 21
+     - ``lout_z[15:0]``, ``lout_clk``, ``lout_valid``, ``lout_frame``
+     - IOVDD, IOVSS
+     - 83 um
+   * - south
+     - 19
+     - JTAG, SPI, ``rst_n``, ``clk``, ``test_mode``, ``irq``
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - 91 um
+
+Pitches are read from the final DEF of the sign-off run of 9797269.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 25 45
+
+   * - net
+     - nominal
+     - pads
+     - sides
+     - carries
+   * - VDD
+     - 1.2 V
+     - 5
+     - west 2, north 1, south 2
+     - standard cells, the 11 SRAMs (``VDD!`` and ``VDDARRAY!``) and the core
+       side of every I/O cell
+   * - VSS
+     - 0 V
+     - 5
+     - west 2, north 1, south 2
+     - return of VDD
+   * - IOVDD
+     - 3.3 V
+     - 3
+     - north, east, south
+     - the I/O cells' drivers and receivers
+   * - IOVSS
+     - 0 V
+     - 3
+     - north, east, south
+     - return of IOVDD
+
+Every VDD and VSS pad has its own strap, up to 30 um wide, from its rail to
+the core ring of its net, ten straps in all. The VDD straps run on TopMetal2.
+The VSS straps run on TopMetal2 on the west side and on TopMetal1 on the north
+and south sides, where they pass under the outer VDD ring. IOVDD and IOVSS
+feed only the pad ring's I/O rails, which the abutting I/O cells, fillers and
+corners carry round the die. The east side has an I/O pair and no core pair,
+because its 19 output drivers switch together (Specification, Pads by side).
+
+All 16 supply pads must be bonded. The IR drop figures below assume that the
+five VDD and five VSS pads all feed the grid.
+
+Sign-off times the chip at three corners, and the board must keep the
+supplies and the temperature inside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - VDD
+     - IOVDD
+     - temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 °C
+   * - typical
+     - 1.20 V
+     - 3.3 V
+     - 25 °C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 °C
+
+Board requirements
+------------------
+
+Loads and inputs
+~~~~~~~~~~~~~~~~
+
+All 22 outputs, ``lout_clk``, ``jtag_tdo``, ``spi_miso`` and ``irq``
+included, use the kit's 30 mA output cell and are timed into 10 pF each. That
+load is above the cell's Liberty limit of 2.6 pF but inside its delay tables
+(Specification, Timing), and a larger board load was not timed. Into 10 pF the
+edge at the bond pad takes 1.909 ns at the slow corner (sign-off run of
+9797269).
+
+Inputs are timed as driven by the kit's ``sg13g2_buf_4`` at each pin, so a
+slow board edge adds delay that was not analysed. The input cells have no pull
+resistors, and every input must be driven or tied. ``test_mode`` must be held
+low except on a tester, since the functional and BIST modes are timed with it
+low. ``jtag_trst_n`` needs a pull-down, as described under Resets and
+power-up.
+
+Clocks
+~~~~~~
+
+All inputs are sampled on the rising edge of their clock. The three input
+clocks are asynchronous to each other in operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - pin
+     - clock
+     - frequency
+     - use
+   * - ``clk``
+     - ``clk_core``
+     - 140 MHz (7.142 ns)
+     - core pipeline, SPI oversampling, registers, BIST and the SRAMs' core
+       ports
+   * - ``lin_clk``
+     - ``clk_link``
+     - 100 MHz (10 ns)
+     - link receiver, the input FIFO's write port and the link output flops
+   * - ``lout_clk``
+     - ``clk_link_out``
+     - 100 MHz
+     - output, ``lin_clk`` forwarded from the link transmitter's branch of
+       the clock tree
+   * - ``jtag_tck``
+     - ``clk_tck``
+     - at most 10 MHz (100 ns)
+     - TAP only, ``jtag_tdo`` changes on the falling edge
+   * - ``clk`` and ``lin_clk``, scan shift
+     - both
+     - 25 MHz (40 ns)
+     - driven in phase by the tester
+   * - ``clk`` or ``lin_clk``, scan capture
+     - one of the two
+     - 50 MHz (20 ns)
+     - only one clock is pulsed in each capture cycle (Scan Hand-off, Capture)
+
+The constraints carry 0.2 ns of setup and 0.05 ns of hold uncertainty on every
+clock. The jitter of the board's clock sources must fit inside it.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The constraints time every interface at the chip's pins against the clock at
+its own pin. Board skew between a clock and its data must fit inside these
+windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - pins
+     - constraint
+     - requirement at the pins
+   * - ``lin_data``, ``lin_valid``, ``lin_frame``
+     - input delay 1.0 ns min, 4.5 ns max, against rising ``lin_clk``
+     - the sender changes them no earlier than 1.0 ns and settles them no
+       later than 4.5 ns after each rising edge of ``lin_clk``, which gives
+       the chip 5.5 ns of setup and 1.0 ns of hold
+   * - ``lout_z``, ``lout_valid``, ``lout_frame``
+     - output delay 5.0 ns max, 1.0 ns min, against rising ``lout_clk``
+     - the chip settles each output at least 5.0 ns before the next rising
+       edge of ``lout_clk``, and changes it no earlier than 1.0 ns before the
+       rising edge of its own cycle
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - input delay 0 to 40 ns against rising ``jtag_tck``
+     - the board changes them no earlier than a rising edge of ``jtag_tck``
+       and settles them within 40 ns after it
+   * - ``jtag_tdo``
+     - output delay 40 ns max, 0 min, against rising ``jtag_tck``
+     - valid at least 40 ns before the rising edge that samples it
+   * - ``irq``, ``spi_miso``
+     - at most 10 ns after rising ``clk``
+     - the host samples them without reference to ``clk``
+   * - ``rst_n``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - asynchronous, through two-flop synchronizers
+     - as in the Interface manual, sections Resets and SPI
+
+The output window of the link therefore runs from 5.0 ns to 1.0 ns before each
+rising edge of ``lout_clk`` at the pins. A host register clocked directly by
+that edge has no hold guaranteed. The board or the host's input path must
+delay the link outputs against ``lout_clk`` by at least 1.0 ns plus the host's
+hold time, and by at most 5.0 ns less its setup time, trace skew included. In
+the sign-off run of 9797269 the link outputs changed up to about 0.3 ns before
+the rising edge of ``lout_clk`` at the pins (output hold slack +0.687 ns
+against the 1.0 ns bound, fast corner), and ``lout_clk`` followed ``lin_clk``
+at the pins by about 3 ns at the fast corner and 7 ns at the slow corner. The
+host must therefore clock the link outputs with ``lout_clk``, not with
+``lin_clk``.
+
+Pacing of the sender
+~~~~~~~~~~~~~~~~~~~~
+
+The chip is built with one lane, so the core spends two cycles on every beat
+and drains 70 M beats a second against 100 M link cycles a second. The sender must keep
+``lin_valid`` high for at most 70% of a profile's cycles and spread the beats
+evenly, as the stress workload does with 7 beats in every 10 cycles. The
+256-beat input FIFO absorbs only short bunching. While ``lin_valid`` stays
+high the backlog grows by 0.3 beat a cycle, so at best about 850 back-to-back
+beats fill the FIFO from empty, and a beat that finds it full is dropped
+(Interface manual, Input link). The sustained profile rate is given in the
+Interface manual, Throughput. ``FIFO_PEAK`` and ``OVERFLOW_COUNT`` show the
+margin that a board actually has.
+
+Resets and power-up
+~~~~~~~~~~~~~~~~~~~
+
+The TAP is reset only by ``jtag_trst_n`` and by its own Test-Logic-Reset
+state, and ``rst_n`` does not reach its controller. The board must therefore
+assert TRST at power-up. The order is:
+
+#. Hold ``jtag_trst_n`` low from power-up through a pull-down resistor, until
+   ``jtag_tck`` runs and a JTAG master drives the pin. A board that never uses
+   JTAG keeps it low.
+#. Hold ``rst_n`` low while the supplies rise, and keep it low for at least
+   its minimum length (Interface manual, Resets) with ``clk`` and ``lin_clk``
+   running, as the gate-level power-up run does. Each domain leaves reset on
+   its own clock, through its reset synchronizer.
+#. Hold ``test_mode`` low.
+#. After ``rst_n`` rises, wait for BUFFERS_READY, then clear or load the grid
+   before setting RUN (Interface manual, Control).
+
+A board that resets the TAP with ``jtag_tms`` high instead of TRST must assert
+``rst_n`` after that reset (Interface manual, Resets). The order of VDD and
+IOVDD at power-up was not analysed.
+
+Power
+-----
+
+Power is reported for the stress workload in the ``func`` mode at the
+typical corner, with activity from the testbench's workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - figure
+     - value
+     - run
+   * - total power, stress workload
+     - 56.5 mW
+     - sign-off power check, sign-off run of 9797269
+   * - clock trees
+     - 12.5 mW
+     - sign-off power check, sign-off run of 9797269
+   * - pads
+     - 16.7 mW
+     - sign-off power check, sign-off run of 9797269
+   * - leakage
+     - 0.01 mW
+     - sign-off power check, sign-off run of 9797269
+   * - static IR drop at 1.0 times the workload's power, fed at the ten core
+       supply pads, limit 1.6%
+     - VDD 0.196% (2.36 mV), VSS 0.167% (2.0 mV)
+     - sign-off IR check, sign-off run of 9797269
+   * - static IR drop at 1.25 times (70.7 mW on the core grid), limit 2%
+     - VDD 0.424% (5.09 mV), VSS 0.321% (3.85 mV)
+     - ``make final-ir`` in the sign-off run of 9797269
+
+The activity comes from a run without cell delays, so glitch power is left
+out. The 1.25 times analysis puts the pads' power on the core grid as well.
+Neither IR analysis includes the pads' own current or looks at IOVDD and
+IOVSS, and no dynamic drop was analysed.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views for the package and the board into the
+build folder (``BUILD``), from the final layout. ``make handoff-check`` reads
+every view back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - the whole chip with the kit's seal ring and the fill of Activ, poly and
+       Metal1 to Metal5
+   * - netlist
+     - the final netlist twice, with the physical cells (fill and tap cells,
+       the pad ring's corners and fillers, bond pads) and without them
+   * - LEF
+     - an abstract of the chip, its outline and pins
+   * - Liberty
+     - timing models of the chip in the ``func`` mode at the slow, typical
+       and fast corners
+   * - SPEF
+     - the final layout's parasitics, one file for each extraction corner
+   * - SDC
+     - the constraints of each mode (``func``, ``bist``, ``shift``,
+       ``capture``) as the timer reads them, beside the source constraints
+
+The SPEF is extracted before the GDS is filled, so it leaves out the fill's
+capacitance. The views are built from whatever final layout the build folder
+holds, and no layout has yet been signed off.
+
+Not signed off and not checked
+------------------------------
+
+``make signoff`` on a clean checkout of commit 9797269 ended with SIGNOFF OPEN,
+26 checks passed and three items open. The chip is therefore not signed off.
+These items are open or were not checked:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - item
+     - state
+     - reason
+   * - cycles per profile
+     - open
+     - The locked goal of 1,500 cycles states the two-lane budget. The chip
+       is built with one lane and reads 2,067 against the 3,000 that the
+       requirements give one lane (Specification, Lane count).
+   * - sign-off electrical check at the bond pads
+     - open, tool
+     - The check judges the output pads' bond pads against its default slew
+       of 1.2 ns (1.909 ns into 10 pF at the slow corner) and refuses to list
+       them as board-facing. ``make final-pad-slew`` stands in and holds each
+       output pad's load and slews inside its Liberty tables at every corner.
+   * - sign-off routing check, top layer
+     - open, tool
+     - The check counts the 65 signal ports, drawn as bond pads on TopMetal2,
+       as nets above Metal5. ``make final-check`` finds no signal wire above
+       Metal5.
+   * - electromigration
+     - not checked
+     - No electromigration check has been run on the supply straps, the core
+       ring or the pad ring's rails.
+   * - fill and timing
+     - not checked
+     - Extraction runs before the GDS is filled, so neither the timing nor
+       the SPEF sees the fill.
+   * - I/O supplies
+     - not checked
+     - The IR analyses leave out the pads' current and do not analyse IOVDD
+       and IOVSS, so the drop and ground bounce of the I/O ring under the 19
+       link outputs switching together are unknown.
+   * - fill density
+     - passed, thin margin
+     - Sign-off's density check read Activ at 36.86% and Metal2 at 38.52%
+       against a minimum of 35% (sign-off run of 9797269), so a change of the
+       layout or the fill can push them under.
+   * - TAP reset by TMS
+     - design hazard
+     - A TAP that powers up in the instruction path can pass Update-IR on its
+       way to Test-Logic-Reset and load a random instruction for a few TCK
+       cycles. In four-state simulation the TAP stays unknown in that case,
+       so the hazard could not be simulated. The design is unchanged, and the TRST
+       pull-down and the reset order above avoid the case.
+   * - surviving mutants
+     - 5 not caught
+     - The sign-off mutation run caught 29 of 30 mutants and 16 of 20 in
+       control logic. Each survivor is listed with the reason that no bench
+       run sees it in the run record Mutants.
+   * - antenna
+     - partly checked
+     - Sign-off could not check the inputs of the bond pads and the output
+       cells, whose LEF lacks their gate area, and the kit's antenna deck in
+       its stricter form was not run.
+   * - gate-level timing
+     - not run
+     - The gate-level runs of the final netlist (BIST through the TAP and
+       power-up with ``rst_n`` alone) have no timing.
+   * - pad timing of the flow
+     - unexplained
+     - The flow's own timing reports read the pads slower than sign-off (about
+       2.3 ns against 1 ns through a ``lin_data`` input pad), and the cause
+       was not found. The figures here are sign-off's.
+   * - board timing
+     - not analysed
+     - The link, JTAG and SPI timing was checked only at the chip's pins
+       against the constraints, not with a host's receiver or board traces.
