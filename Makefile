@@ -28,10 +28,11 @@ FLOW_ARGUMENTS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW = $(MAKE) $(FLOW_ARGUMENTS) DESIGN_CONFIG=$(FLOW_CONFIG)
 LATE_FLOW = $(MAKE) $(FLOW_ARGUMENTS) DESIGN_CONFIG=$(LATE_CONFIG)
 
-FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl)) flow/scan/scan_swap.tcl flow/report/export.tcl
+FLOORPLAN_SCRIPTS := $(sort $(wildcard flow/floorplan/*.tcl)) flow/floorplan/bondpad_lef.py flow/scan/scan_swap.tcl \
+  flow/report/export.tcl
 PLACE_SCRIPTS := flow/scan/scan_stitch.tcl flow/report/export.tcl flow/report/timing.tcl flow/report/checks.tcl $(wildcard constraints/*)
 CTS_SCRIPTS := flow/route.mk flow/layout.sdc $(wildcard flow/cts/*.tcl) flow/report/export.tcl \
-  flow/report/tree_timing.tcl $(wildcard constraints/*)
+  flow/report/tree_timing.tcl flow/report/clock_tree.tcl flow/clock.mk $(wildcard constraints/*)
 ROUTE_SCRIPTS := flow/route.mk $(wildcard flow/route/*.tcl) tools/routed_repair.tcl flow/report/export.tcl flow/report/tree_timing.tcl
 FINISH_SCRIPTS := flow/route.mk flow/report/routed_checks.tcl flow/report/tree_timing.tcl flow/finish/fill.py
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -44,7 +45,8 @@ all: place
 
 # The whole sign-off of the routed layout, then the project's own checks of it. Every own check
 # runs even when sign-off or another check fails, and any failure fails the target.
-FINAL_CHECKS := final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew
+FINAL_CHECKS := final-check final-keepout final-pinout final-scan-check final-scan-sim final-gate final-ir final-hold-area \
+  final-pad-slew final-clock-tree final-em final-fill-timing handoff-check
 
 SIGNOFF_ARGS ?=
 
@@ -77,6 +79,7 @@ ci-early: place
 # and a scan shift through the placed netlist
 ci-flow: place check $(SCAN_CHAINS)
 	diff doc/scan_chains.txt $(SCAN_CHAINS)
+	diff doc/pinout.txt $(PINOUT)
 	$(MAKE) --no-print-directory scan-sim
 
 synth: $(STAMPS)/synth.done
@@ -233,6 +236,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(LATE_FLOW) do-cts
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=4_cts RUN_LOG_NAME_STEM=4_cts_export
 	$(call tree_timing,4_cts,placement)
+	$(call clock_tree,4_cts,placement,func,slow fast)
 	cat $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc | sha256sum > $@
 
 # Global routing is judged before the detailed route starts. The router writes the congestion
@@ -272,3 +276,7 @@ FORCE:
 include tools/equiv.mk
 include tools/scan.mk
 include tools/gate.mk
+include flow/clock.mk
+include flow/power.mk
+include flow/handoff.mk
+include flow/tester.mk

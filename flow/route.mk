@@ -4,8 +4,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # synthesis, floorplan and placement, so that a change here reruns no stage up to placement.
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clusters of 8 keep the fanout limit. The builder spaces the tree's cells by itself, and the
+# memories' early clock is built as skew (specification, Clock trees).
+export CTS_ARGS = -sink_clustering_size 8 -latency_as_skew
+export PRE_CTS_TCL = $(FLOW_DIR)/cts/sram_clock.tcl
+export SRAM_CLOCK_EARLY = 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts/repair.tcl
 export LAYOUT_SDC_FILE = $(FLOW_DIR)/layout.sdc

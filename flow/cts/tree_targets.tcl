@@ -1,0 +1,20 @@
+# Limits derived in the specification's Clock trees section. Insertion delays and skews are in ns
+# over the registers (flops and lockup latches); the SRAM window is the memories' clock pins less
+# the least insertion delay of the clock's registers.
+set tree_targets {
+  clk_core {
+    slow {register_latency 2.00 register_skew 0.25 all_latency 2.00 all_skew 0.80 sram_window {-0.75 -0.20}}
+    typ {register_latency 1.40 register_skew 0.25 all_latency 1.40 all_skew 0.65 sram_window {-0.55 -0.10}}
+    fast {register_latency 1.00 register_skew 0.25 all_latency 1.00 all_skew 0.50 sram_window {-0.40 -0.05}}
+  }
+  clk_link {
+    slow {register_latency 2.00 register_skew 0.20 all_latency 2.00 all_skew 1.00 sram_window {-1.00 0.05}}
+    typ {register_latency 1.40 register_skew 0.20 all_latency 1.40 all_skew 0.75 sram_window {-0.75 0.05}}
+    fast {register_latency 1.00 register_skew 0.20 all_latency 1.00 all_skew 0.55 sram_window {-0.55 0.05}}
+  }
+  clk_tck {
+    slow {register_latency 2.00 register_skew 0.10}
+    typ {register_latency 1.40 register_skew 0.10}
+    fast {register_latency 1.00 register_skew 0.10}
+  }
+}
