@@ -412,6 +412,191 @@ between macros are fed from the TopMetal1 straps over them. TopMetal2 lines
 wider than 5 um keep 5 um from neighbours that run beside them for over 50 um.
 Signals route on Metal1 to Metal5.
 
+Current density
+~~~~~~~~~~~~~~~
+
+The supply grid, the straps and the supply pads are held to the DC current
+limits of the technology LEF (``DCCURRENTDENSITY``, average). The LEF states
+no temperature. The kit's process specification (SG13G2 Process
+Specification, Maximum Current Densities) gives the same values for 11 years of
+operation at 105 °C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2 to Metal5
+     - 2 mA per um of width
+   * - TopMetal1
+     - 15 mA per um of width
+   * - TopMetal2
+     - 16 mA per um of width
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+   * - TopVia2
+     - 10 mA per cut
+
+The kit states no rated current for the supply pads (``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``) in the I/O library's documents, Liberty or LEF. A supply
+pad is therefore held to its supply pin where it meets the bond pad, 70 um of
+TopMetal2, which allows 1,120 mA.
+
+The load is 1.25 times the stress workload's power, as for the IR drop. The
+cells' powers and the pad ring rails are those of the IR drop analysis, with
+70.7 mW on the core grid, which is 58.9 mA on each rail at 1.2 V. The grid is
+fed at the bond pads of the supply pads, and a pad's current is the current
+that leaves its cell. A strap's current is measured across its middle.
+The rest of a pad's current runs along the pad ring rails to the other pad
+cells, which join the ring. The figures come from the final layout of commit
+3c8af87 (run records, Metal fill timing and current density).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - side
+     - pad current
+     - strap
+     - strap current
+     - share of the strap's limit
+   * - ``u_pad_vdd_0``
+     - west
+     - 7.5 mA
+     - TopMetal2, 27 um
+     - 2.3 mA
+     - 0.5%
+   * - ``u_pad_vdd_1``
+     - west
+     - 12.0 mA
+     - TopMetal2, 27 um
+     - 3.3 mA
+     - 0.8%
+   * - ``u_pad_vdd_2``
+     - north
+     - 9.8 mA
+     - TopMetal2, 30 um
+     - 5.3 mA
+     - 1.1%
+   * - ``u_pad_vdd_3``
+     - south
+     - 12.6 mA
+     - TopMetal2, 30 um
+     - 11.7 mA
+     - 2.4%
+   * - ``u_pad_vdd_4``
+     - south
+     - 17.0 mA
+     - TopMetal2, 30 um
+     - 12.9 mA
+     - 2.7%
+   * - ``u_pad_vss_0``
+     - west
+     - 10.1 mA
+     - TopMetal2, 13.3 and 13.7 um
+     - 2.5 and 1.6 mA
+     - 1.2%
+   * - ``u_pad_vss_1``
+     - west
+     - 14.0 mA
+     - TopMetal2, 13.3 and 13.7 um
+     - 3.7 and 2.1 mA
+     - 1.7%
+   * - ``u_pad_vss_2``
+     - north
+     - 9.1 mA
+     - TopMetal1, 30 um
+     - 4.4 mA
+     - 1.0%
+   * - ``u_pad_vss_3``
+     - south
+     - 10.5 mA
+     - TopMetal1, 28.1 um
+     - 9.8 mA
+     - 2.3%
+   * - ``u_pad_vss_4``
+     - south
+     - 15.3 mA
+     - TopMetal1, 30 um
+     - 10.3 mA
+     - 2.3%
+
+The largest pad current, 17.0 mA, is 1.5% of the pad's 1,120 mA. The
+analyzer does not tell how many cuts a via piece of its model stands for, so
+each is taken as one cut. This overstates the current per cut, since a via
+stack from a TopMetal1 strap to a Metal1 rail has 7 cuts on each of Via1 to
+Via4 and 3 on TopVia1. The worst via pieces are then at 27% of a cut's limit
+(0.107 mA on Via4, at a memory's supply pins), 20% on Via1 to Via3 and TopVia1
+and 23% on TopVia2 (2.27 mA). The worst wire is at 7.4% of its limit (0.30 mA
+in a 2 um Metal5 strap over a memory), and the core ring carries at most 8.3 mA
+in 10 um of TopMetal2 (5.2%). No figure comes within half of its limit.
+``make final-em`` measures every pad, strap, wire and via piece of both rails on
+the final layout and fails where one exceeds its limit.
+
+Metal fill and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The metal fill is drawn into the GDS after extraction, so neither the flow's
+parasitics nor sign-off's own extraction from the DEF see it. The extractor
+counts fill shapes in the layout database as grounded metal: the ground
+capacitance of the wires beside, above and below them grows, and the couplings
+between signal nets stay as they are. This is the fill's worst case for setup.
+``make final-fill-timing`` reads the fill squares of the final GDS into the
+database, extracts again, and times every mode with and without the fill,
+setup at the slow corner and hold at the fast corner. Slack with the fill must
+not be negative. Paths from an input or to an output pass a pad, where the
+flow's timing is known to differ from sign-off's, so they are reported apart
+from the paths between registers and memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - squares, um
+     - pitch, um
+     - space to drawn metal, um
+     - fill area
+     - wire capacitance added by this layer's fill alone
+   * - Metal1
+     - 3.3 and 1.05
+     - 3.75 and 1.5
+     - 0.45
+     - 0.99 mm2
+     - 0.16 pF
+   * - Metal2
+     - 3.3 and 1.05
+     - 3.75 and 1.5
+     - 0.45
+     - 1.14 mm2
+     - 0.58 pF
+   * - Metal3
+     - 3.0 and 1.0
+     - 3.75 and 1.5
+     - 0.5
+     - 0.92 mm2
+     - 0.91 pF
+   * - Metal4
+     - 3.0 and 1.0
+     - 3.75 and 1.5
+     - 0.5
+     - 1.02 mm2
+     - 2.83 pF
+   * - Metal5
+     - 3.0 and 1.0
+     - 3.75 and 1.5
+     - 0.5
+     - 1.06 mm2
+     - 2.52 pF
+
+With all five layers filled the signal nets gain 9.55 pF on 447.7 pF (2.1%).
+The median net gains 1.6%, one net in a hundred more than 15%, and the worst
+33%. The front-end fill of Activ and poly is left out, since the extraction
+rules hold no conductor below Metal1.
+
 Budgets
 -------
 
