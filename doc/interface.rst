@@ -185,7 +185,12 @@ bin 0. Every bin is sent with ``lout_valid`` high, empty ones included, so the
 host counts bins by ``lout_valid`` alone. ``lout_valid`` can be low between
 bins. Profiles are sent in the order in which they were closed. Outputs change
 after the rising edge of ``lin_clk`` and are meant to be taken by the host on
-the next rising edge of ``lout_clk``.
+the next rising edge of ``lout_clk``. At the pins they are valid at least
+5.0 ns before that edge, and they may change as early as 1.0 ns before the
+previous edge of ``lout_clk``, since data and clock leave through matching
+pads of one clock branch. A host register clocked straight from ``lout_clk``
+therefore needs a hold time below -1.0 ns. A board delay on the data lines or a
+delayed sampling clock provides it (Integration Notes, Board requirements).
 
 A profile is sent only after it has closed. A profile that is closed while
 both profile buffers are busy waits, and the input backs up into the 256-beat

@@ -347,7 +347,7 @@ Pads by side
      - supply pads
    * - west
      - ``lin_data[16:0]``
-     - VDD, VSS, IOVDD, IOVSS
+     - 2 VDD, 2 VSS
    * - north
      - ``lin_data[29:17]``, ``lin_clk``, ``lin_valid``, ``lin_frame``
      - VDD, VSS, IOVDD, IOVSS
@@ -356,7 +356,7 @@ Pads by side
      - IOVDD, IOVSS
    * - south
      - ``clk``, ``rst_n``, SPI, JTAG, ``test_mode``, ``irq``
-     - 3 VDD, 3 VSS
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
 
 The east side carries an I/O supply pair among the 19 link outputs, because
 sixteen 30 mA drivers switching into 10 pF together draw up to about 480 mA,
@@ -695,6 +695,89 @@ matching pads from the same clock branch. A 10 pF board load is above the
 output pads' Liberty maximum capacitance of 2.6 pF for the 30 mA cell, but
 inside their delay tables, so the pads' board-facing pins are held to the
 tables' range instead.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock enters through its input pad and is buffered from there to its
+sinks. The Liberty fanout limit of 8 holds on the clock nets too, so a tree of
+N sinks has at least ceil(log8 N) levels of cells below the pad. The trees
+are built at the slow corner with the leaf slew that the libraries give (about
+84 ps at the registers), and the tree builder chooses the spacing of its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - where
+     - least levels
+   * - ``clk_core``
+     - 5,089 registers (6 lockup latches among them) and 23 memory clock pins
+     - the whole core, 1,680 um square, pad on the south side 1,200 um from
+       its middle
+     - 5
+   * - ``clk_link``
+     - 116 registers (3 lockup latches), the input FIFO's write clock and the
+       ``lout_clk`` pad
+     - the receiver and FIFO in the north-west, the transmitter on the east
+       side, pad on the north side
+     - 3
+   * - ``clk_tck``
+     - 120 registers of the TAP, 7 of them on the falling edge
+     - the south-west, pad on the south side
+     - 3
+
+A level costs 100 to 150 ps at the slow corner and the input pad about 0.44
+ns, so the ``clk_core`` tree with a trunk of two or three cells to the middle
+of the core needs about 1.5 ns. The target leaves a third on top for
+routing. With 5% OCV early and late, each ns of latency that launch and
+capture do not share costs about 0.1 ns of margin, and the registers' skew
+costs hold margin directly, so skew is held to 0.25 ns on ``clk_core``, about
+3.5% of its period, and tighter on the smaller trees.
+
+The memories are clocked early on purpose. A read takes 5.26 ns from the clock
+to the data out at the slow corner and goes straight into flops, which leaves
+about 0.7 ns of the 7.142 ns period once uncertainty, setup and the flops'
+input logic are counted. The address and write data paths into the memories
+have more than 5 ns to spare and their hold is the hardest in the design (up to
+1.08 ns at the slow corner). The tree therefore clocks the 23 memory pins of
+``clk_core`` 0.5 ns ahead of their registers as asked, which the tree builds as
+0.3 to 0.4 ns at the slow corner, and both the read path and the hold into the
+memories gain that much. The input FIFO's write clock on ``clk_link`` is not
+balanced, because its data arrive from link registers with the 10 ns link
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - register insertion delay
+     - register skew
+     - memory pins against the registers' least insertion delay
+   * - ``clk_core``
+     - slow, typical, fast
+     - 2.00, 1.40, 1.00 ns at most
+     - 0.25 ns at most
+     - 0.20 to 0.75 ns earlier at the slow corner, 0.10 to 0.55 at the
+       typical and 0.05 to 0.40 at the fast
+   * - ``clk_link``
+     - slow, typical, fast
+     - 2.00, 1.40, 1.00 ns at most
+     - 0.20 ns at most
+     - at most 0.05 ns later
+   * - ``clk_tck``
+     - slow, typical, fast
+     - 2.00, 1.40, 1.00 ns at most
+     - 0.10 ns at most
+     - none
+
+The typical and fast limits scale the slow corner's by the ratio of the cells'
+delays (0.7 and 0.5). ``make cts`` holds the tree to these limits on
+placement parasitics before routing (func mode, slow and fast corners), and
+``make final-clock-tree`` on the final layout in every mode at the slow,
+typical and fast corners. Both fail where a figure misses its limit.
 
 Cell budget
 ~~~~~~~~~~~
