@@ -63,6 +63,7 @@ module tb_cru_chip;
   localparam int NODES = 2048;
   localparam int MEMORIES = 11;
   localparam logic [14:0] NO_PEAK = 15'h7FFF;
+  localparam logic [29:0] EMPTY_BEAT = {NO_PEAK, NO_PEAK};
 
   localparam realtime LIN_HALF_PERIOD = 5.0;
   localparam realtime LINK_DRIVE_DELAY = 2.0;
@@ -590,8 +591,9 @@ module tb_cru_chip;
     while (sent_beats < target) @(posedge lin_clk_drive);
   endtask
 
-  // link receiver, bins taken on the rising edge of lout_clk
-  typedef enum int {RX_IGNORE, RX_NONE, RX_CHECK} receive_mode_t;
+  // link receiver, bins taken on the rising edge of lout_clk; RX_SYNC skips bins up to the next
+  // lout_frame and checks from there
+  typedef enum int {RX_IGNORE, RX_NONE, RX_CHECK, RX_SYNC} receive_mode_t;
   receive_mode_t receive_mode = RX_IGNORE;
   logic [16:0] expect_queue[$];
   logic [16:0] optional_queue[$];
@@ -600,6 +602,7 @@ module tb_cru_chip;
   int received_bins = 0;
   int received_profiles = 0;
   int receive_position = 0;
+  int link_bins = 0;
   realtime last_bin_time = 0;
 
   clocking link_cb @(posedge lout_clk);
@@ -631,6 +634,10 @@ module tb_cru_chip;
     if (receive_mode == RX_IGNORE) return;
     if ($isunknown(link_cb.lout_valid)) fail("lout_valid is unknown");
     if (link_cb.lout_valid !== 1'b1) return;
+    if (receive_mode == RX_SYNC) begin
+      if (link_cb.lout_frame !== 1'b1) return;
+      receive_mode = RX_CHECK;
+    end
     seen = {link_cb.lout_frame, link_cb.lout_z};
     if (receive_mode == RX_NONE)
       fail($sformatf("unexpected bin (frame %b, code %04h) while no output is allowed", seen[16],
@@ -665,6 +672,7 @@ module tb_cru_chip;
   initial begin
     forever begin
       @(link_cb);
+      if (link_cb.lout_valid === 1'b1) link_bins++;
       receive_bin();
     end
   end
@@ -686,6 +694,17 @@ module tb_cru_chip;
       if ($realtime - start > limit)
         fail($sformatf("%s: %0d expected bins not received", what, expect_queue.size() + optional_queue.size()));
       #1000;
+    end
+  endtask
+
+  // every bin on the link counts, whatever the receive mode
+  task automatic wait_link_bins(input int target, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (link_bins < target) begin
+      if ($realtime - start > limit)
+        fail($sformatf("%s: %0d of %0d bins on the link", what, link_bins, target));
+      #100;
     end
   endtask
 
@@ -1161,6 +1180,13 @@ module tb_cru_chip;
       note($sformatf("FIFO_PEAK %0d of 256 beats", value));
       if ($isunknown(value) || value > 256) fail($sformatf("FIFO_PEAK reads %0d", value));
     end
+    // line 13, where given, is the least FIFO_PEAK that shows the case's output waits took place
+    if (case_info[13][16] == 1'b0) begin
+      spi_read(FIFO_PEAK, value);
+      note($sformatf("FIFO_PEAK %0d of 256 beats, at least %0d expected", value, case_info[13][15:0]));
+      if ($isunknown(value) || value < case_info[13][15:0] || value > 256)
+        fail($sformatf("FIFO_PEAK reads %0d, expected %0d to 256", value, case_info[13][15:0]));
+    end
     if (test_name == "workload" || test_name == "backlog")
       if (counter[5] !== 0) fail($sformatf("OVERFLOW_COUNT reads %0d, no beat may be dropped", counter[5]));
     if (case_info[10] != 16'hFFFF) begin
@@ -1337,6 +1363,38 @@ module tb_cru_chip;
     check_tally("full grid");
   endtask
 
+  // With SCAN_MODE active and test_mode low the memories stay idle, so a profile buffer sent in scan
+  // mode is not written back empty. Profile B waits behind the empty profile A and is sent whole in
+  // scan mode, and D, one empty beat that lands in B's buffer afterwards, must carry B's bins. An
+  // extra empty profile in pass 1 moves B from buffer 1 to buffer 0.
+  task automatic scan_mode_pass(input int pass, input int slot, input int count, input string what);
+    int start;
+    spi_write(CTRL, PIPE_RESET);
+    spi_write(CTRL, 0);
+    spi_write(CTRL, RUN);
+    receive_restart(RX_IGNORE);
+    start = link_bins;
+    for (int p = 0; p <= pass; p++) send_queue.push_back({2'b11, EMPTY_BEAT});
+    send_profile(slot, 0, count, 1'b1);
+    send_queue.push_back({2'b11, EMPTY_BEAT});
+    send_queue.push_back({2'b11, EMPTY_BEAT});
+    wait_sent();
+    #1000;
+
+    // B waits while A is sent, then goes out in scan mode; C follows it
+    wait_link_bins(start + BINS * pass + 1, 30_000.0, what);
+    load_instruction(IR_SCAN_MODE, what);
+    wait_link_bins(start + BINS * (pass + 2) + 1, 40_000.0, what);
+    load_instruction(IR_IDCODE, what);
+
+    // RUN = 0 closes D, which is sent after C
+    receive_restart(RX_SYNC);
+    expect_profile(slot);
+    spi_write(CTRL, 0);
+    wait_expected(50_000.0, what);
+    wait_quiet(5_000.0);
+  endtask
+
   // TAP instructions, memory test, rst_n and the TAP
   task automatic run_tap();
     int slots[$];
@@ -1455,6 +1513,14 @@ module tb_cru_chip;
     stream_and_check(slots, "profile with SCAN_MODE cancelled and test_mode high");
     check_tally("SCAN_MODE cancelled");
     test_mode_drive = 1'b0;
+
+    // profile buffers idle in scan mode
+    make_profile(6, 8, 1'b0);
+    for (int k = 200; k < BINS; k++) profile_beat[6][k] = EMPTY_BEAT;
+    remodel_profile(6);
+    tally_known = 1'b0;
+    for (int pass = 0; pass < 2; pass++)
+      scan_mode_pass(pass, 6, 200, $sformatf("buffer %0d sent in scan mode", 1 - pass));
   endtask
 
   // jtag_trst_n held high and tck still, only rst_n asserted

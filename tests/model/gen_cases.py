@@ -2,7 +2,7 @@
 import os
 import random
 
-from cru_model import (CYCLE_LIMIT, NO_PEAK, PROFILE_BEATS, Chip, Grid, estimate_fill,
+from cru_model import (CYCLE_LIMIT, EMPTY, NO_PEAK, PROFILE_BEATS, Chip, Grid, estimate_fill,
                        lane_rows, largest_window, second_cycle)
 
 # CASES_DIR lets a check write the cases elsewhere and compare them with the committed ones
@@ -14,6 +14,10 @@ LANES = 1
 PERIOD = 2142
 STRESS_LIMIT = 440
 BACKLOG_SHORT = 300
+AHEAD_BEATS = 100
+AHEAD_BIN = 256
+AHEAD_GAP = 2000
+AHEAD_FILL = 16
 FIFO_DEPTH = 256
 OVERHEAD = 24
 SUMMARY = []
@@ -123,7 +127,8 @@ def grouped(values):
     return ", ".join(f"{value} x{count}" if count > 1 else str(value) for value, count in groups)
 
 
-def emit(name, grid, registers, lines, chip=None, fill=None, skipped=(), notes=()):
+def emit(name, grid, registers, lines, chip=None, fill=None, skipped=(), waiting=(), fill_floor=None,
+         notes=()):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     if chip is None:
@@ -159,6 +164,8 @@ def emit(name, grid, registers, lines, chip=None, fill=None, skipped=(), notes=(
         sum(profile.second_cycles for profile in profiles),
         CYCLE_LIMIT[LANES],  # line 12, the profile cycle limit for LANES
     ]
+    if fill_floor is not None:
+        info.append(fill_floor)
     for item in skipped:
         info[item] = SKIP
 
@@ -166,7 +173,8 @@ def emit(name, grid, registers, lines, chip=None, fill=None, skipped=(), notes=(
     write(folder, "grid.hex", 16, nodes)
     write(folder, "beats.hex", 8, beats)
     write(folder, "bins.hex", 5, bins)
-    write(folder, "cycles.hex", 4, [profile.issue_cycles for profile in profiles])
+    write(folder, "cycles.hex", 4, [SKIP if number in waiting else profile.issue_cycles
+                                    for number, profile in enumerate(profiles)])
     write(folder, "info.hex", 4, info)
 
     print(f"{name}: {len(profiles)} profiles, {chip.peaks} peaks, {chip.points} valid points, "
@@ -392,24 +400,53 @@ def workload():
                 f"in any {PROFILE_BEATS} consecutive beats"])
 
 
+# Row cell 0 below the surface, with X placing column c in bin AHEAD_BIN + c and Z codes
+# below 2,048.
+def near_cells(grid, columns):
+    x_origin, x_scale, bin_shift = SURFACE_REGISTERS
+    for cy in (0, 1):
+        for cx in range(columns // 32 + 2):
+            x = x_origin + (((AHEAD_BIN + 32 * cx) << bin_shift) + x_scale - 1) // x_scale
+            z = 2000 + 800 * cx + 12000 * cy
+            grid.set(cx, cy, x, z)
+
+
 # Every beat takes two cycles with one lane, so full profiles at the sender's
 # rate close at least 1,463 lin_clk cycles apart while one is sent in 1,024.
 # B is cut short to close soon after A, so C is written behind A's transmitter.
+#
+# Three short profiles come first. The opening is sent at once, the spacer waits
+# in the other buffer, and the profile ahead is written behind the opening's
+# transmitter with its points well ahead of it. Its words wait for the
+# transmitter, and its tokens back up in the resampler's queue and then in the
+# input buffer, which otherwise never holds more than a few beats. The wait adds
+# to its profile cycles, which the model does not predict.
 def backlog():
     rng = random.Random(606)
     grid = surface_grid(4, 8)
     first = profile_lines(stress_rows(rng, 0, STRESS_LIMIT))
     second = profile_lines(stress_rows(rng, 0, 0))[:BACKLOG_SHORT]
     third = profile_lines(stress_rows(rng, STRESS_LIMIT, 0))
-    lines = pace(idle(8) + first + second + third) + idle(8)
+
+    near_cells(grid, 2 * AHEAD_BEATS)
+    opening = profile_lines(stress_rows(rng, 0, 0))[:8]
+    spacer = profile_lines([NO_PEAK] * 2)
+    ahead = profile_lines([rng.randint(0, 1023) for _ in range(2 * AHEAD_BEATS)])
+    lines = idle(8) + opening + spacer + ahead + idle(AHEAD_GAP)
+    lines = pace(lines + first + second + third) + idle(8)
 
     chip = Chip(grid, *SURFACE_REGISTERS, lanes=LANES)
     chip.run(lines)
-    assert [profile.conflicts for profile in chip.closed] == [STRESS_LIMIT, 0, STRESS_LIMIT]
-    assert chip.counters["SHORT_COUNT"] == 1
+    assert [profile.conflicts for profile in chip.closed] == [0, 0, 0, STRESS_LIMIT, 0, STRESS_LIMIT]
+    assert chip.counters["SHORT_COUNT"] == 4
+    waiting = chip.closed[2]
+    codes = [code for code in waiting.bins if code != EMPTY]
+    assert len(codes) > AHEAD_BEATS and max(codes) < 0x800
     starts = [index for index, (valid, frame, data) in enumerate(lines) if valid and frame]
-    emit("backlog", grid, SURFACE_REGISTERS, lines, chip=chip,
-         notes=[f"B closes {starts[2] - starts[1]} lin_clk cycles after A, which takes 1,024 to send"])
+    emit("backlog", grid, SURFACE_REGISTERS, lines, chip=chip, waiting=(2,), fill_floor=AHEAD_FILL,
+         notes=[f"B closes {starts[5] - starts[4]} lin_clk cycles after A, which takes 1,024 to send",
+                f"the profile ahead holds {len(codes)} bins from {waiting.bins.index(codes[0])} on, "
+                f"Z codes {min(codes):03X} to {max(codes):03X}"])
 
 
 if __name__ == "__main__":
