@@ -11,7 +11,8 @@ notes give what a board and a package need from the die.
 
 Figures measured on the layout change with every sign-off run, so each one
 below names its run. Most come from ``make signoff`` on a clean checkout of
-commit 9797269, which is called the sign-off run of 9797269 below.
+commit 2cd8722, the build of release 1.0, which is called the release run
+below.
 
 Die and pad ring
 ----------------
@@ -30,11 +31,11 @@ Coordinates are in um from the south-west corner of the die.
      - Specification, Floorplan
    * - seal ring
      - 25 to 36.4 um in from each die edge
-     - seal ring GDS of the sign-off run of 9797269
+     - seal ring GDS of the release run
    * - bond pads
      - 70 to 140 um in from the edge, centres 105 um in, each centred on its
        I/O cell
-     - final DEF of the sign-off run of 9797269
+     - final DEF of the release run
    * - I/O cells and corner cells
      - 140 to 320 um in from the edge
      - Specification, Floorplan
@@ -46,7 +47,7 @@ Coordinates are in um from the south-west corner of the die.
      - Specification, Floorplan
    * - keep-out
      - (1734.72, 1733.64) to (2034.72, 2033.64)
-     - final DEF of the sign-off run of 9797269
+     - final DEF of the release run
 
 The keep-out holds no cell, signal wire, fill or TopMetal1 shape. Only the
 TopMetal2 supply straps cross it (Specification, Macro placement).
@@ -85,7 +86,7 @@ pads and the centre of every bond pad are listed in the Pinout.
      - 2 VDD, 2 VSS, IOVDD, IOVSS
      - 91 um
 
-Pitches are read from the final DEF of the sign-off run of 9797269.
+Pitches are read from the final DEF of the release run.
 
 Supplies
 --------
@@ -165,8 +166,8 @@ All 22 outputs, ``lout_clk``, ``jtag_tdo``, ``spi_miso`` and ``irq``
 included, use the kit's 30 mA output cell and are timed into 10 pF each. That
 load is above the cell's Liberty limit of 2.6 pF but inside its delay tables
 (Specification, Timing), and a larger board load was not timed. Into 10 pF the
-edge at the bond pad takes 1.909 ns at the slow corner (sign-off run of
-9797269).
+edge at the bond pad takes 1.909 ns at the slow corner (release run), within the
+board-facing slew limit of 2.0 ns that the constraints set.
 
 Inputs are timed as driven by the kit's ``sg13g2_buf_4`` at each pin, so a
 slow board edge adds delay that was not analysed. The input cells have no pull
@@ -262,10 +263,10 @@ rising edge of ``lout_clk`` at the pins. A host register clocked directly by
 that edge has no hold guaranteed. The board or the host's input path must
 delay the link outputs against ``lout_clk`` by at least 1.0 ns plus the host's
 hold time, and by at most 5.0 ns less its setup time, trace skew included. In
-the sign-off run of 9797269 the link outputs changed up to about 0.3 ns before
-the rising edge of ``lout_clk`` at the pins (output hold slack +0.687 ns
-against the 1.0 ns bound, fast corner), and ``lout_clk`` followed ``lin_clk``
-at the pins by about 3 ns at the fast corner and 7 ns at the slow corner. The
+the release run the link outputs changed up to about 0.3 ns before the rising
+edge of ``lout_clk`` at the pins (output hold slack +0.697 ns against the
+1.0 ns bound, fast corner), and ``lout_clk`` followed ``lin_clk`` at the pins
+by the clock tree and the output pad's delay into 10 pF. The
 host must therefore clock the link outputs with ``lout_clk``, not with
 ``lin_clk``.
 
@@ -319,24 +320,24 @@ typical corner, with activity from the testbench's workload run.
      - value
      - run
    * - total power, stress workload
-     - 56.5 mW
-     - sign-off power check, sign-off run of 9797269
+     - 55.2 mW
+     - sign-off power check, release run
    * - clock trees
-     - 12.5 mW
-     - sign-off power check, sign-off run of 9797269
+     - 11.2 mW
+     - sign-off power check, release run
    * - pads
      - 16.7 mW
-     - sign-off power check, sign-off run of 9797269
+     - sign-off power check, release run
    * - leakage
      - 0.01 mW
-     - sign-off power check, sign-off run of 9797269
+     - sign-off power check, release run
    * - static IR drop at 1.0 times the workload's power, fed at the ten core
        supply pads, limit 1.6%
-     - VDD 0.196% (2.36 mV), VSS 0.167% (2.0 mV)
-     - sign-off IR check, sign-off run of 9797269
-   * - static IR drop at 1.25 times (70.7 mW on the core grid), limit 2%
-     - VDD 0.424% (5.09 mV), VSS 0.321% (3.85 mV)
-     - ``make final-ir`` in the sign-off run of 9797269
+     - VDD 0.194% (2.33 mV), VSS 0.161% (1.93 mV)
+     - sign-off IR check, release run
+   * - static IR drop at 1.25 times (69.0 mW on the core grid), limit 2%
+     - VDD 0.447% (5.37 mV), VSS 0.410% (4.92 mV)
+     - ``make final-ir`` in the release run
 
 The activity comes from a run without cell delays, so glitch power is left
 out. The 1.25 times analysis puts the pads' power on the core grid as well.
@@ -373,16 +374,22 @@ every view back.
      - the constraints of each mode (``func``, ``bist``, ``shift``,
        ``capture``) as the timer reads them, beside the source constraints
 
-The SPEF is extracted before the GDS is filled, so it leaves out the fill's
-capacitance. The views are built from whatever final layout the build folder
-holds, and no layout has yet been signed off.
+``make handoff`` writes them into ``build/handoff`` from the final layout in
+the build folder, and ``make handoff-check`` reads every view back against the
+kit's views. The SPEF is extracted before the GDS is filled, so it leaves out
+the fill's capacitance, which adds about 2% to the signal nets (specification,
+Metal fill and timing). The platform has one extraction rule set, so the slow
+and fast SPEF scale its capacitance by 1.12 and 0.88, as sign-off does. The
+Liberty models leave out the exceptions that name ``-through`` or ``-to``, so
+they are stricter than the constraints on ``rst_n``, the SPI inputs and the
+scan inputs.
 
 Not signed off and not checked
 ------------------------------
 
-``make signoff`` on a clean checkout of commit 9797269 ended with SIGNOFF OPEN,
-26 checks passed and three items open. The chip is therefore not signed off.
-These items are open or were not checked:
+``make signoff`` on a clean checkout of commit 2cd8722 ended with SIGNOFF OPEN,
+27 checks passed and one item open, a fault of the sign-off tool, and every
+own check passed. The chip is therefore not signed off. These items are open or were not checked:
 
 .. list-table::
    :header-rows: 1
@@ -391,30 +398,23 @@ These items are open or were not checked:
    * - item
      - state
      - reason
-   * - cycles per profile
-     - open
-     - The locked goal of 1,500 cycles states the two-lane budget. The chip
-       is built with one lane and reads 2,067 against the 3,000 that the
-       requirements give one lane (Specification, Lane count).
-   * - sign-off electrical check at the bond pads
-     - open, tool
-     - The check judges the output pads' bond pads against its default slew
-       of 1.2 ns (1.909 ns into 10 pF at the slow corner) and refuses to list
-       them as board-facing. ``make final-pad-slew`` stands in and holds each
-       output pad's load and slews inside its Liberty tables at every corner.
    * - sign-off routing check, top layer
      - open, tool
      - The check counts the 65 signal ports, drawn as bond pads on TopMetal2,
        as nets above Metal5. ``make final-check`` finds no signal wire above
        Metal5.
    * - electromigration
-     - not checked
-     - No electromigration check has been run on the supply straps, the core
-       ring or the pad ring's rails.
+     - DC supply only
+     - ``make final-em`` holds every supply pad, strap, wire and via of the
+       core grid to the technology LEF's average current limits at 1.25 times
+       the workload's power. Peak currents, signal wires and the pad cells'
+       own metal are not checked, and the kit states no rated current for a
+       supply pad.
    * - fill and timing
-     - not checked
-     - Extraction runs before the GDS is filled, so neither the timing nor
-       the SPEF sees the fill.
+     - checked by the flow
+     - ``make final-fill-timing`` reads the fill back into the layout and
+       extracts again. Sign-off's own timing and the SPEF view do not see the
+       fill.
    * - I/O supplies
      - not checked
      - The IR analyses leave out the pads' current and do not analyse IOVDD
@@ -422,8 +422,8 @@ These items are open or were not checked:
        link outputs switching together are unknown.
    * - fill density
      - passed, thin margin
-     - Sign-off's density check read Activ at 36.86% and Metal2 at 38.52%
-       against a minimum of 35% (sign-off run of 9797269), so a change of the
+     - Sign-off's density check read Activ at 36.84% and Metal2 at 38.60%
+       against a minimum of 35% (release run), so a change of the
        layout or the fill can push them under.
    * - TAP reset by TMS
      - design hazard
@@ -433,8 +433,8 @@ These items are open or were not checked:
        so the hazard could not be simulated. The design is unchanged, and the TRST
        pull-down and the reset order above avoid the case.
    * - surviving mutants
-     - 5 not caught
-     - The sign-off mutation run caught 29 of 30 mutants and 16 of 20 in
+     - 3 not caught
+     - The sign-off mutation run caught 30 of 30 mutants and 17 of 20 in
        control logic. Each survivor is listed with the reason that no bench
        run sees it in the run record Mutants.
    * - antenna
@@ -446,11 +446,6 @@ These items are open or were not checked:
      - not run
      - The gate-level runs of the final netlist (BIST through the TAP and
        power-up with ``rst_n`` alone) have no timing.
-   * - pad timing of the flow
-     - unexplained
-     - The flow's own timing reports read the pads slower than sign-off (about
-       2.3 ns against 1 ns through a ``lin_data`` input pad), and the cause
-       was not found. The figures here are sign-off's.
    * - board timing
      - not analysed
      - The link, JTAG and SPI timing was checked only at the chip's pins

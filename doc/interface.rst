@@ -536,6 +536,11 @@ While SCAN_MODE is the active instruction, ``test_mode`` is the scan enable,
 16 chains. ``clk`` and ``lin_clk`` are the scan clocks. The tester holds
 ``rst_n`` high. The scan chain definition lists the order of every chain.
 
+Scan mode is meant for a stopped chip. Beats that arrive while SCAN_MODE is
+the active instruction are lost, and a profile buffer that is sent in scan
+mode with ``test_mode`` low keeps its old bins until PIPE_RESET or ``rst_n``
+clears it.
+
 Requests that meet
 ------------------
 

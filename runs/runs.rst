@@ -139,3 +139,23 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 653,287 um2 of cells, 55.1%
      - Sign-off at RTL freeze
+   * - board-facing slew, pad extraction, clock trees to targets
+     - 8d2fe44
+     - sign-off timing, electrical and clocks on the final layout
+     - +0.735
+     - 0
+     - +0.083
+     - 0
+     - 
+     - 641,871 um2 of cells
+     - Pads, slew limits and clock trees
+   * - release 1.0
+     - 2cd8722
+     - whole sign-off from a clean checkout, SIGNOFF OPEN (one tool item)
+     - +0.735
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 641,871 um2 of cells, 54.7%
+     - Release 1.0
