@@ -805,4 +805,16 @@ module cru_resampler #(
 
   assign word_data = pending_data[head_slot];
 
+  // pending_addr and pending_data have five entries behind a three-bit slot index. The slot that
+  // the head-entry decode reads, and so the head slot of the next cycle, names one of them in every
+  // cycle out of reset, and so does the head slot of a valid word
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert ((fill_kept == 4'd0 ? candidate_slot[0] : order_slot[read_next[2:0]]) < 3'd5);
+      if (word_valid) begin
+        assert (head_slot < 3'd5);
+      end
+    end
+  end
+
 endmodule
