@@ -1,4 +1,11 @@
+// The part that this source builds. By default it is release 1.0's one-lane cru_chip; the define
+// CRU_DUAL builds the two-lane cru_chip_dual, with the same pads and pinout, and its own IDCODE
+// part number. The lane count and the IDCODE come from this one selection.
+`ifdef CRU_DUAL
+module cru_chip_dual (
+`else
 module cru_chip (
+`endif
   input  wire        lin_clk,
   input  wire [29:0] lin_data,
   input  wire        lin_valid,
@@ -26,6 +33,16 @@ module cru_chip (
   input  wire        test_mode,
   output wire        irq
 );
+
+  // lane count of the core, and IDCODE: version 1, part number (0C5A one lane, 0C5B two lanes),
+  // manufacturer 000, and the mandatory one
+`ifdef CRU_DUAL
+  localparam int          LANES  = 2;
+  localparam logic [31:0] IDCODE = 32'h10C5B001;
+`else
+  localparam int          LANES  = 1;
+  localparam logic [31:0] IDCODE = 32'h10C5A001;
+`endif
 
   wire         lin_clk_pad;
   wire  [29:0] lin_data_pad;
@@ -461,7 +478,10 @@ module cru_chip (
   // scan outputs replace the bins in scan mode
   assign lout_z_out = scan_mode ? scan_out : lout_z_func;
 
-  cru_core u_core (
+  cru_core #(
+    .LANES (LANES),
+    .IDCODE(IDCODE)
+  ) u_core (
     .clk_core   (clk_core),
     .clk_link   (clk_link),
     .clk_tck    (clk_tck),

@@ -1,5 +1,6 @@
 module cru_core #(
-  parameter int LANES = 1
+  parameter int          LANES  = 1,
+  parameter logic [31:0] IDCODE = 32'h10C5A001
 ) (
   input  logic        clk_core,
   input  logic        clk_link,
@@ -692,7 +693,9 @@ module cru_core #(
   );
 
   // test access port
-  cru_tap u_tap (
+  cru_tap #(
+    .IDCODE_VALUE(IDCODE)
+  ) u_tap (
     .jtag_tck      (clk_tck),
     .jtag_trst_n   (jtag_trst_n),
     .jtag_tms      (jtag_tms),

@@ -1,4 +1,6 @@
-module cru_tap (
+module cru_tap #(
+  parameter logic [31:0] IDCODE_VALUE = 32'h10C5A001
+) (
   input  logic        jtag_tck,
   input  logic        jtag_trst_n,
   input  logic        jtag_tms,
@@ -38,7 +40,6 @@ module cru_tap (
   localparam logic [3:0]  IR_SCAN_MODE  = 4'b0010;
   localparam logic [3:0]  IR_BIST_START = 4'b0011;
   localparam logic [3:0]  IR_BIST_READ  = 4'b0100;
-  localparam logic [31:0] IDCODE_VALUE  = 32'h10C5A001;
   localparam int          RESULT_BITS   = 100;
 
   tap_state_t             state;
