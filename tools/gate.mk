@@ -6,7 +6,7 @@ GATE_TIMEOUT ?= 300
 
 # the BIST run replays the tester's SVF file as one vector per TCK cycle, and the converter holds
 # the file's FREQUENCY to the bench's TCK
-GATE_SVF ?= tests/gate/cru_chip_bist.svf
+GATE_SVF ?= tests/gate/$(PART)_bist.svf
 GATE_TCK_PERIOD_NS = 100
 gate-bist: GATE_ARGUMENTS = +svf_vectors=svf_vectors.hex +tck_period_ns=$(GATE_TCK_PERIOD_NS)
 
@@ -22,6 +22,7 @@ gate-bist gate-powerup: gate-%:
 	$(if $(filter bist,$*),python3 tests/gate/svf_vectors.py --tck-period-ns $(GATE_TCK_PERIOD_NS) \
 	  $(GATE_SVF) $(GATE_DIR)/$*/svf_vectors.hex)
 	{ echo "+define+FUNCTIONAL"; \
+	  for define in $(PART_DEFINES); do echo "+define+$$define"; done; \
 	  for sram in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do \
 	    echo $(KIT_VIEWS)/sg13g2_sram/verilog/$$sram.v; done; \
 	  ls $(KIT_VIEWS)/sg13g2_sram/verilog/*core_behavioral*.v; \

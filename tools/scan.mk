@@ -11,6 +11,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	awk '$$2 ~ /^lin_data/ {print $$4}' $(SCAN_CHAINS) > $(SCAN_SIM_DIR)/lengths.txt
 	test "$$(wc -l < $(SCAN_SIM_DIR)/lengths.txt)" = 16
 	{ echo "+define+FUNCTIONAL"; \
+	  for define in $(PART_DEFINES); do echo "+define+$$define"; done; \
 	  for sram in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do \
 	    echo $(KIT_VIEWS)/sg13g2_sram/verilog/$$sram.v; done; \
 	  ls $(KIT_VIEWS)/sg13g2_sram/verilog/*core_behavioral*.v; \

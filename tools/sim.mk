@@ -10,6 +10,7 @@ bench:
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
 	{ echo "+define+FUNCTIONAL"; \
+	  for define in $(PART_DEFINES); do echo "+define+$$define"; done; \
 	  for sram in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do \
 	    echo $(KIT_VIEWS)/sg13g2_sram/verilog/$$sram.v; done; \
 	  ls $(KIT_VIEWS)/sg13g2_sram/verilog/*core_behavioral*.v; \

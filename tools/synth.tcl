@@ -10,7 +10,8 @@ read_lef -tech $::env(TECH_LEF)
 set_thread_count $::env(NUM_CORES)
 
 # design
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(VERILOG_FILES)
+set defines [concat {*}[lmap define $::env(PART_DEFINES) {list -define $define=1}]]
+read_rtl -top $::env(DESIGN_NAME) {*}$defines {*}$::env(VERILOG_FILES)
 
 # registers are kept one to one with the source, so the sign-off check can pair them
 set_register_policy keep
