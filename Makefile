@@ -1,4 +1,6 @@
-BUILD ?= build
+include flow/parts.mk
+
+BUILD ?= build/$(PART)
 THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC ?= constraints/cru_chip_func.sdc
@@ -13,11 +15,11 @@ SHELL := /usr/bin/env bash
 BUILD_DIR := $(abspath $(BUILD))
 FLOW_CONFIG := $(abspath flow/config.mk)
 LATE_CONFIG := $(abspath flow/route.mk)
-RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/cru_chip/base
-REPORTS := $(BUILD_DIR)/reports/ihp-sg13g2/cru_chip/base
-LOGS := $(BUILD_DIR)/logs/ihp-sg13g2/cru_chip/base
+RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/$(PART)/base
+REPORTS := $(BUILD_DIR)/reports/ihp-sg13g2/$(PART)/base
+LOGS := $(BUILD_DIR)/logs/ihp-sg13g2/$(PART)/base
 STAMPS := $(BUILD_DIR)/stamps
-NETLIST := $(BUILD_DIR)/synth/cru_chip.v
+NETLIST := $(BUILD_DIR)/synth/$(PART).v
 SCAN_CHAINS := $(REPORTS)/3_place_scan_chains.txt
 
 # the flow's own synthesis is never rerun: its outputs come from ours
@@ -39,7 +41,7 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all signoff ci ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images final-images cts route finish clean FORCE
+.PHONY: all signoff ci ci-cru_chip ci-cru_chip_dual ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images final-images cts route finish clean FORCE
 
 all: place
 
@@ -52,34 +54,44 @@ SIGNOFF_ARGS ?=
 
 signoff: finish
 	status=0; \
-	signoff run signoff/cru_chip.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(PART).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
-# landing checks, run by the README's test command
-ci: ci-model bench ci-function ci-flow ci-equiv ci-early
+# Landing checks, run by the README's test command: every check of the one-lane part, and the
+# two-lane part's function checks and flow to placement, the two parts side by side.
+ci: ci-model
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-cru_chip ci-cru_chip_dual
+
+ci-cru_chip:
+	$(MAKE) --no-print-directory PART=cru_chip bench ci-function ci-flow ci-equiv ci-early
+
+ci-cru_chip_dual:
+	$(MAKE) --no-print-directory PART=cru_chip_dual bench ci-function ci-flow ci-equiv ci-early
 
 # the model's own checks, and the committed cases equal to what the generator writes now
 ci-model:
 	python3 tests/model/test_model.py
-	rm -rf $(BUILD_DIR)/cases
-	mkdir -p $(BUILD_DIR)/cases
-	CASES_DIR=$(BUILD_DIR)/cases python3 tests/model/gen_cases.py > $(BUILD_DIR)/cases/summary.txt
+	rm -rf $(BUILD_DIR)/cases $(BUILD_DIR)/cases_dual
+	mkdir -p $(BUILD_DIR)/cases $(BUILD_DIR)/cases_dual
+	CASES_DIR=$(BUILD_DIR)/cases CASES_DUAL_DIR=$(BUILD_DIR)/cases_dual python3 tests/model/gen_cases.py \
+	  > $(BUILD_DIR)/cases/summary.txt
 	diff -r -x summary.txt tests/cases $(BUILD_DIR)/cases
+	diff -r tests/cases_dual $(BUILD_DIR)/cases_dual
 
-# function checks of the sign-off tool: lock, design, testbench, coverage and mutants
+# function checks of the sign-off tool (PART_FUNCTION_CHECKS)
 ci-function:
-	signoff run signoff/cru_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+	signoff run signoff/$(PART).toml --only $(PART_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function
 
 # constraints and placement checks of the sign-off tool on the placed layout
 ci-early: place
-	signoff run signoff/cru_chip.toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
+	signoff run signoff/$(PART).toml --early $(RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
 
 # the flow to placement with its checks, the committed chain definition equal to the layout's,
 # and a scan shift through the placed netlist
 ci-flow: place check $(SCAN_CHAINS)
-	diff doc/scan_chains.txt $(SCAN_CHAINS)
-	diff doc/pinout.txt $(PINOUT)
+	$(if $(PART_SCAN_CHAINS_DOC),diff $(PART_SCAN_CHAINS_DOC) $(SCAN_CHAINS))
+	$(call compare_pinout,$(PINOUT))
 	$(MAKE) --no-print-directory scan-sim
 
 synth: $(STAMPS)/synth.done
@@ -178,7 +190,7 @@ final-gate: finish
 
 # Static IR drop per rail at 1.25 times the workload's power, fed from the supply pads alone. The
 # power is sign-off's figure for the workload, so sign-off runs first.
-SIGNOFF_REPORT := $(BUILD_DIR)/signoff/cru_chip/report.json
+SIGNOFF_REPORT := $(abspath build)/signoff/$(PART)/report.json
 
 final-ir: finish
 	@test -f $(SIGNOFF_REPORT) || { echo "No sign-off report at $(SIGNOFF_REPORT): its power figure sets the load"; exit 1; }

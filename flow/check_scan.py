@@ -4,8 +4,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan"))
 
-from scan_chains import (ChainError, plain, port_of_pad, read_layout, scan_flops, source, trace_chain,  # noqa: E402
-                         CHAIN_COUNT, PASS_CELL)
+from scan_chains import (ChainError, plain, port_of_pad, read_layout, scan_enable_form, scan_flops, source,  # noqa: E402
+                         trace_chain, CHAIN_COUNT, PASS_CELL)
 
 BALANCE = 10
 ORDER_MARGIN = 1.3
@@ -41,12 +41,13 @@ def nearest_neighbour_length(points):
 def scan_enable_net(block):
     """The net of the AND of the test_mode pad and the TAP's scan mode register."""
     for inst in block.getInsts():
-        if not inst.getMaster().getName().startswith("sg13g2_and2_"):
+        pins = scan_enable_form(inst.getMaster().getName())
+        if pins is None:
             continue
         sources = set()
-        for pin in ("A", "B"):
-            output = source(inst.findITerm(pin))[0]
-            if output is None:
+        for pin, inverted in pins.items():
+            output, inversions = source(inst.findITerm(pin))
+            if output is None or (inversions + inverted) % 2:
                 continue
             name = plain(output.getInst().getName())
             if output.getInst().getMaster().getName().startswith("sg13g2_IOPadIn"):
@@ -54,7 +55,7 @@ def scan_enable_net(block):
             elif name.startswith("u_core.u_tap.scan_mode_active"):
                 sources.add("scan_mode_active")
         if sources == {"test_mode", "scan_mode_active"}:
-            return inst.findITerm("X").getNet()
+            return next(iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal())
     return None
 
 

@@ -3,11 +3,12 @@ REPO_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 include $(REPO_DIR)/tools/tools.mk
+include $(FLOW_DIR)/parts.mk
 
 # design
 export PLATFORM = ihp-sg13g2
-export DESIGN_NAME = cru_chip
-export DESIGN_NICKNAME = cru_chip
+export DESIGN_NAME = $(PART)
+export DESIGN_NICKNAME = $(PART)
 export VERILOG_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 export SDC_FILE ?= $(REPO_DIR)/constraints/cru_chip_func.sdc
 export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/$(DESIGN_NAME).v

@@ -11,7 +11,9 @@ SCAN_OUT_BUFFER = "u_core.u_scan_out_{}"
 PASS_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 INPUT_PAD = "sg13g2_IOPadIn"
-SCAN_ENABLE_GATE = re.compile(r"^sg13g2_and2_")
+# gates that synthesis maps the AND of two signals to, with the inversion at each input
+SCAN_ENABLE_FORMS = {"sg13g2_and2_": {"A": 0, "B": 0}, "sg13g2_nor2b_": {"A": 1, "B_N": 0},
+                     "sg13g2_nor2_": {"A": 1, "B": 1}}
 SCAN_MODE_INSTRUCTION = "SCAN_MODE (IR 0010, 4 bits)"
 
 
@@ -61,6 +63,14 @@ def port_of_pad(inst):
     pad_net = inst.findITerm("pad").getNet()
     ports = [bterm.getName() for bterm in pad_net.getBTerms()] if pad_net is not None else []
     return ports[0] if ports else None
+
+
+def scan_enable_form(master):
+    """The input pins of an AND gate form, each with its inversion, or None."""
+    for prefix, pins in SCAN_ENABLE_FORMS.items():
+        if master.startswith(prefix):
+            return pins
+    return None
 
 
 def source(iterm):
@@ -156,13 +166,15 @@ def scan_enable(chains):
             if kind != "flop":
                 continue
             gate, inversions = source(inst.findITerm("SCE"))
-            if gate is None or not SCAN_ENABLE_GATE.match(master_of(gate)):
+            pins = None if gate is None else scan_enable_form(master_of(gate))
+            if pins is None:
                 raise ChainError(f"the scan enable of {name} is not driven by an AND gate")
             ports = set()
-            for pin in ("A", "B"):
+            for pin, inverted in pins.items():
                 output, more = source(gate.getInst().findITerm(pin))
                 if output is not None and master_of(output).startswith(INPUT_PAD):
-                    ports.add((port_of_pad(output.getInst()), "low" if (inversions + more) % 2 else "high"))
+                    level = "low" if (inversions + more + inverted) % 2 else "high"
+                    ports.add((port_of_pad(output.getInst()), level))
             if len(ports) != 1:
                 raise ChainError(f"the scan enable of {name} comes from {len(ports)} input ports")
             found |= ports
@@ -174,7 +186,7 @@ def scan_enable(chains):
 def write_definition(chains, enable, path):
     lengths = [sum(1 for element in elements if element[0] == "flop") for elements in chains]
     clocks = sorted({element[2] or "?" for elements in chains for element in elements if element[0] == "flop"})
-    lines = ["# cru_chip scan chains, generated from the placed layout by make scan-chains",
+    lines = [f"# {os.environ['DESIGN_NAME']} scan chains, generated from the placed layout by make scan-chains",
              f"# Scan mode is the TAP instruction {SCAN_MODE_INSTRUCTION}, active from its Update-IR",
              "# while rst_n is held high.",
              f"# Scan enable {enable[0]}, active {enable[1]}: {enable[0]} {enable[1]} shifts, "

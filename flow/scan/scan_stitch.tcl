@@ -91,18 +91,57 @@ proc hilbert_index {side x y} {
   return $index
 }
 
-# scan enable: the AND of the test_mode pad and the TAP's scan mode register
-set test_mode_net [[pad_of_port $block test_mode p2c] getNet]
-set scan_en NULL
-foreach iterm [$test_mode_net getITerms] {
-  set inst [$iterm getInst]
-  if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
-    continue
+# driver of a pin through buffers and inverters, with the count of inversions
+proc source_of {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set source [driver_of $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set master [[[$source getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return [list $source $inversions]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    }
+    set net [[[$source getInst] findITerm A] getNet]
   }
-  foreach pin {A B} {
-    set source [driver_of [[$inst findITerm $pin] getNet]]
-    if {$source ne "NULL" && [string match u_core.u_tap.scan_mode_active* [[$source getInst] getName]]} {
-      set scan_en [[$inst findITerm X] getNet]
+  return [list NULL $inversions]
+}
+
+# Scan enable: the AND of the test_mode pad and the TAP's scan mode register. Synthesis maps it
+# to one of these gates, listed with the inversion at each input.
+set scan_enable_forms {sg13g2_and2_ {A 0 B 0} sg13g2_nor2b_ {A 1 B_N 0} sg13g2_nor2_ {A 1 B 1}}
+set test_mode_pad [[pad_of_port $block test_mode p2c] getInst]
+set scan_en NULL
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach {prefix pins} $scan_enable_forms {
+    if {![string match $prefix* $master]} {
+      continue
+    }
+    set sources {}
+    foreach {pin inverted} $pins {
+      lassign [source_of [$inst findITerm $pin]] source inversions
+      if {$source eq "NULL" || ($inversions + $inverted) % 2} {
+        continue
+      }
+      set name [[$source getInst] getName]
+      if {[$source getInst] eq $test_mode_pad} {
+        lappend sources test_mode
+      } elseif {[string match u_core.u_tap.scan_mode_active* $name]} {
+        lappend sources scan_mode_active
+      }
+    }
+    if {[lsort $sources] eq {scan_mode_active test_mode}} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set scan_en [$iterm getNet]
+        }
+      }
     }
   }
 }

@@ -26,7 +26,11 @@ module tb_gate_bist;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_START = 4'b0011;
   localparam logic [3:0] IR_BIST_READ = 4'b0100;
+`ifdef CRU_DUAL
+  localparam logic [31:0] IDCODE_VALUE = 32'h10C5_B001;
+`else
   localparam logic [31:0] IDCODE_VALUE = 32'h10C5_A001;
+`endif
 
   localparam logic [6:0] STATUS = 7'h02;
   localparam logic [6:0] IRQ_STATUS = 7'h03;
@@ -59,7 +63,11 @@ module tb_gate_bist;
   wire         jtag_tdo;
   wire         irq;
 
+`ifdef CRU_DUAL
+  cru_chip_dual dut (
+`else
   cru_chip dut (
+`endif
     .lin_clk    (lin_clk),
     .lin_data   (lin_data),
     .lin_valid  (lin_valid),

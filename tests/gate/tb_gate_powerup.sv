@@ -42,7 +42,11 @@ module tb_gate_powerup;
   wire         jtag_tdo;
   wire         irq;
 
+`ifdef CRU_DUAL
+  cru_chip_dual dut (
+`else
   cru_chip dut (
+`endif
     .lin_clk    (lin_clk),
     .lin_data   (lin_data),
     .lin_valid  (lin_valid),

@@ -1,0 +1,31 @@
+# The part that a build makes: PART=cru_chip (release 1.0, one lane, the default) or
+# PART=cru_chip_dual (two lanes) on make's command line. Each part builds in a folder of its own,
+# and every setting that differs between the parts stands here once, with its reason. Everything
+# else (floorplan, pad ring, power grid, clock trees, constraints, report scripts) is shared.
+PART ?= cru_chip
+PARTS := cru_chip cru_chip_dual
+ifeq ($(filter $(PART),$(PARTS)),)
+$(error PART=$(PART) is not one of $(PARTS))
+endif
+export PART
+
+ifeq ($(PART),cru_chip_dual)
+# The RTL's part selection: two lanes and IDCODE part number 0C5B (rtl/cru_chip.sv). The bench
+# takes its lane count, cases and part number from the same define.
+PART_DEFINES := CRU_DUAL
+else
+# release 1.0: no define, one lane and IDCODE part number 0C5A
+PART_DEFINES :=
+endif
+export PART_DEFINES
+
+ifeq ($(PART),cru_chip_dual)
+# Coverage and mutants are judged on the one-lane part, whose RTL is the same but for the lane
+# branches; the two-lane part runs the lock, design and bench checks until it is frozen.
+PART_FUNCTION_CHECKS := lock,design,bench
+# the two-lane chain definition is committed with the part's release
+PART_SCAN_CHAINS_DOC :=
+else
+PART_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+PART_SCAN_CHAINS_DOC := doc/scan_chains.txt
+endif
