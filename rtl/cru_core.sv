@@ -545,6 +545,7 @@ module cru_core #(
   assign issue_cycle = tok_valid & issue_allow;
 
   cru_resampler #(
+    .LANES (LANES),
     .FLIGHT(LANES == 1 ? 13 : 12)
   ) u_resampler (
     .clk         (clk_core),

@@ -1,4 +1,5 @@
 module cru_resampler #(
+  parameter int LANES  = 1,
   parameter int FLIGHT = 12
 ) (
   input  logic        clk,
@@ -653,29 +654,80 @@ module cru_resampler #(
   // window words; a word opened by a point starts empty, so the array needs
   // no reset
   logic [15:0] window [5][4];
-  logic [15:0] old0;
-  logic [15:0] old1;
-  logic [15:0] merged0;
-  logic [15:0] merged1;
-
-  assign old0    = window[write_slot0][write_sub0];
-  assign old1    = window[write_slot1][write_sub1];
-  assign merged0 = (write_fresh0 || write_code0 < old0) ? write_code0 : old0;
-  assign merged1 = (write_fresh1 || write_code1 < old1) ? write_code1 : old1;
-
   logic [15:0] window_next [5][4];
 
-  always_comb begin
-    for (int s = 0; s < 5; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (write1 && write_slot1 == 3'(s) && write_sub1 == 2'(i)) begin
-          window_next[s][i] = merged1;
-        end else if (write0 && write_slot0 == 3'(s) && write_sub0 == 2'(i)) begin
-          window_next[s][i] = merged0;
-        end else if ((init0 && write_slot0 == 3'(s)) || (init1 && write_slot1 == 3'(s))) begin
-          window_next[s][i] = 16'hFFFF;
-        end else begin
-          window_next[s][i] = window[s][i];
+  if (LANES == 1) begin : g_merge_one
+    logic [15:0] old0;
+    logic [15:0] old1;
+    logic [15:0] merged0;
+    logic [15:0] merged1;
+
+    assign old0    = window[write_slot0][write_sub0];
+    assign old1    = window[write_slot1][write_sub1];
+    assign merged0 = (write_fresh0 || write_code0 < old0) ? write_code0 : old0;
+    assign merged1 = (write_fresh1 || write_code1 < old1) ? write_code1 : old1;
+
+    always_comb begin
+      for (int s = 0; s < 5; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (write1 && write_slot1 == 3'(s) && write_sub1 == 2'(i)) begin
+            window_next[s][i] = merged1;
+          end else if (write0 && write_slot0 == 3'(s) && write_sub0 == 2'(i)) begin
+            window_next[s][i] = merged0;
+          end else if ((init0 && write_slot0 == 3'(s)) || (init1 && write_slot1 == 3'(s))) begin
+            window_next[s][i] = 16'hFFFF;
+          end else begin
+            window_next[s][i] = window[s][i];
+          end
+        end
+      end
+    end
+  end else begin : g_merge_two
+    // With both lanes writing, the slot decode in front of the merge missed the clock at
+    // placement. The written words are decoded a cycle early, and the merge reads the window
+    // through one-hot selects.
+    logic [3:0]  hit0 [5];
+    logic [3:0]  hit1 [5];
+    logic [15:0] old0;
+    logic [15:0] old1;
+    logic [15:0] merged0;
+    logic [15:0] merged1;
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 5; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          hit0[s][i] <= slot0 == 3'(s) && head_bin0[1:0] == 2'(i);
+          hit1[s][i] <= slot1 == 3'(s) && head_bin1[1:0] == 2'(i);
+        end
+      end
+    end
+
+    always_comb begin
+      old0 = 16'd0;
+      old1 = 16'd0;
+      for (int s = 0; s < 5; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          old0 = old0 | ({16{hit0[s][i]}} & window[s][i]);
+          old1 = old1 | ({16{hit1[s][i]}} & window[s][i]);
+        end
+      end
+    end
+
+    assign merged0 = (write_fresh0 || write_code0 < old0) ? write_code0 : old0;
+    assign merged1 = (write_fresh1 || write_code1 < old1) ? write_code1 : old1;
+
+    always_comb begin
+      for (int s = 0; s < 5; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (write1 && hit1[s][i]) begin
+            window_next[s][i] = merged1;
+          end else if (write0 && hit0[s][i]) begin
+            window_next[s][i] = merged0;
+          end else if ((init0 && hit0[s] != 4'd0) || (init1 && hit1[s] != 4'd0)) begin
+            window_next[s][i] = 16'hFFFF;
+          end else begin
+            window_next[s][i] = window[s][i];
+          end
         end
       end
     end
