@@ -41,7 +41,7 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all signoff ci ci-cru_chip ci-cru_chip_dual ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images final-images cts route finish clean FORCE
+.PHONY: all global-route signoff ci ci-cru_chip ci-cru_chip_dual ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images final-images cts route finish clean FORCE
 
 all: place
 
@@ -141,7 +141,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(FLOW) do-place
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_export
-	for mode in func bist; do \
+	for mode in func bist shift capture; do \
 	  $(FLOW) run RUN_SCRIPT=$(abspath flow/report/timing.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_timing_$$mode \
 	    TIMING_MODE=$$mode CONSTRAINTS_DIR=$(abspath constraints) || exit 1; \
 	done
@@ -240,6 +240,14 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
 	$(call hash_inputs,route,,$(STAMPS)/cts.done flow/config.mk $(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.def)
+
+# global routing alone, with its timing, to judge a layout before the detailed route
+global-route: $(STAMPS)/cts.done
+	rm -f $(REPORTS)/congestion*.rpt
+	$(LATE_FLOW) do-5_1_grt
+	@! grep -q 'violation type' $(REPORTS)/congestion_post_recover_power.rpt 2>/dev/null || \
+	  { echo "Global routing ends with overflow: see $(REPORTS)/congestion_post_recover_power.rpt"; exit 1; }
+	$(call tree_timing,5_1_grt,global_routing)
 
 $(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,finish,,$(STAMPS)/route.done flow/config.mk $(FINISH_SCRIPTS),$(RESULTS)/6_final.gds)
