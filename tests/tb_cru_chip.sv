@@ -50,7 +50,22 @@ module tb_cru_chip;
   localparam logic [31:0] IRQ_BIST_DONE = 32'h200;
 
   localparam logic [31:0] CHIP_ID_VALUE = 32'h4352_5531;
+
+  // The part under test, which the bench cannot read from the chip: the define CRU_DUAL that builds
+  // cru_chip_dual selects two lanes, its IDCODE part number 0C5B and its own case folder. Without it
+  // the part is release 1.0's cru_chip with one lane and part number 0C5A.
+`ifdef CRU_DUAL
+  localparam int LANES = 2;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10C5_B001;
+  localparam string CASE_FOLDER = "tests/cases_dual";
+`else
+  localparam int LANES = 1;
   localparam logic [31:0] IDCODE_VALUE = 32'h10C5_A001;
+  localparam string CASE_FOLDER = "tests/cases";
+`endif
+
+  // the specification's cycle budget of a profile, 3,000 / LANES
+  localparam int CYCLE_BUDGET = 3000 / LANES;
 
   // instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -110,7 +125,11 @@ module tb_cru_chip;
   wire        jtag_tdo;
   wire        irq;
 
+`ifdef CRU_DUAL
+  cru_chip_dual dut (
+`else
   cru_chip dut (
+`endif
     .lin_clk     (lin_clk),
     .lin_data    (lin_data),
     .lin_valid   (lin_valid),
@@ -402,9 +421,6 @@ module tb_cru_chip;
   localparam logic [15:0] HAND_X_SCALE = 16'h0100;
   localparam logic [4:0] HAND_BIN_SHIFT = 5'd9;
 
-  // the chip is built with one lane, which the bench cannot read from it
-  localparam int LANES = 1;
-
   // reference model for the hand-written profiles
   localparam int SLOTS = 8;
   logic [29:0] profile_beat [SLOTS][BINS];
@@ -436,6 +452,21 @@ module tb_cru_chip;
     return (row >> 10) > 30 ? 30 : row >> 10;
   endfunction
 
+  // Second cycles that the gather spends on a beat: with one lane every beat has one, with two lanes
+  // only a beat whose lanes both have a peak and need different rows of one grid bank, which is when
+  // their row cells differ by at least 3 and by an amount that is not 2 modulo 4.
+  function automatic int second_cycle(input logic [29:0] beat);
+    int row [2];
+    int difference;
+    if (LANES == 1) return 1;
+    row[0] = int'(beat[14:0]);
+    row[1] = int'(beat[29:15]);
+    if (row[0] == NO_PEAK || row[1] == NO_PEAK) return 0;
+    difference = row_cell(row[1]) - row_cell(row[0]);
+    if (difference < 0) difference = -difference;
+    return int'(difference >= 3 && difference % 4 != 2);
+  endfunction
+
   function automatic void model_point(input int column, input int row, output bit valid,
                                       output longint x, output longint z);
     int cx;
@@ -454,7 +485,6 @@ module tb_cru_chip;
   function automatic void model_profile(input int slot);
     int window;
     int row [2];
-    int difference;
     bit valid;
     longint x;
     longint z;
@@ -468,13 +498,7 @@ module tb_cru_chip;
     for (int k = 0; k < BINS; k++) begin
       row[0] = int'(profile_beat[slot][k][14:0]);
       row[1] = int'(profile_beat[slot][k][29:15]);
-      if (LANES == 1) begin
-        profile_conflicts[slot]++;
-      end else if (row[0] != NO_PEAK && row[1] != NO_PEAK) begin
-        difference = row_cell(row[1]) - row_cell(row[0]);
-        if (difference < 0) difference = -difference;
-        if (difference >= 3 && difference % 4 != 2) profile_conflicts[slot]++;
-      end
+      profile_conflicts[slot] += second_cycle(profile_beat[slot][k]);
       for (int lane = 0; lane < 2; lane++) begin
         if (row[lane] == NO_PEAK) continue;
         model_point(2 * k + lane, row[lane], valid, x, z);
@@ -499,7 +523,12 @@ module tb_cru_chip;
     end
   endfunction
 
-  // narrow profiles keep every peak in row cell 4, wide ones use the whole grid
+  // Narrow profiles keep every peak in row cell 4, wide ones use the whole grid. With two lanes a
+  // narrow profile's odd beats from FAR_BEATS on, whose columns lie past the small grid, take lane 1
+  // with a peak to row cell 8: the gather spends a second cycle on each, as one lane does on every
+  // beat, so that resets and tests land between the two cycles of a beat with either lane count.
+  localparam int FAR_BEATS = 160;
+
   function automatic void fill_profile(input int slot, input int variant, input bit wide);
     int row;
     random_state = 32'(variant) * 32'd2654435761 + 32'd1;
@@ -511,6 +540,10 @@ module tb_cru_chip;
         else row = 4096 + int'(next_random() % 1024);
         profile_beat[slot][k][15 * lane +: 15] = 15'(row);
       end
+    if (LANES == 2 && !wide)
+      for (int k = FAR_BEATS + 1; k < BINS; k += 2)
+        if (profile_beat[slot][k][14:0] != NO_PEAK && profile_beat[slot][k][29:15] != NO_PEAK)
+          profile_beat[slot][k][29:15] = profile_beat[slot][k][14:0] + 15'd4096;
   endfunction
 
   // the model runs in one process, variant -1 only recomputes the bins
@@ -542,14 +575,16 @@ module tb_cru_chip;
   endtask
 
   // link sender
-  localparam int PACE_BEATS = 7;
   localparam int PACE_WINDOW = 10;
+  localparam int PACE_BEATS = LANES == 1 ? 7 : PACE_WINDOW;
   logic [31:0] send_queue[$];
   int unsigned sent_beats = 0;
   bit pace_link = 1'b1;
 
-  // While pace_link is set, a beat waits until it would be at most the seventh valid beat in ten
-  // lin_clk cycles, the rate one lane drains. Case files are driven line by line, as written.
+  // While pace_link is set, a beat waits until it would be at most the PACE_BEATS-th valid beat in
+  // ten lin_clk cycles. With one lane that is the seventh, the rate one lane drains. With two lanes no
+  // beat waits and lin_valid is high throughout a profile, which two lanes drain while few of its
+  // beats take a second cycle. Case files are driven line by line, as written.
   initial begin
     logic [31:0] beat;
     bit recent_valid[$];
@@ -1034,7 +1069,7 @@ module tb_cru_chip;
 
   task automatic case_file(input string name, output string path);
     int handle;
-    path = {"tests/cases/", test_name, "/", name};
+    path = {CASE_FOLDER, "/", test_name, "/", name};
     handle = $fopen(path, "r");
     if (handle == 0) fail($sformatf("cannot open %s", path));
     $fclose(handle);
@@ -1087,6 +1122,42 @@ module tb_cru_chip;
       fail($sformatf("%0d profiles in info.hex, but %0d lines in cycles.hex and %0d in bins.hex",
                      case_info[3], cycle_lines, bin_lines));
     if (bin_lines % BINS != 0) fail($sformatf("bins.hex holds %0d lines, not whole profiles", bin_lines));
+    if (case_info[12][15:0] != CYCLE_BUDGET)
+      fail($sformatf("info.hex gives a profile cycle limit of %0d on line 12, the budget with %0d lane%s is %0d",
+                     case_info[12][15:0], LANES, LANES == 1 ? "" : "s", CYCLE_BUDGET));
+  endtask
+
+  // The bench's own framing of a case's beats: the beats and second cycles of the last profile that
+  // its 1,024th beat or the next frame beat closed.
+  task automatic last_case_profile(input int beat_lines, output int beats, output int seconds);
+    int open_beats;
+    int open_seconds;
+    open_beats = -1;
+    open_seconds = 0;
+    beats = -1;
+    seconds = 0;
+    for (int i = 0; i < beat_lines; i++) begin
+      if (case_beats[i][31] !== 1'b1) continue;
+      if (case_beats[i][30] === 1'b1) begin
+        if (open_beats >= 0) begin
+          beats = open_beats;
+          seconds = open_seconds;
+        end
+        open_beats = 0;
+        open_seconds = 0;
+      end else if (open_beats < 0) begin
+        continue;
+      end
+      open_beats++;
+      open_seconds += second_cycle(case_beats[i][29:0]);
+      if (open_beats == BINS) begin
+        beats = open_beats;
+        seconds = open_seconds;
+        open_beats = -1;
+      end
+    end
+    if (open_beats >= 0) fail($sformatf("bench: beats.hex leaves a profile of %0d beats open", open_beats));
+    if (beats < 0) fail("bench: beats.hex closes no profile");
   endtask
 
   task automatic run_case();
@@ -1100,6 +1171,8 @@ module tb_cru_chip;
     logic [31:0] irq_status;
     logic [31:0] counter [7];
     int model_max;
+    int last_beats;
+    int last_seconds;
     logic [6:0] counter_address [6] = '{EXTRA_BEATS, RANGE_DROPS, LATE_DROPS, SHORT_COUNT, DAMAGED_COUNT,
                                         OVERFLOW_COUNT};
     logic [31:0] counter_event [6] = '{IRQ_EXTRA_BEAT, IRQ_RANGE_DROP, IRQ_LATE_DROP, IRQ_SHORT_PROFILE,
@@ -1198,6 +1271,18 @@ module tb_cru_chip;
     end
     if (!receive_extra && case_info[3] != 0 && case_cycles[case_info[3] - 1][15:0] != 16'hFFFF)
       expect_cycles(PROFILE_CYCLES, case_cycles[case_info[3] - 1][15:0], "last profile");
+
+    // CONFLICT_CYCLES against the bench's own second cycles of the last profile, which with the
+    // profile's beats give the model's issue cycles
+    if (!receive_extra && case_info[3] != 0) begin
+      last_case_profile(beat_lines, last_beats, last_seconds);
+      if (case_cycles[case_info[3] - 1][15:0] != 16'hFFFF
+          && last_beats + last_seconds != int'(case_cycles[case_info[3] - 1][15:0]))
+        fail($sformatf("bench: the last profile has %0d beats and %0d second cycles, cycles.hex gives %0d issue cycles",
+                       last_beats, last_seconds, case_cycles[case_info[3] - 1][15:0]));
+      note($sformatf("last profile: %0d beats, %0d second cycles", last_beats, last_seconds));
+      expect_register(CONFLICT_CYCLES, last_seconds, 32'hFFFF_FFFF, "last profile");
+    end
   endtask
 
   // register reset values and access types, interrupts, grid lost, refusals, GRID_ADDR
@@ -1566,12 +1651,12 @@ module tb_cru_chip;
     end
     #(length);
 
-    // The old traffic stops three cycles before the release, so that pacing lets the frame beat out
-    // on the first lin_clk edge after it.
+    // The old traffic stops three cycles before the release, as many as one lane's pacing leaves idle
+    // in ten, so that the frame beat goes out on the first lin_clk edge after it.
     @(posedge lin_clk_drive);
     #1;
     send_queue.delete();
-    repeat (PACE_WINDOW - PACE_BEATS) @(posedge lin_clk_drive);
+    repeat (3) @(posedge lin_clk_drive);
     #1;
     send_profile(slot_next, 0, BINS, 1'b1);
     #2;

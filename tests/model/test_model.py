@@ -211,6 +211,24 @@ def test_helpers():
     check("single lane fill at 8 in 10", fills[1] >= 256, True)
 
 
+def test_two_lanes():
+    # a beat a cycle, and a second cycle only for lanes that both have a peak and a bank conflict
+    lines = [beat(row(4), row(8), frame=True), beat(row(4), row(4)), beat(row(4), NO_PEAK), beat(row(0), row(6))]
+    chip = Chip(small_grid(), lanes=2)
+    chip.run(lines)
+    chip.stop()
+    check("two lane costs", chip.costs, [2, 1, 1, 1])
+    check("two lane second cycles", chip.registers()["CONFLICT_CYCLES"], 1)
+
+    # The specification's worst case: 452 beats with a second cycle in a row, sent at the link's full
+    # rate, leave a backlog of about 194 beats, and the profile issues in 1,476 cycles.
+    worst = [beat(row(4), row(8), frame=k == 0) for k in range(452)] + [beat(row(4), row(4))] * 572
+    chip = Chip(Grid(), lanes=2)
+    chip.run(worst)
+    check("two lane worst case cycles", chip.closed[0].issue_cycles, 1476)
+    check("two lane worst case fill", estimate_fill(worst, chip.costs)[0] in range(190, 200), True)
+
+
 def test_lanes():
     check("default lanes", Chip(Grid()).lanes, 1)
     check("cycle limits", (CYCLE_LIMIT[1], CYCLE_LIMIT[2]), (3000, 1500))
@@ -229,6 +247,7 @@ test_window()
 test_chip_late_and_collision()
 test_framing()
 test_helpers()
+test_two_lanes()
 test_lanes()
 
 if failures:
