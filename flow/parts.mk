@@ -29,3 +29,14 @@ else
 PART_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 PART_SCAN_CHAINS_DOC := doc/scan_chains.txt
 endif
+
+# Settings that the two-lane trial kept shared, with the figures that decided them
+# (run record "Two-lane trial"):
+# - Placement density 0.65 for both parts (flow/config.mk). At two lanes, 0.60 and 0.62 spread
+#   the cells so far that the clock trees missed their 2.0 ns latency targets (clk_core 2.05 ns,
+#   clk_link 2.28 ns); at 0.65 both trees meet them (clk_core 1.79-1.92 ns, clk_link 1.51-1.61 ns).
+# - 16 scan chains for both parts (flow/scan/scan_stitch.tcl); the chain length follows the flop
+#   count by itself: 324-325 flops a chain at one lane, 363-366 at two, 9 and 13 lockup latches.
+# - Global-route layer adjustments (flow/route/layers.tcl) are release 1.0's for both parts. At
+#   two lanes they leave 8 edges one track over at the mouths of the bank channels by the gather
+#   column; the next step clears them in the floorplan and states here what then differs.
