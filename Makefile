@@ -41,7 +41,7 @@ KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 VIEWER_EXE := $(shell command -v openroad)
 
-.PHONY: all global-route signoff ci ci-cru_chip ci-cru_chip_dual ci-model ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images final-images cts route finish clean FORCE
+.PHONY: all global-route signoff ci ci-cru_chip ci-cru_chip_dual ci-model ssn-estimate ssn-estimate-check ci-function ci-early ci-flow ci-equiv synth floorplan place check scan-chains final-check final-keepout final-scan-check final-scan-sim final-gate final-ir final-hold-area final-pad-slew images final-images cts route finish clean FORCE
 
 all: place
 
@@ -78,6 +78,21 @@ ci-model:
 	  > $(BUILD_DIR)/cases/summary.txt
 	diff -r -x summary.txt tests/cases $(BUILD_DIR)/cases
 	diff -r tests/cases_dual $(BUILD_DIR)/cases_dual
+	$(MAKE) --no-print-directory ssn-estimate-check
+
+# simultaneous-switching estimate of the output link (Integration Notes), from the kit's I/O
+# Liberty and the pinout; the check compares it with the committed report and sees the script
+# refuse a pinout that has lost an output
+SSN_ARGS := --liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+ssn-estimate:
+	python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout doc/pinout.txt > doc/ssn_estimate.txt
+
+ssn-estimate-check:
+	mkdir -p $(BUILD_DIR)
+	python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout doc/pinout.txt > $(BUILD_DIR)/ssn_estimate.txt
+	diff doc/ssn_estimate.txt $(BUILD_DIR)/ssn_estimate.txt
+	grep -v 'lout_z\[3\]' doc/pinout.txt > $(BUILD_DIR)/ssn_bad_pinout.txt
+	! python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout $(BUILD_DIR)/ssn_bad_pinout.txt > /dev/null
 
 # function checks of the sign-off tool (PART_FUNCTION_CHECKS)
 ci-function:

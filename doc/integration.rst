@@ -167,7 +167,11 @@ included, use the kit's 30 mA output cell and are timed into 10 pF each. That
 load is above the cell's Liberty limit of 2.6 pF but inside its delay tables
 (Specification, Timing), and a larger board load was not timed. Into 10 pF the
 edge at the bond pad takes 1.909 ns at the slow corner (release run), within the
-board-facing slew limit of 2.0 ns that the constraints set.
+board-facing slew limit of 2.0 ns that the constraints set. The timer measures
+that edge between 20% and 80% of the swing, the standard cells' thresholds;
+between 10% and 90%, as the I/O cell's own tables give it, the same edge takes
+2.54 ns (falling) and 2.44 ns (rising) at the slow corner, and 1.22 ns and
+1.18 ns at the fast corner (Simultaneous switching on the output link, below).
 
 Inputs are timed as driven by the kit's ``sg13g2_buf_4`` at each pin, so a
 slow board edge adds delay that was not analysed. The input cells have no pull
@@ -269,6 +273,135 @@ edge of ``lout_clk`` at the pins (output hold slack +0.697 ns against the
 by the clock tree and the output pad's delay into 10 pF. The
 host must therefore clock the link outputs with ``lout_clk``, not with
 ``lin_clk``.
+
+Simultaneous switching on the output link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 ``lout_z`` outputs, ``lout_valid`` and ``lout_frame`` change together
+after a rising edge of the link clock, at most once every 10 ns, while
+``lout_clk`` rises. In the worst case all 18 switch the same way at once. Each
+drives 10 pF through the kit's 30 mA output cell on the east side, and their
+current returns through the I/O supply pads. The east side has one pair, IOVDD
+and IOVSS at its north end (pads 39 and 40, Pinout). The I/O rails run
+unbroken round the pad ring, so the other two pairs serve the east side as
+well: the north pair (pads 44 and 43) lies next to the north-east corner and
+the south pair (pads 16 and 17) about 560 um in from the die's east edge. The
+east side's 19 outputs sit between them.
+
+``make ssn-estimate`` writes the estimate below from the kit's I/O Liberty at
+the three corners and the Pinout (``flow/report/ssn_estimate.py``; the
+generated report is committed as ``doc/ssn_estimate.txt`` and ``make ci``
+compares it with a new run). The model is a first-order one:
+
+* the output edge is the cell's 10-90% transition at 10 pF, the fastest over
+  the tables' input slews;
+* the output swings 80% of IOVDD in that time, so the full swing takes
+  t_s = t_10-90 / 0.8, and the load current is a triangle of width t_s that
+  carries C x IOVDD: peak current 2 C IOVDD / t_s, current edge
+  dI/dt = 4 C IOVDD / t_s^2;
+* the bounce is N x (L / n) x dI/dt for N outputs and n supply pads of the net
+  in parallel, with no mutual inductance, no resistance of the ring rails and
+  no slowing of the edges by the bounce itself. It is an upper bound, and
+  figures far above the budget mean only that the bounce is too large.
+
+The inductance of a supply pad's bond wire and package lead is an assumption,
+3 nH, about a 2 mm bond wire and a short lead. Every figure scales with it.
+The budget is 0.4 V, half of the 0.8 V input low level of a 3.3 V host.
+
+.. list-table:: Estimate for 18 outputs switching together, 3 nH per supply pad
+   :header-rows: 1
+
+   * - corner
+     - edge
+     - 10-90% edge
+     - peak current per output
+     - dI/dt per output
+     - bounce, east pair alone
+     - bounce, three pairs
+     - largest inductance per pad within 0.4 V, three pairs
+   * - slow, 3.0 V
+     - falling (IOVSS)
+     - 2.54 ns
+     - 18.9 mA
+     - 11.9 mA/ns
+     - 0.64 V
+     - 0.21 V
+     - 5.6 nH
+   * - slow, 3.0 V
+     - rising (IOVDD)
+     - 2.44 ns
+     - 19.7 mA
+     - 12.9 mA/ns
+     - 0.70 V
+     - 0.23 V
+     - 5.2 nH
+   * - typical, 3.3 V
+     - falling (IOVSS)
+     - 1.67 ns
+     - 31.6 mA
+     - 30.3 mA/ns
+     - 1.64 V
+     - 0.55 V
+     - 2.2 nH
+   * - typical, 3.3 V
+     - rising (IOVDD)
+     - 1.62 ns
+     - 32.5 mA
+     - 32.1 mA/ns
+     - 1.73 V
+     - 0.58 V
+     - 2.1 nH
+   * - fast, 3.6 V
+     - falling (IOVSS)
+     - 1.22 ns
+     - 47.3 mA
+     - 62.1 mA/ns
+     - 3.35 V
+     - 1.12 V
+     - 1.07 nH
+   * - fast, 3.6 V
+     - rising (IOVDD)
+     - 1.18 ns
+     - 48.8 mA
+     - 66.1 mA/ns
+     - 3.57 V
+     - 1.19 V
+     - 1.01 nH
+
+An output that stays low while the others fall shows the IOVSS bounce as its
+output low level, since its 10 pF load draws no DC current: up to 0.21 V at
+the slow corner and, by this bound, up to 1.12 V at the fast corner with all
+three pairs at 3 nH, which is above the 0.8 V input low level of a 3.3 V
+host. Rising outputs pull IOVDD down by the same figures, and an output that
+stays high shows that droop. ``lout_clk`` rises during the same interval, so
+the bounce also lands on the clock edge that the host uses, where it can make
+that edge non-monotonic.
+
+What the package and board need, from this estimate:
+
+* all three IOVDD and all three IOVSS pads bonded, with at most about 1.0 nH
+  of bond wire and package per pad at the fast corner (two bond wires on each
+  I/O supply pad, short wires, and a package with power and ground planes or
+  down-bonds to an exposed pad, for example), or 0.36 nH if the east pair
+  carried the current alone;
+* low-inductance decoupling between IOVDD and IOVSS at each pair's package
+  pins, and unbroken IOVDD and IOVSS planes under the east side of the
+  package;
+* a host input on ``lout_clk`` with hysteresis, and a host sampling point
+  well away from the data edge, as the output window above already asks.
+
+A smaller board load does not help much: the edges get faster as the load
+falls, and ``ssn_estimate.py --load-pf 5`` gives 0.99 V falling and 1.41 V
+rising at the fast corner with three pairs at 3 nH. The pinout is the same for
+both parts, so more I/O supply pads on the east side would need a new pinout.
+
+The estimate was not checked by a circuit simulation of the output cell with a
+package model, which the kit's I/O netlists would allow. The two-lane part
+drives the bus through the same pads and logic at the same link rate: each
+transfer switches the same outputs in the same way, so the figures above hold
+for it unchanged. It only sends profiles more often, about 96% of link cycles
+against 69% at one lane on the stress workload (1,024 bins a profile at
+100 MHz against 1,495 and 2,067 core cycles a profile at 140 MHz).
 
 Pacing of the sender
 ~~~~~~~~~~~~~~~~~~~~
@@ -416,10 +549,13 @@ own check passed. The chip is therefore not signed off. These items are open or 
        extracts again. Sign-off's own timing and the SPEF view do not see the
        fill.
    * - I/O supplies
-     - not checked
+     - estimate only
      - The IR analyses leave out the pads' current and do not analyse IOVDD
-       and IOVSS, so the drop and ground bounce of the I/O ring under the 19
-       link outputs switching together are unknown.
+       and IOVSS. The ground bounce of the link outputs is a first-order
+       estimate with an assumed package inductance (Board requirements,
+       Simultaneous switching on the output link), not a circuit simulation,
+       and by that bound it exceeds 0.4 V at the typical and fast corners
+       unless the package stays near 1 nH per I/O supply pad.
    * - fill density
      - passed, thin margin
      - Sign-off's density check read Activ at 36.84% and Metal2 at 38.60%
