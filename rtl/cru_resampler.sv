@@ -339,14 +339,48 @@ module cru_resampler #(
   // the word lies more than j + 4 words past the base
   assign offset0 = word0[3:0] - base[3:0];
   assign offset1 = word1[3:0] - base[3:0];
-  assign before0 = greater({1'b0, base}, {1'b0, word0});
-  assign before1 = greater({1'b0, base}, {1'b0, word1});
+  if (LANES == 1) begin : g_edges_one
+    assign before0 = greater({1'b0, base}, {1'b0, word0});
+    assign before1 = greater({1'b0, base}, {1'b0, word1});
 
-  always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      beyond0[j] = greater({1'b0, word0}, limit[j]);
-      beyond1[j] = greater({1'b0, word1}, limit[j]);
+    always_comb begin
+      for (int j = 0; j < 5; j++) begin
+        beyond0[j] = greater({1'b0, word0}, limit[j]);
+        beyond1[j] = greater({1'b0, word1}, limit[j]);
+      end
     end
+  end else begin : g_edges_two
+    // With both lanes live, the head select and its fanout in front of these compares sat on
+    // the worst placed paths of the window decision (3_place timing, func, slow corner: -0.773 ns
+    // from held, -0.617 ns from a binner's output). The held and the arriving token are compared
+    // side by side, as the lane relations are, and the head only selects the results.
+    logic       held_before0;
+    logic       held_before1;
+    logic       input_before0;
+    logic       input_before1;
+    logic [4:0] held_beyond0;
+    logic [4:0] held_beyond1;
+    logic [4:0] input_beyond0;
+    logic [4:0] input_beyond1;
+
+    assign held_before0  = greater({1'b0, base}, {1'b0, held_bin0[9:2]});
+    assign held_before1  = greater({1'b0, base}, {1'b0, held_bin1[9:2]});
+    assign input_before0 = greater({1'b0, base}, {1'b0, in_bin0[9:2]});
+    assign input_before1 = greater({1'b0, base}, {1'b0, in_bin1[9:2]});
+
+    always_comb begin
+      for (int j = 0; j < 5; j++) begin
+        held_beyond0[j]  = greater({1'b0, held_bin0[9:2]}, limit[j]);
+        held_beyond1[j]  = greater({1'b0, held_bin1[9:2]}, limit[j]);
+        input_beyond0[j] = greater({1'b0, in_bin0[9:2]}, limit[j]);
+        input_beyond1[j] = greater({1'b0, in_bin1[9:2]}, limit[j]);
+      end
+    end
+
+    assign before0 = held ? held_before0 : input_before0;
+    assign before1 = held ? held_before1 : input_before1;
+    assign beyond0 = held ? held_beyond0 : input_beyond0;
+    assign beyond1 = held ? held_beyond1 : input_beyond1;
   end
 
   // lane 1 is judged against the window that lane 0 leaves. when lane 0 would
@@ -683,15 +717,23 @@ module cru_resampler #(
       end
     end
   end else begin : g_merge_two
-    // With both lanes writing, the slot decode in front of the merge missed the clock at
-    // placement. The written words are decoded a cycle early, and the merge reads the window
-    // through one-hot selects.
+    // With both lanes writing, reading the written word out of all twenty window words in front
+    // of the compare missed the clock at placement (3_place timing, func, slow corner: -1.208 ns
+    // from hit1 through the read and the compare to pending_data). The written words are decoded
+    // a cycle early, and each slot keeps its own copy of each lane's code, and reads and compares
+    // the written word within the slot, so that neither the read nor the code crosses the window
+    // in front of the compare. A lane writes into its near slot, or on a far move into slot 4 or
+    // the slot of its distance from the other lane, so a copy loads whenever its slot is one of
+    // these; that does not wait for the window decision, and the copy of the slot written is
+    // always fresh.
     logic [3:0]  hit0 [5];
     logic [3:0]  hit1 [5];
-    logic [15:0] old0;
-    logic [15:0] old1;
-    logic [15:0] merged0;
-    logic [15:0] merged1;
+    logic [15:0] code0_at [5];
+    logic [15:0] code1_at [5];
+    logic [15:0] old0_at [5];
+    logic [15:0] old1_at [5];
+    logic [4:0]  less0;
+    logic [4:0]  less1;
 
     always_ff @(posedge clk) begin
       for (int s = 0; s < 5; s++) begin
@@ -699,30 +741,35 @@ module cru_resampler #(
           hit0[s][i] <= slot0 == 3'(s) && head_bin0[1:0] == 2'(i);
           hit1[s][i] <= slot1 == 3'(s) && head_bin1[1:0] == 2'(i);
         end
-      end
-    end
-
-    always_comb begin
-      old0 = 16'd0;
-      old1 = 16'd0;
-      for (int s = 0; s < 5; s++) begin
-        for (int i = 0; i < 4; i++) begin
-          old0 = old0 | ({16{hit0[s][i]}} & window[s][i]);
-          old1 = old1 | ({16{hit1[s][i]}} & window[s][i]);
+        if (near0 == 3'(s) || relative0 == 3'(s) || s == 4) begin
+          code0_at[s] <= head_code0;
+        end
+        if (near1 == 3'(s) || relative1 == 3'(s) || s == 4) begin
+          code1_at[s] <= (keep0 & same_bin & ~code1_less) ? head_code0 : head_code1;
         end
       end
     end
 
-    assign merged0 = (write_fresh0 || write_code0 < old0) ? write_code0 : old0;
-    assign merged1 = (write_fresh1 || write_code1 < old1) ? write_code1 : old1;
+    always_comb begin
+      for (int s = 0; s < 5; s++) begin
+        old0_at[s] = 16'd0;
+        old1_at[s] = 16'd0;
+        for (int i = 0; i < 4; i++) begin
+          old0_at[s] = old0_at[s] | ({16{hit0[s][i]}} & window[s][i]);
+          old1_at[s] = old1_at[s] | ({16{hit1[s][i]}} & window[s][i]);
+        end
+        less0[s] = code0_at[s] < old0_at[s];
+        less1[s] = code1_at[s] < old1_at[s];
+      end
+    end
 
     always_comb begin
       for (int s = 0; s < 5; s++) begin
         for (int i = 0; i < 4; i++) begin
           if (write1 && hit1[s][i]) begin
-            window_next[s][i] = merged1;
+            window_next[s][i] = (write_fresh1 || less1[s]) ? code1_at[s] : window[s][i];
           end else if (write0 && hit0[s][i]) begin
-            window_next[s][i] = merged0;
+            window_next[s][i] = (write_fresh0 || less0[s]) ? code0_at[s] : window[s][i];
           end else if ((init0 && hit0[s] != 4'd0) || (init1 && hit1[s] != 4'd0)) begin
             window_next[s][i] = 16'hFFFF;
           end else begin
