@@ -32,11 +32,13 @@ endif
 
 # Settings that the two-lane trial kept shared, with the figures that decided them
 # (run record "Two-lane trial"):
-# - Placement density 0.65 for both parts (flow/config.mk). At two lanes, 0.60 and 0.62 spread
-#   the cells so far that the clock trees missed their 2.0 ns latency targets (clk_core 2.05 ns,
-#   clk_link 2.28 ns); at 0.65 both trees meet them (clk_core 1.79-1.92 ns, clk_link 1.51-1.61 ns).
+# - Placement density 0.65 for both parts (flow/config.mk). At two lanes (commit cf36ee5), 0.60
+#   and 0.62 spread the cells so far that the clock trees missed their 2.0 ns latency targets
+#   (clk_core 2.05 ns, clk_link 2.28 ns), where 0.65 met them.
 # - 16 scan chains for both parts (flow/scan/scan_stitch.tcl); the chain length follows the flop
-#   count by itself: 324-325 flops a chain at one lane, 363-366 at two, 9 and 13 lockup latches.
+#   count by itself: 324-325 flops a chain at one lane, 371-374 at two (commit 203f6e0).
 # - Global-route layer adjustments (flow/route/layers.tcl) are release 1.0's for both parts. At
-#   two lanes they leave 8 edges one track over at the mouths of the bank channels by the gather
-#   column; the next step clears them in the floorplan and states here what then differs.
+#   two lanes they leave one edge one track over at the corner of a profile buffer (commit
+#   203f6e0); the next step clears it and states here what then differs.
+# - The clock tree settings (flow/route.mk) are shared; at two lanes the clk_link tree misses its
+#   targets in the trial, which the next step must mend.

@@ -159,3 +159,53 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 641,871 um2 of cells, 54.7%
      - Release 1.0
+   * - two lanes, window read through one-hot selects
+     - 58adb42 (repeated at de0ee93)
+     - placement
+     - -1.208 inside, -1.215 link outputs
+     - -268.6
+     - 
+     - 0.0985
+     - 
+     - 41,473 cells, 58.6%
+     - Two-lane trial
+   * - two lanes, clock tree and global route
+     - cf36ee5
+     - global route
+     - +0.500 after the clock tree
+     - 0
+     - +0.101
+     - 8 edges one track over
+     - 
+     - 41,473 cells, 58.6%
+     - Two-lane trial
+   * - two lanes, slot-local merge, edges compared side by side
+     - 203f6e0
+     - placement
+     - -0.347 inside (bist -0.429), -1.044 link outputs
+     - -16.0
+     - 
+     - 0.0996
+     - 
+     - 43,594 cells, 59.6%
+     - Two-lane trial
+   * - two lanes, clock tree and global route (trial run past the failing ``clk_link`` tree)
+     - 203f6e0
+     - global route
+     - +0.623 after the clock tree
+     - 0
+     - +0.101
+     - 1 edge one track over
+     - 
+     - 43,594 cells, 59.6%
+     - Two-lane trial
+   * - one lane beside the trial
+     - 203f6e0
+     - global route
+     - -0.436 placed, +0.951 after the clock tree, +0.787 at global route
+     - -21.5 placed
+     - +0.098
+     - none
+     - 
+     - 31,868 cells, 53.9%
+     - Two-lane trial
