@@ -399,9 +399,9 @@ The estimate was not checked by a circuit simulation of the output cell with a
 package model, which the kit's I/O netlists would allow. The two-lane part
 drives the bus through the same pads and logic at the same link rate: each
 transfer switches the same outputs in the same way, so the figures above hold
-for it unchanged. It only sends profiles more often, about 96% of link cycles
-against 69% at one lane on the stress workload (1,024 bins a profile at
-100 MHz against 1,495 and 2,067 core cycles a profile at 140 MHz).
+for it unchanged. It only sends profiles more often: on the stress workload
+the link is busy about 96% of its cycles against 48% at one lane (1,024 bins
+a profile, one profile every 1,071 link cycles against every 2,142).
 
 Pacing of the sender
 ~~~~~~~~~~~~~~~~~~~~

@@ -480,7 +480,8 @@ The instruction register is 4 bits. Capture-IR loads ``0001``.
      - effect
    * - 0001
      - IDCODE
-     - 32 bits, ``10C5A001``
+     - 32 bits, ``10C5A001`` in ``cru_chip``, ``10C5B001`` in the two-lane
+       ``cru_chip_dual``
      - selected after reset
    * - 0010
      - SCAN_MODE

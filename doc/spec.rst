@@ -628,8 +628,9 @@ count):
      - 93,000
 
 The requirements accept one or two lanes with the cycle budget scaling as
-3,000 / lanes, so the chip is built with one lane. The sign-off goal states
-the one-lane budget of 3,000 cycles a profile.
+3,000 / lanes, so release 1.0 is built with one lane. The sign-off goal states
+the one-lane budget of 3,000 cycles a profile. The two-lane part, with the
+budget of 1,500, is described under Two-lane part.
 
 Throughput
 ~~~~~~~~~~
@@ -807,3 +808,123 @@ Cell budget
      - 800
    * - total
      - about 30,000 at synthesis
+
+Two-lane part
+-------------
+
+``cru_chip_dual`` is the faster grade: the same RTL built with two lanes, in
+the same pads, pinout and 2,390 x 2,390 um outline, so that it drops into
+release 1.0's package and board. It is being built and is not signed off. The
+figures below come from the trial of commit 203f6e0 (run records, Two-lane
+trial) unless a row says otherwise.
+
+The define ``CRU_DUAL`` selects it in ``rtl/cru_chip.sv``, which passes the
+lane count and the IDCODE part number to the core; without the define the
+build is release 1.0's ``cru_chip``, and its netlist is proved equivalent to
+release 1.0's RTL (``make equiv-release``). ``make PART=cru_chip_dual`` builds
+it in a folder of its own, and the bench takes the lane count, the part
+number and its cases from the same define.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - ``cru_chip``
+     - ``cru_chip_dual``
+     - source
+   * - ``LANES``
+     - 1
+     - 2
+     - ``rtl/cru_chip.sv``
+   * - IDCODE, part number
+     - ``10C5A001``, ``0C5A``
+     - ``10C5B001``, ``0C5B``
+     - Interface manual, TAP
+   * - cycle budget per 2,048-point profile
+     - 3,000
+     - 1,500
+     - the part's sign-off goal
+   * - stress workload, cycles per profile
+     - 2,067
+     - 1,495
+     - bench ``workload``, FIGURE profile_cycles
+   * - stress workload, profiles a second
+     - 46,700 (one every 2,142 link cycles)
+     - 93,400 (one every 1,071 link cycles)
+     - the bench's workload
+   * - cells and registers after synthesis
+     - 31,868 and 5,316
+     - 43,594 and 6,080 (40,000 cells planned)
+     - trial
+   * - scan chains
+     - 16 of 324 to 325 flops
+     - 16 of 371 to 374 flops
+     - trial
+   * - utilization of the core less the keep-out, placed
+     - 53.9%
+     - 59.6%
+     - trial
+   * - power, stress workload
+     - 55.2 mW (release run)
+     - about 90 to 100 mW, estimate
+     - below
+
+The two-lane RTL differs only in its ``LANES = 2`` branches. In the
+resampler, each window slot keeps its own copy of each lane's code and merges
+the written word within the slot, and the window edges are compared for the
+held and the arriving token side by side; both came from the trial's placed
+timing. The rest of the lane logic (the second interpolator and binner, the
+gather's second cycles, the FIFO's pacing) is the same RTL as in release 1.0
+with the lane count at two (Lane count, Input FIFO).
+
+The power estimate scales release 1.0's figures (Integration Notes, Power) by
+the trial's counts and the workload's rate; no power analysis of the two-lane
+part has been run. The clock trees grow with the registers, 11.2 mW x 1.14,
+about 12.8 mW. The pads follow the output link, which is busy 48% of link
+cycles at one lane and 96% at two, so 16.7 mW becomes at most about 33 mW. The
+rest, 27.3 mW, does the same work per profile at twice the profile rate, and
+is taken as 1.5 to 2 times, 41 to 55 mW. Static IR drop at 1.25 times that
+power scales to about 0.8% against the 2% limit.
+
+What is shared
+~~~~~~~~~~~~~~
+
+The pads, pinout and pad ring, the outline, core and keep-out, the macro
+placement, the power grid and straps, the clocks, constraints and modes, the
+scan architecture of 16 chains, the test access port and BIST, and every flow
+setting. Where a setting could have differed, the trial kept it shared
+(``flow/parts.mk`` gives each with its figures). The die-area limit of the
+two-lane part is release 1.0's outline, 5,712,100 um2.
+
+Floorplan around the gather
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: images/cru_chip_dual_placed.png
+   :width: 420
+
+.. image:: images/cru_chip_placed.png
+   :width: 420
+
+The pictures are the placements of the trial, two lanes first, then one lane
+(``make images``). At two lanes the logic fills the gather column from the
+upper bank row down to the south-west, and more of it spills into the
+channels beside the banks. The estimated congestion is highest where the
+upper channel crosses the gather column, at both lane counts, as a continuous
+band at two lanes against isolated gcells at one. The trial's global route
+used 13.7% of Metal2 to Metal5 against 10.4%, and left one edge one track over
+at the corner of profile buffer 0, none in the gather.
+
+At the specification's 53%, the trial's cells and memories would need a die
+of about 2,487 um square, above the two-lane part's area limit and outside the
+shared package. The two-lane part is therefore planned in the released
+outline at about 60%, which stays listed against the 53% target until the
+outline is decided before the part is closed.
+
+Open before the two-lane part is closed: the ``clk_link`` tree, which missed
+its targets in the trial; the global-route edge; the detailed route and the
+whole sign-off; the scan chain definition and the replay of its SVF file on
+its final netlist; and a power analysis.

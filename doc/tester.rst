@@ -30,6 +30,16 @@ to the tester:
 CI compares the committed pinout and scan chain definition with the placed
 layout, and ``make final-pinout`` compares the pinout with the final layout.
 
+The two-lane part ``cru_chip_dual``, which is being built and is not released,
+has the same pads and pinout (CI compares its placed layout with the pinout
+below the title line), its own IDCODE ``10C5B001`` and its own SVF file,
+``tests/gate/cru_chip_dual_bist.svf``, which differs from the one-lane file
+only in that IDCODE. That file has not been replayed on a two-lane netlist
+yet, since no final two-lane layout exists. Its scan chain definition is
+committed with its release: in the trial layout its 16 chains held 371 to 374
+flops (run records, Two-lane trial), so a full load or unload takes more shift
+cycles than at one lane.
+
 Pads
 ----
 
@@ -94,7 +104,7 @@ low outside Shift-IR and Shift-DR and is never left floating.
      - IDCODE
      - device identification
      - 32
-     - captures ``10C5A001``
+     - captures ``10C5A001`` (``cru_chip``) or ``10C5B001`` (``cru_chip_dual``)
    * - ``0010``
      - SCAN_MODE
      - bypass
@@ -116,7 +126,8 @@ low outside Shift-IR and Shift-DR and is never left floating.
      - 1
      - captures 0
 
-The IDCODE register holds ``10C5A001``:
+The IDCODE register holds ``10C5A001`` in ``cru_chip`` and ``10C5B001`` in
+``cru_chip_dual``:
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +140,7 @@ The IDCODE register holds ``10C5A001``:
      - ``1``
    * - 27 to 12
      - part number
-     - ``0C5A``
+     - ``0C5A`` (``cru_chip``, one lane), ``0C5B`` (``cru_chip_dual``, two lanes)
    * - 11 to 1
      - manufacturer identity
      - ``000``
