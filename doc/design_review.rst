@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
-P1 to P6. Each row gives the failing case, its severity, the fix, and the
+P1 to P6, and two findings on release 1.0 added F1 and F2. Each row gives the
+failing case, its severity, the fix, and the
 testbench run, script or flow run that covers it. Bench runs are named by
 their ``+test`` argument.
 
@@ -96,3 +97,14 @@ their ``+test`` argument.
      - medium
      - The east core supply pair is exchanged for an IOVDD and IOVSS pair.
      - pad-side check of the placed design in CI
+   * - F1
+     - Synthesis warns that the resampler reads ``pending_addr`` and ``pending_data`` with a three-bit slot index into five entries, where simulation gives X and a netlist any value.
+     - low
+     - No RTL change: the index stays below five. An assertion in ``rtl/cru_resampler.sv`` checks, in every cycle out of reset, the slot that the head-entry decode reads and the head slot of every valid word; it was seen to fail once with the slot function's results offset by five.
+     - every bench run at both lane counts
+   * - F2
+     - The 18 data, valid and frame outputs of the east side switch together into 10 pF with one I/O supply pair on that side, and the ground bounce was not estimated.
+     - medium
+     - An estimate from the output cell's tables at the three corners: up to 0.21 V at the slow corner and, as an upper bound, 1.12 V at the fast corner with all three I/O supply pairs at an assumed 3 nH each; the package needs about 1 nH per I/O supply pad. The pinout is unchanged.
+     - ``make ssn-estimate``, compared with the committed estimate in CI (Integration Notes, Simultaneous switching on the output link)
+
