@@ -257,6 +257,29 @@ part stays listed as not meeting the specification's 53% until the outline is
 decided. The placement check holds utilization to 40 to 60%, so the trial's
 59.6% has 0.4 points of room there.
 
+Release 1.0 rebuilt
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` ran on a clean checkout of
+commit c3ba530, with an empty home folder, from synthesis to the GDS and the
+hand-off views, through the whole sign-off and the project's own checks, in
+35 minutes (2,105 s). Sign-off ended::
+
+  SIGNOFF OPEN cru_chip (not signed off): 27 passed; open: routing; not
+  applicable: lock, frozen, rebuilt, levels, faults, record
+
+as in release 1.0's run. The routing check's item was tried again with
+signoff 1.6d and still counts the 65 bond pads on TopMetal2 as nets above
+Metal5, so its pending row stays. Every own check passed (make exit 0,
+``HANDOFF CHECK PASS: 18 views read back``). The figures it wrote to
+``runs/signoff.csv`` equal release 1.0's in every row (setup +0.734772 ns,
+hold +0.083009 ns, 31,841 cells, 641,871 um2 of cells, 46,911 timed
+endpoints, 2,179,210 um of wire, 2,067 cycles a profile) except power,
+55.2215 mW against 55.2354 mW. Power takes its activity from the bench's
+workload run, and the bench has changed to serve both lane counts while its
+one-lane runs and FIGURE lines stayed the same. The committed
+``runs/signoff.csv`` keeps release 1.0's figures.
+
 Open after the trial
 --------------------
 

@@ -209,3 +209,13 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 
      - 31,868 cells, 53.9%
      - Two-lane trial
+   * - release 1.0 rebuilt from this checkout
+     - c3ba530
+     - whole sign-off from a clean checkout, SIGNOFF OPEN (one tool item)
+     - +0.735
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 641,871 um2 of cells, 54.7%
+     - Two-lane trial
