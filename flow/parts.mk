@@ -19,14 +19,13 @@ PART_DEFINES :=
 endif
 export PART_DEFINES
 
+# Both parts run the sign-off tool's lock, design, bench, coverage and mutant checks, so that the
+# mutants of the lane branches are judged on the bench at two lanes too.
+PART_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ifeq ($(PART),cru_chip_dual)
-# Coverage and mutants are judged on the one-lane part, whose RTL is the same but for the lane
-# branches; the two-lane part runs the lock, design and bench checks until it is frozen.
-PART_FUNCTION_CHECKS := lock,design,bench
 # the two-lane chain definition is committed with the part's release
 PART_SCAN_CHAINS_DOC :=
 else
-PART_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 PART_SCAN_CHAINS_DOC := doc/scan_chains.txt
 endif
 

@@ -351,6 +351,14 @@ def nopeak(lanes):
             if rng.random() < 0.3:
                 rows[column] = NO_PEAK
         lines += profile_lines(rows) + idle(47)
+    if lanes == 2:
+        # With two lanes a fourth profile ends on a beat whose lane 0 has no peak and whose lane 1
+        # opens a new word (bin 1019, two words past column 2029's bin 1010) after 17 columns
+        # without a peak, so the profile's close must wait for that point's write. Its rows lie
+        # in row cell 8, where the last columns fall inside the X range.
+        rows = surface(random.Random(313), 5, 8, 8400)
+        rows[COLUMNS - 18:COLUMNS - 1] = [NO_PEAK] * 17
+        lines += profile_lines(rows) + idle(47)
     emit(lanes, "nopeak", grid, SURFACE_REGISTERS, pace(lines, BUSY[lanes]))
 
 
