@@ -193,6 +193,25 @@ The bist mode's worst placed path, from ``u_bist.state`` to the grid banks'
 which repair mends: it was -0.984 ns at one lane and -0.945 ns in the third
 variant.
 
+The bench at two lanes
+----------------------
+
+``signoff run signoff/cru_chip_dual.toml --only coverage,mutants`` on commit
+fe8971b passed with coverage of 98.7% of lines and 97.3% of branches, all 30
+mutants caught and 18 of 20 in control logic. One survivor, 97, set
+``~left1`` to 1 in the resampler's ``flush_step``, so that a profile closed in
+the cycle in which its closing beat's lane-1 point was taken, before that
+point's write. No case had a closing beat whose lane 0 holds no peak while its
+lane 1 opens a new word. The two-lane ``nopeak`` case now ends with a fourth
+profile of that kind (its rows in row cell 8, 17 columns without a peak before
+column 2047, whose point lands in bin 1019, two words past the last one). The
+one-lane cases are unchanged. ``--only bench,coverage,mutants`` on the new
+cases (commit 38b1069) caught mutant 97 in ``nopeak``, 19 of 20 in control
+logic. The other survivor, 99, is the link transmitter's frame flag of FIFO
+slot 3 stuck at 0, which no run can reach at either lane count (run records,
+Mutants, survivor 100 of the one-lane run). CI now runs coverage and mutants
+for both parts.
+
 Clock trees
 -----------
 
@@ -286,7 +305,7 @@ Open after the trial
 * ``clk_link`` misses its latency and skew targets at two lanes (above).
 * One global-route edge one track over; the detailed route was not run.
 * Utilization 59.6% against 53% (The outline).
-* The two-lane RTL fixes are covered by the bench only; the mutation and
-  coverage checks run on the one-lane part.
+* The two-lane RTL fixes are covered by the bench only, with no proof against
+  the RTL before them.
 * The hand-off, tester and sign-off scripts other than CI's build the one-lane
   part only, as ``make signoff`` does by default.
