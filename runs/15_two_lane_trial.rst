@@ -184,9 +184,16 @@ after each the one-lane netlist stayed equivalent to release 1.0's RTL.
 
 Every variant kept passed all eleven bench runs at two lanes with
 ``profile_cycles`` 1,495, and the placed netlist of 203f6e0 is equivalent to
-its RTL (``make ci-equiv``). An eqcheck of the two-lane RTL of 684c6e3 against
-the placed two-lane netlist of 58adb42 ended INCONCLUSIVE (exit 2), so the two
-lanes' fixes rest on the bench and not on a proof against the earlier RTL.
+its RTL (``make ci-equiv``). eqcheck of the two-lane RTL of 684c6e3, before
+any fix, against a placed two-lane netlist after them ended INCONCLUSIVE
+(exit 2) three times: against 58adb42's netlist, and against 203f6e0's in the
+job of ``make ci-equiv`` with a budget of 1,800 s, once without a reset (no
+relation found between the registers; 660 compare points rest on registers
+without a partner) and once with ``rst_n`` and ``jtag_trst_n`` held low for
+four cycles (budget used up at 1,228 s of the search). The window words, slot
+stores and the new code copies have no reset, so the two designs differ in
+state that no reset sets. The two lanes' fixes therefore rest on the bench and
+not on a proof against the earlier RTL.
 
 The bist mode's worst placed path, from ``u_bist.state`` to the grid banks'
 ``read_pending``, is a weak ``and2_1`` and ``inv_1`` on a long wire (3.8 ns),
