@@ -78,7 +78,7 @@ ci-model:
 	  > $(BUILD_DIR)/cases/summary.txt
 	diff -r -x summary.txt tests/cases $(BUILD_DIR)/cases
 	diff -r tests/cases_dual $(BUILD_DIR)/cases_dual
-	$(MAKE) --no-print-directory ssn-estimate-check
+	$(MAKE) --no-print-directory ssn-estimate-check pinout-order
 
 # simultaneous-switching estimate of the output link (Integration Notes), from the kit's I/O
 # Liberty and the pinout; the check compares it with the committed report and sees the script
@@ -130,11 +130,11 @@ endef
 $(STAMPS)/synth.inputs: FORCE
 	@test -f "$(SDC)" || { echo "No constraints at $(SDC): give SDC=file"; exit 1; }
 	@test -n "$(SYNTH_EXE)" || { echo "The synthesis tool is not installed."; exit 1; }
-	$(call hash_inputs,synth,"$$($(SYNTH_EXE) --version)",$(RTL_FILES) $(SDC_SOURCES) flow/layout.sdc $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk,$(RESULTS)/1_synth.odb)
+	$(call hash_inputs,synth,"$$($(SYNTH_EXE) --version)" "defines $(PART_DEFINES)",$(RTL_FILES) $(SDC_SOURCES) flow/layout.sdc $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk,$(RESULTS)/1_synth.odb)
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
 	@test -n "$(PLACE_ROUTE_EXE)" || { echo "The place and route tool is not installed."; exit 1; }
-	$(call hash_inputs,floorplan,"$$($(PLACE_ROUTE_EXE) -version)",$(STAMPS)/synth.done flow/config.mk $(FLOORPLAN_SCRIPTS),$(RESULTS)/2_floorplan.def)
+	$(call hash_inputs,floorplan,"$$($(PLACE_ROUTE_EXE) -version)" "die $(PART_DIE_SIDE)",$(STAMPS)/synth.done flow/config.mk $(FLOORPLAN_SCRIPTS),$(RESULTS)/2_floorplan.def)
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 	$(call hash_inputs,place,,$(STAMPS)/floorplan.done flow/config.mk $(PLACE_SCRIPTS),$(REPORTS)/3_place_timing_func.rpt)
@@ -169,13 +169,13 @@ check: place
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_topmetal2.py) RUN_LOG_NAME_STEM=3_place_topmetal2
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_scan.py) RUN_LOG_NAME_STEM=3_place_scan_check
 
-# the scan chain definition, traced from the placed layout; doc/scan_chains.txt is its committed copy
+# the scan chain definition, traced from the placed layout; PART_SCAN_CHAINS_DOC is its committed copy
 $(SCAN_CHAINS): $(STAMPS)/place.done flow/scan/scan_chains.py
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/scan/scan_chains.py) \
 	  RUN_LOG_NAME_STEM=3_place_scan_chains SCAN_CHAINS=$@
 
 scan-chains: $(SCAN_CHAINS)
-	cp $(SCAN_CHAINS) doc/scan_chains.txt
+	cp $(SCAN_CHAINS) $(PART_SCAN_CHAINS_DOC)
 
 # the placement, keep-out, wire-layer, pad, macro and TopMetal2 checks on the final layout
 FINAL_DEF := $(RESULTS)/6_final.def
@@ -251,7 +251,7 @@ define tree_timing
 endef
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
-	$(call hash_inputs,cts,,$(STAMPS)/place.done flow/config.mk $(CTS_SCRIPTS),$(REPORTS)/4_cts_timing_func_slow.rpt)
+	$(call hash_inputs,cts,"$(PART_CTS_SETTINGS)",$(STAMPS)/place.done flow/config.mk $(CTS_SCRIPTS),$(REPORTS)/4_cts_timing_func_slow.rpt)
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
 	$(call hash_inputs,route,,$(STAMPS)/cts.done flow/config.mk $(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.def)

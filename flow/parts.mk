@@ -23,11 +23,26 @@ export PART_DEFINES
 # mutants of the lane branches are judged on the bench at two lanes too.
 PART_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ifeq ($(PART),cru_chip_dual)
-# the two-lane chain definition is committed with the part's release
-PART_SCAN_CHAINS_DOC :=
+PART_SCAN_CHAINS_DOC := doc/scan_chains_dual.txt
+PART_PINOUT_DOC := doc/pinout_dual.txt
 else
 PART_SCAN_CHAINS_DOC := doc/scan_chains.txt
+PART_PINOUT_DOC := doc/pinout.txt
 endif
+
+# The die side in um, square, with the core 355 um inside each edge (flow/floorplan/padring.tcl).
+# Release 1.0: 2,390 um. The two-lane part: 2,505 um, the ceiling of its die-area limit. Sized from
+# (standard cells + SRAMs) / 0.53 + keep-out in the routed layout (specification, Two-lane part),
+# the trial's placed 775,616 um2 of cells grown by release 1.0's 3.5% to about 802,700 um2 gives a
+# die of 2,501.5 um; a first placement at 2,502 um (run record "Two-lane closure") took 778,600 um2, 52.3%, and
+# 3.5% more would read 53.2% routed, since the rows lose 3.4 um of the core's height. At 2,505 um
+# the same growth reads 53.0%.
+ifeq ($(PART),cru_chip_dual)
+PART_DIE_SIDE := 2505.0
+else
+PART_DIE_SIDE := 2390.0
+endif
+export PART_DIE_SIDE
 
 # Settings that the two-lane trial kept shared, with the figures that decided them
 # (run record "Two-lane trial"):
@@ -41,3 +56,31 @@ endif
 #   203f6e0); the next step clears it and states here what then differs.
 # - The clock tree settings (flow/route.mk) are shared; at two lanes the clk_link tree misses its
 #   targets in the trial, which the next step must mend.
+
+# Clock trees (flow/route.mk). Release 1.0 keeps its trees as built by the tree builder alone.
+# The two-lane part's clk_link tree missed its targets in the trial under the tree builder alone
+# (1.702 to 2.115 ns at the slow corner, skew 0.412 ns), so its top is built by script
+# (flow/cts/link_trunk.tcl): a trunk of sg13g2_buf_16 at most 700 um apart from the lin_clk pad to
+# the transmitter's root, a chain of the same cells to the receiver's root, and the tree builder
+# below the two roots, with its skew bounded, since unbounded it spent 0.44 ns of skew on the
+# receiver's input flops (run record "Two-lane closure"). The chain is matched after the trees
+# are built (flow/cts/link_match.tcl). The input FIFO's write clock is asked 0.2 ns early, since
+# the builder left it 0.10 ns after the receiver's first registers, against a window of 0.05 ns.
+# The memories of clk_core are asked 0.6 ns early in place of 0.5, since at 0.5 the latest of them
+# came 0.047 ns before the registers at the fast corner, against a window that starts at 0.05 ns.
+ifeq ($(PART),cru_chip_dual)
+PART_CTS_ARGS := -max_skew 0.15
+PART_SRAM_CLOCK_EARLY := 0.6
+export LINK_TRUNK := 1
+export LINK_TRUNK_CELL := sg13g2_buf_16
+export LINK_CHAIN_CELL := sg13g2_buf_16
+export LINK_TRUNK_SPACING := 700
+export LINK_FIFO_EARLY := 0.2
+export LINK_MATCH_TOLERANCE := 0.05
+else
+PART_CTS_ARGS :=
+PART_SRAM_CLOCK_EARLY := 0.5
+export LINK_TRUNK := 0
+endif
+PART_CTS_SETTINGS = $(PART_CTS_ARGS) $(PART_SRAM_CLOCK_EARLY) $(LINK_TRUNK) $(LINK_TRUNK_CELL) $(LINK_CHAIN_CELL) \
+  $(LINK_TRUNK_SPACING) $(LINK_FIFO_EARLY) $(LINK_MATCH_TOLERANCE)

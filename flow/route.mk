@@ -5,10 +5,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree
 # Clusters of 8 keep the fanout limit. The builder spaces the tree's cells by itself, and the
-# memories' early clock is built as skew (specification, Clock trees).
-export CTS_ARGS = -sink_clustering_size 8 -latency_as_skew
-export PRE_CTS_TCL = $(FLOW_DIR)/cts/sram_clock.tcl
-export SRAM_CLOCK_EARLY = 0.5
+# memories' early clock is built as skew (specification, Clock trees). The two-lane part's own
+# settings (skew bound, link trunk, memories' early clock) are in flow/parts.mk.
+export CTS_ARGS = -sink_clustering_size 8 -latency_as_skew $(PART_CTS_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts/pre_cts.tcl
+export SRAM_CLOCK_EARLY = $(PART_SRAM_CLOCK_EARLY)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts/repair.tcl
 export LAYOUT_SDC_FILE = $(FLOW_DIR)/layout.sdc

@@ -4,6 +4,9 @@ set ::env(SDC_FILE) $::env(MODE_SDC_FILE)
 source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# the two roots of the two-lane part's clk_link tree, matched
+source [file join [file dirname [info script]] link_match.tcl]
+
 # The link outputs are timed against lout_clk, so its pad must hang on the branch that clocks the
 # transmitter's output flops. Otherwise the two part at the root and their skew eats the window.
 set block [ord::get_db_block]
@@ -42,7 +45,10 @@ set pad_leaf [driver [[$block findITerm u_pad_lout_clk.u_pad/c2p] getNet]]
 if {$pad_leaf eq "NULL" || [[$pad_leaf getMaster] getType] ne "CORE"} {
   utl::error FLW 752 "The tree has no leaf of its own for the lout_clk pad."
 }
-if {[input_net $pad_leaf] ni $branches} {
+if {[string match clk_link_* [$pad_leaf getName]]} {
+  # the two-lane part's transmitter root drives the pad itself (flow/cts/link_trunk.tcl)
+  utl::info FLW 756 "lout_clk pad hangs on the link trunk's cell [$pad_leaf getName], beside the transmitter's tree."
+} elseif {[input_net $pad_leaf] ni $branches} {
   set branch [lindex $branches 0]
   if {[llength [$branch getITerms]] > 8} {
     utl::error FLW 753 "The transmitter's clock branch [$branch getName] has no room for the lout_clk leaf."

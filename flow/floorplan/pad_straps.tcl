@@ -106,6 +106,7 @@ set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set die [$block getDieArea]
 set straps 0
+set joined 0
 set cuts 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -181,7 +182,25 @@ foreach inst [$block getInsts] {
     set across [free_span [expr {max($y0 + [um 7.5], $ry0)}] [expr {min($y1 - [um 7.5], $ry1)}] $blocked]
   }
   if {$across eq ""} {
-    utl::error FLW 802 "No room for a strap from pad [$inst getName] to its ring."
+    # Where the grid's straps leave no room beside it, the grid's own join from this pad's rail to
+    # the ring must be there, on the same layer, inside the pad and over the whole reach.
+    set join {}
+    foreach shape [grid_boxes [list $net] $layer] {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$vertical && $sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= [lindex $reach 0] && $sy1 >= [lindex $reach 1]
+          || !$vertical && $sy0 >= $y0 && $sy1 <= $y1 && $sx0 <= [lindex $reach 0] && $sx1 >= [lindex $reach 1]} {
+        set join $shape
+      }
+    }
+    if {$join eq ""} {
+      utl::error FLW 802 "No room for a strap from pad [$inst getName] to its ring, and no join of the grid."
+    }
+    lassign $join sx0 sy0 sx1 sy1
+    set width [expr {double($vertical ? $sx1 - $sx0 : $sy1 - $sy0) / $dbu}]
+    set text "Pad %s: no room for a strap beside the grid's straps; the grid joins its rail to the ring"
+    utl::info FLW 804 [format "$text with %.1f um of %s." [$inst getName] $width [$layer getName]]
+    incr joined
+    continue
   }
   if {$vertical} {
     set strap [list [lindex $across 0] [lindex $reach 0] [lindex $across 1] [lindex $reach 1]]
@@ -211,4 +230,4 @@ foreach inst [$block getInsts] {
     incr cuts [add_cuts $swire [intersect $strap $ring]]
   }
 }
-utl::info FLW 803 "Pad straps: $straps straps from the core supply pads to the ring, $cuts cuts."
+utl::info FLW 803 "Pad straps: $straps straps from the core supply pads to the ring, $cuts cuts; $joined pads joined by the grid alone."

@@ -1,4 +1,8 @@
-set die_side 2390.0
+# the part's die side (flow/parts.mk)
+if {![info exists ::env(PART_DIE_SIDE)] || ![string is double -strict $::env(PART_DIE_SIDE)]} {
+  utl::error FLW 700 "PART_DIE_SIDE gives no die side."
+}
+set die_side $::env(PART_DIE_SIDE)
 set seal_ring_and_bond_pad 140.0
 set bond_pad_size 70.0
 set io_cell_height 180.0
