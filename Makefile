@@ -254,7 +254,7 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call hash_inputs,cts,"$(PART_CTS_SETTINGS)",$(STAMPS)/place.done flow/config.mk $(CTS_SCRIPTS),$(REPORTS)/4_cts_timing_func_slow.rpt)
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	$(call hash_inputs,route,,$(STAMPS)/cts.done flow/config.mk $(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.def)
+	$(call hash_inputs,route,"metal2 $(PART_METAL2_ADJUSTMENT)",$(STAMPS)/cts.done flow/config.mk $(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.def)
 
 # global routing alone, with its timing, to judge a layout before the detailed route
 global-route: $(STAMPS)/cts.done

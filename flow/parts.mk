@@ -51,11 +51,6 @@ export PART_DIE_SIDE
 #   (clk_core 2.05 ns, clk_link 2.28 ns), where 0.65 met them.
 # - 16 scan chains for both parts (flow/scan/scan_stitch.tcl); the chain length follows the flop
 #   count by itself: 324-325 flops a chain at one lane, 371-374 at two (commit 203f6e0).
-# - Global-route layer adjustments (flow/route/layers.tcl) are release 1.0's for both parts. At
-#   two lanes they leave one edge one track over at the corner of a profile buffer (commit
-#   203f6e0); the next step clears it and states here what then differs.
-# - The clock tree settings (flow/route.mk) are shared; at two lanes the clk_link tree misses its
-#   targets in the trial, which the next step must mend.
 
 # Clock trees (flow/route.mk). Release 1.0 keeps its trees as built by the tree builder alone.
 # The two-lane part's clk_link tree missed its targets in the trial under the tree builder alone
@@ -84,3 +79,13 @@ export LINK_TRUNK := 0
 endif
 PART_CTS_SETTINGS = $(PART_CTS_ARGS) $(PART_SRAM_CLOCK_EARLY) $(LINK_TRUNK) $(LINK_TRUNK_CELL) $(LINK_CHAIN_CELL) \
   $(LINK_TRUNK_SPACING) $(LINK_FIFO_EARLY) $(LINK_MATCH_TOLERANCE)
+
+# Global routing (flow/route/layers.tcl). Metal2 keeps 0.40 of its tracks back for pin access at
+# one lane. In its own outline the two-lane part left one Metal2 edge one track over at 0.40, in
+# the gather column where interp_0's results cross the upper channel (capacity 11, usage 12, at
+# 972, 1346 um; usage 11.6% of Metal2), so it keeps 0.35 back.
+ifeq ($(PART),cru_chip_dual)
+export PART_METAL2_ADJUSTMENT := 0.35
+else
+export PART_METAL2_ADJUSTMENT := 0.40
+endif

@@ -18,3 +18,16 @@ set tree_targets {
     fast {register_latency 1.00 register_skew 0.10}
   }
 }
+
+# The groups of the clk_link tree (flow/cts/link_groups.tcl), derived in the specification's
+# Two-lane part, Link clock tree: each group's registers against a latency and a skew, the skew
+# between the groups (the latest register of either against the earliest of the other), and the
+# lout_clk pad's insertion delay against the transmitter's earliest register. They are judged
+# where the part builds the link trunk (LINK_TRUNK), and reported without a verdict elsewhere.
+set tree_groups {
+  clk_link {
+    slow {group_latency 2.00 group_skew 0.15 between_skew 0.20 leaf_window {-1.00 0.50}}
+    typ {group_latency 1.40 group_skew 0.15 between_skew 0.20 leaf_window {-0.70 0.35}}
+    fast {group_latency 1.00 group_skew 0.15 between_skew 0.20 leaf_window {-0.50 0.25}}
+  }
+}

@@ -31,6 +31,8 @@ switch $::env(PARASITICS) {
 unset_timing_derate
 
 source $::env(TREE_TARGETS)
+source [file join [file dirname [info script]] .. cts link_groups.tcl]
+set judge_groups [expr {[info exists ::env(LINK_TRUNK)] && $::env(LINK_TRUNK) eq "1"}]
 set target_keys {register_latency register_skew all_latency all_skew sram_window}
 dict for {clock corners} $tree_targets {
   dict for {name targets} $corners {
@@ -249,6 +251,9 @@ dict for {clock port} $roots {
   set levels {}
   set missing 0
   set shared 0
+  set grouped [dict exists $tree_groups $clock]
+  set group_delays [dict create transmitter {} receiver {}]
+  set leaf_delays {}
   foreach sink [dict get $tree sinks] {
     lassign $sink iterm class level parity
     set pin [sta::db_to_sta_pin $iterm]
@@ -265,6 +270,9 @@ dict for {clock port} $roots {
       register {
         dict lappend groups [expr {$parity ? "falling" : "registers"}] $delay
         dict set registers [get_full_name $pin] 1
+        if {$grouped} {
+          dict lappend group_delays [link_groups::group_of [$iterm getInst]] $delay
+        }
       }
       memory {
         dict lappend groups srams $delay
@@ -272,6 +280,9 @@ dict for {clock port} $roots {
       pad {
         dict lappend groups pads $delay
         set pad [pad_port [$iterm getInst]]
+        if {$grouped && [link_groups::group_of [$iterm getInst]] eq "transmitter"} {
+          lappend leaf_delays $delay
+        }
         dict set reached $pad $clock
         lappend pad_names $pad
       }
@@ -406,6 +417,67 @@ dict for {clock port} $roots {
     }
   }
 
+  # the groups of the clock, their skew between them and the forwarded clock's leaf
+  if {$grouped && !$judge_groups} {
+    lappend notes "$clock: this part builds no link trunk, so its groups are reported without a verdict."
+  }
+  if {$grouped} {
+    set group_targets {}
+    if {[dict exists $tree_groups $clock $corner]} {
+      set group_targets [dict get $tree_groups $clock $corner]
+    } elseif {$judge_groups} {
+      fail "$clock: no group targets at corner $corner"
+    }
+    set judged $judge_groups
+    foreach group {transmitter receiver} {
+      lassign [spread [dict get $group_delays $group]] count least most
+      set text [limit_text $group_targets group_latency group_skew]
+      set misses {}
+      if {$count == 0} {
+        lappend misses "no registers"
+        lappend rows [list $clock "$group registers" 0 - - - $text [expr {$judged ? "FAIL" : "-"}]]
+      } else {
+        set misses [limit_misses $group_targets group_latency group_skew $least $most]
+        lappend rows [list $clock "$group registers" $count [format %.3f $least] [format %.3f $most] \
+          [format %.3f [expr {$most - $least}]] $text [expr {!$judged ? "-" : [llength $misses] ? "FAIL" : "pass"}]]
+      }
+      if {$judged} {
+        foreach miss $misses {
+          fail "$clock $group registers: $miss"
+        }
+      }
+      set group_spread($group) [list $count $least $most]
+    }
+    lassign $group_spread(transmitter) tx_count tx_least tx_most
+    lassign $group_spread(receiver) rx_count rx_least rx_most
+    if {$tx_count > 0 && $rx_count > 0} {
+      set between [expr {max($tx_most - $rx_least, $rx_most - $tx_least)}]
+      set text [expr {[dict exists $group_targets between_skew] ? "skew [dict get $group_targets between_skew]" : "none"}]
+      set miss [expr {[dict exists $group_targets between_skew] && $between > [dict get $group_targets between_skew]}]
+      lappend rows [list $clock "between the groups" [expr {$tx_count + $rx_count}] \
+        [format %.3f [expr {min($tx_least, $rx_least)}]] [format %.3f [expr {max($tx_most, $rx_most)}]] \
+        [format %.3f $between] $text [expr {!$judged ? "-" : $miss ? "FAIL" : "pass"}]]
+      if {$judged && $miss} {
+        fail "$clock between the groups: skew over [dict get $group_targets between_skew] ns"
+      }
+      if {[llength $leaf_delays] == 1 && [dict exists $group_targets leaf_window]} {
+        lassign [dict get $group_targets leaf_window] early late
+        set offset [expr {[lindex $leaf_delays 0] - $tx_least}]
+        set miss [expr {$offset < $early || $offset > $late}]
+        lappend rows [list $clock "lout_clk leaf" 1 [format %.3f [lindex $leaf_delays 0]] \
+          [format %.3f [lindex $leaf_delays 0]] [format %+.3f $offset] [format "%+.2f to %+.2f" $early $late] \
+          [expr {!$judged ? "-" : $miss ? "FAIL" : "pass"}]]
+        if {$judged && $miss} {
+          fail "$clock lout_clk leaf: [format %+.3f $offset] ns against the transmitter's earliest register"
+        }
+      } elseif {$judged} {
+        fail "$clock: [llength $leaf_delays] forwarded clock leaves in the transmitter's group, or no leaf window"
+      }
+    } elseif {$judged} {
+      fail "$clock: a group has no registers"
+    }
+  }
+
   set pad_delay -
   if {[dict get $tree pad_output] ne "NULL"} {
     set value [arrival [sta::db_to_sta_pin [dict get $tree pad_output]] rise]
@@ -434,6 +506,7 @@ set channel [open $report w]
 puts $channel "mode $mode, corner $corner, $::env(PARASITICS) parasitics, propagated clocks without derates"
 puts $channel "insertion delay in ns from the clock port to the rising edge at each sink pin, late arrivals"
 puts $channel "the SRAM window is taken from the least insertion delay of the registers"
+puts $channel "the lout_clk leaf's skew column is its insertion delay less the transmitter's least"
 puts $channel ""
 set layout "%-10s %-22s %6s %9s %9s %8s  %-24s %s"
 puts $channel [format $layout clock "sink group" sinks "least ns" "most ns" "skew ns" target verdict]

@@ -4,7 +4,8 @@
 # rows two sites short of the keep-out, Metal2 at 0.5 left one track over in the resampler's write
 # buses, which 0.45 absorbs. The shallower clock trees put their buffers among those buses and left
 # one track over on two Metal2 edges and one Metal4 edge, which 0.40 and 0.05 absorb.
-set_global_routing_layer_adjustment Metal2 0.40
+# The two-lane part keeps less back on Metal2 (flow/parts.mk).
+set_global_routing_layer_adjustment Metal2 $::env(PART_METAL2_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
