@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
-P1 to P6, and two findings on release 1.0 added F1 and F2. Each row gives the
+P1 to P6, two findings on release 1.0 added F1 and F2, and a review of the
+two-lane plan added D1 and D2. Each row gives the
 failing case, its severity, the fix, and the
 testbench run, script or flow run that covers it. Bench runs are named by
 their ``+test`` argument.
@@ -107,4 +108,14 @@ their ``+test`` argument.
      - medium
      - An estimate from the output cell's tables at the three corners: up to 0.21 V at the slow corner and, as an upper bound, 1.12 V at the fast corner with all three I/O supply pairs at an assumed 3 nH each; the package needs about 1 nH per I/O supply pad. The pinout is unchanged.
      - ``make ssn-estimate``, compared with the committed estimate in CI (Integration Notes, Simultaneous switching on the output link)
+   * - D1
+     - At two lanes the tree builder alone missed the ``clk_link`` targets of 2.0 ns insertion and 0.2 ns skew in three placements, at 1.507 to 1.605, 2.104 to 2.240 and 1.702 to 2.115 ns, with the transmitter within 200 um of the same place each time, so a placement region for the transmitter does not fix it; the larger die adds about 0.07 ns.
+     - high
+     - The top of the link tree is built by a script that finds its objects by query (``flow/cts/link_trunk.tcl``): a buffered trunk from the ``lin_clk`` pad to a root among the transmitter's registers that also drives the ``lout_clk`` leaf, and a chain to a second root for the receiver and the FIFO's write side, matched to the first after the trees are built (``flow/cts/link_match.tcl``). The tree builder works only below the two roots, with its skew bounded (Specification, Two-lane part, Link clock tree).
+     - the clock tree check by group and between the groups, at the tree stage (``make cts``) and on the final layout (``make final-clock-tree``) in every mode and corner
+   * - D2
+     - An outline sized from the placed area, a 2,487 um die, reads about 53.9% in the routed layout, since the cells grow about 3.5% through the clock trees and repair.
+     - medium
+     - The die is sized from the routed estimate: about 2,502 um from the formula, and 2,505 um, the ceiling of the part's die-area limit, since a first placement at 2,502 um already read 52.3% (Specification, Two-lane part, Outline).
+     - the project's utilization script on the routed layout (``make final-check``) and sign-off's die-area goal
 

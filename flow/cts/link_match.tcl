@@ -96,13 +96,13 @@ for {set round 1} {$round <= 3} {incr round} {
       set inst [odb::dbInst_create $match_block $chain_master clk_link_chain_$index]
       $inst setLocation [$box xMin] [$box yMin]
       $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $match_block clk_link_chain_$index]
+      set net [odb::dbNet_create $match_block clk_link_chain_${index}_x]
       set driver_net [$match_block findNet $from]
       [$root findITerm A] disconnect
       [$inst findITerm A] connect $driver_net
       [$inst findITerm X] connect $net
       [$root findITerm A] connect $net
-      set from clk_link_chain_$index
+      set from clk_link_chain_${index}_x
     }
   } else {
     # fewer: the last chain stages come out, and the root takes the net in front of them
@@ -113,12 +113,12 @@ for {set round 1} {$round <= 3} {incr round} {
       break
     }
     set keep [expr {[llength $cells] - $remove}]
-    set feed [expr {$keep > 0 ? "clk_link_chain_$keep" : "clk_link_trunk_0"}]
+    set feed [expr {$keep > 0 ? "clk_link_chain_${keep}_x" : "clk_link_trunk_0_x"}]
     [$root findITerm A] disconnect
     foreach inst [lrange $cells $keep end] {
       set name [$inst getName]
       odb::dbInst_destroy $inst
-      odb::dbNet_destroy [$match_block findNet $name]
+      odb::dbNet_destroy [$match_block findNet ${name}_x]
     }
     [$root findITerm A] connect [$match_block findNet $feed]
   }

@@ -250,7 +250,8 @@ set trunk_points [link_trunk::trunk_points $start $tx_root_point $trunk_count]
 set chain_points [link_trunk::points_on_way $start $rx_root_point $trunk_count x]
 set chain_points [lmap point $chain_points {link_trunk::free_point $point}]
 
-# cells and nets
+# cells and nets; a net is named after the cell that drives it with _x, since a netlist may not
+# give a cell and a net the same name
 proc link_chain {master prefix from_net points} {
   set cells {}
   set nets {}
@@ -259,7 +260,7 @@ proc link_chain {master prefix from_net points} {
     incr index
     set inst [link_trunk::add_buffer $master ${prefix}_$index $point]
     [$inst findITerm A] connect $from_net
-    set from_net [link_trunk::new_net ${prefix}_$index]
+    set from_net [link_trunk::new_net ${prefix}_${index}_x]
     [$inst findITerm X] connect $from_net
     lappend cells $inst
     lappend nets $from_net
@@ -268,7 +269,7 @@ proc link_chain {master prefix from_net points} {
 }
 
 set first [link_trunk::add_buffer $trunk_master clk_link_trunk_0 $start]
-set split_net [link_trunk::new_net clk_link_trunk_0]
+set split_net [link_trunk::new_net clk_link_trunk_0_x]
 [$first findITerm X] connect $split_net
 lassign [link_chain $trunk_master clk_link_trunk $split_net $trunk_points] tx_from tx_cells tx_nets
 lassign [link_chain $chain_master clk_link_chain $split_net $chain_points] rx_from rx_cells rx_nets
