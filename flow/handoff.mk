@@ -14,14 +14,14 @@ HANDOFF_CORNERS := slow:slow_1p08V_125C:1.12 typ:typ_1p20V_25C:1 fast:fast_1p32V
 handoff: finish
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,netlist lef lib spef sdc constraints) $(HANDOFF_WORK)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/cru_chip.gds
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(PART).gds
 	cp constraints/* $(HANDOFF_DIR)/constraints/
 	head -20 $(RESULTS)/6_final.spef | grep -qx '\*C_UNIT 1 PF' || \
 	  { echo "No '*C_UNIT 1 PF' in the header of $(RESULTS)/6_final.spef to scale"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  IFS=: read short name scale <<< "$$corner"; \
 	  sed "1,20 s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(RESULTS)/6_final.spef \
-	    > $(HANDOFF_DIR)/spef/cru_chip_$$name.spef || exit 1; \
+	    > $(HANDOFF_DIR)/spef/$(PART)_$$name.spef || exit 1; \
 	done
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/handoff/write_views.tcl) STAGE_NAME=6_final \
 	  RUN_LOG_NAME_STEM=6_final_handoff_views HANDOFF_DIR=$(HANDOFF_DIR)
@@ -40,7 +40,7 @@ handoff: finish
 
 # every view read back in the open tools against the kit's own views
 handoff-check: handoff
-	python3 flow/handoff/check_views.py --handoff $(HANDOFF_DIR) --work $(BUILD_DIR)/handoff_check \
+	python3 flow/handoff/check_views.py --design $(PART) --handoff $(HANDOFF_DIR) --work $(BUILD_DIR)/handoff_check \
 	  --openroad $(VIEWER_EXE) --klayout $(shell command -v klayout) --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref \
 	  --bond-pad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --jobs $(THREADS) \

@@ -27,6 +27,7 @@ class Session:
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="the part, which names every view")
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--openroad", required=True)
@@ -49,21 +50,22 @@ def memories(netlist):
 
 def sessions_for(arguments, corners):
     handoff = arguments.handoff
-    logical = handoff / "netlist/cru_chip.v"
-    physical = handoff / "netlist/cru_chip_physical.v"
-    sessions = [Session("lef", "lef", handoff / "lef/cru_chip.lef")]
+    design = arguments.design
+    logical = handoff / f"netlist/{design}.v"
+    physical = handoff / f"netlist/{design}_physical.v"
+    sessions = [Session("lef", "lef", handoff / f"lef/{design}.lef")]
     for corner in corners:
-        sessions.append(Session(f"liberty {corner}", "liberty", handoff / f"lib/cru_chip_{corner}.lib"))
+        sessions.append(Session(f"liberty {corner}", "liberty", handoff / f"lib/{design}_{corner}.lib"))
     sessions.append(Session("netlist", "netlist", logical))
     sessions.append(Session("physical netlist", "netlist", physical))
     for mode in arguments.modes:
-        sessions.append(Session(f"sdc {mode}", "sdc", handoff / f"sdc/cru_chip_{mode}.sdc", NETLIST=logical))
+        sessions.append(Session(f"sdc {mode}", "sdc", handoff / f"sdc/{design}_{mode}.sdc", NETLIST=logical))
         sessions.append(Session(f"source sdc {mode}", "sdc", handoff / f"constraints/cru_chip_{mode}.sdc",
                                 NETLIST=logical))
     for corner in corners:
-        sessions.append(Session(f"spef {corner}", "spef", handoff / f"spef/cru_chip_{corner}.spef",
+        sessions.append(Session(f"spef {corner}", "spef", handoff / f"spef/{design}_{corner}.spef",
                                 NETLIST=physical, PROBE_NET=PROBE_NET))
-    sessions.append(Session("gds", "gds", handoff / "cru_chip.gds"))
+    sessions.append(Session("gds", "gds", handoff / f"{design}.gds"))
     return sessions
 
 
@@ -71,11 +73,11 @@ def run(session, arguments, srams):
     log = arguments.work / (session.name.replace(" ", "_") + ".log")
     if session.view == "gds":
         command = [arguments.klayout, "-b", "-r", str(HERE / "read_gds.py"),
-                   "-rd", f"gds_path={session.path}"]
+                   "-rd", f"gds_path={session.path}", "-rd", f"design={arguments.design}"]
     else:
         command = [arguments.openroad, "-no_init", "-no_splash", "-threads", "1", "-exit",
                    str(HERE / "read_back.tcl")]
-    environment = dict(os.environ, HANDOFF_VIEW=session.view, VIEW_FILE=str(session.path),
+    environment = dict(os.environ, HANDOFF_VIEW=session.view, VIEW_FILE=str(session.path), DESIGN=arguments.design,
                        KIT_DIR=str(arguments.kit), BOND_PAD_LEF=str(arguments.bond_pad_lef),
                        SRAMS=" ".join(srams), **{key: str(value) for key, value in session.env.items()})
     start = time.monotonic()
@@ -235,7 +237,7 @@ def clock_lines(session):
 def main():
     arguments = parse_arguments()
     arguments.work.mkdir(parents=True, exist_ok=True)
-    srams = memories(arguments.handoff / "netlist/cru_chip.v")
+    srams = memories(arguments.handoff / f"netlist/{arguments.design}.v")
     corners = {}
     for corner in arguments.corners:
         short, name, scale = corner.split(":")

@@ -29,7 +29,7 @@ proc read_kit_views {} {
 proc link_netlist {netlist} {
   read_kit_views
   read_verilog $netlist
-  link_design cru_chip
+  link_design $::env(DESIGN)
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[physical_only [$inst getMaster]]} {
@@ -52,12 +52,12 @@ proc read_lef_view {} {
   set db [ord::get_db]
   set tech [$db getTech]
   set dbu [$tech getDbUnitsPerMicron]
-  set master [$db findMaster cru_chip]
+  set master [$db findMaster $::env(DESIGN)]
   if {$master eq "NULL"} {
-    error "no macro cru_chip"
+    error "no macro $::env(DESIGN)"
   }
   if {[$master getType] ne "BLOCK"} {
-    error "cru_chip is of class [$master getType], not BLOCK"
+    error "$::env(DESIGN) is of class [$master getType], not BLOCK"
   }
   fact size [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 
@@ -131,12 +131,12 @@ proc read_lef_view {} {
 proc read_liberty_view {} {
   global view_file
   read_liberty $view_file
-  set cells [get_lib_cells */cru_chip]
+  set cells [get_lib_cells */$::env(DESIGN)]
   if {[llength $cells] != 1} {
-    error "[llength $cells] cells named cru_chip"
+    error "[llength $cells] cells named $::env(DESIGN)"
   }
   set names {}
-  foreach pin [get_lib_pins */cru_chip/*] {
+  foreach pin [get_lib_pins */$::env(DESIGN)/*] {
     lappend names [get_name $pin]
   }
   # a bus is listed beside its bits
@@ -149,7 +149,7 @@ proc read_liberty_view {} {
   fact pins {*}[lsort $bits]
   set arcs [llength [[lindex $cells 0] timing_arc_sets]]
   if {$arcs == 0} {
-    error "cru_chip has no timing arcs"
+    error "$::env(DESIGN) has no timing arcs"
   }
   fact arcs $arcs
 }

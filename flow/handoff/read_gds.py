@@ -8,11 +8,11 @@ def main():
     layout.read(gds_path)
     tops = sorted(cell.name for cell in layout.top_cells())
     print(f"FACT top_cells {' '.join(tops)}")
-    if tops != ["cru_chip"]:
-        raise ValueError(f"top cells {tops}, expected cru_chip alone")
+    if tops != [design]:
+        raise ValueError(f"top cells {tops}, expected {design} alone")
     box = layout.top_cell().dbbox()
     if box.empty():
-        raise ValueError("cru_chip is empty")
+        raise ValueError(f"{design} is empty")
     print(f"FACT size {box.width():g} {box.height():g}")
     print(f"FACT cells {layout.cells()}")
 

@@ -12,16 +12,17 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE_NAME).odb
 # board's driving cell. A driving cell on the clock ports would be counted into every arc of the
 # model, and there is no command that takes one back, so a copy without those lines is read.
 set handoff $::env(HANDOFF_DIR)
-set channel [open $handoff/sdc/cru_chip_func.sdc]
+set design $::env(DESIGN_NAME)
+set channel [open $handoff/sdc/${design}_func.sdc]
 set lines [split [string map {"\\\n" " "} [read $channel]] \n]
 close $channel
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-set model_sdc $::env(HANDOFF_WORK)/cru_chip_func_model.sdc
+set model_sdc $::env(HANDOFF_WORK)/${design}_func_model.sdc
 set channel [open $model_sdc w]
 puts $channel [join $kept \n]
 close $channel
 read_sdc $model_sdc
 
 set name $::env(CORNER_NAME)
-read_spef $handoff/spef/cru_chip_$name.spef
-write_timing_model -library_name cru_chip_$name -cell_name cru_chip $handoff/lib/cru_chip_$name.lib
+read_spef $handoff/spef/${design}_$name.spef
+write_timing_model -library_name ${design}_$name -cell_name $design $handoff/lib/${design}_$name.lib

@@ -13,4 +13,4 @@ set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/cru_chip_$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/sdc/cru_chip_$mode.sdc
+write_sdc -no_timestamp $::env(HANDOFF_DIR)/sdc/$::env(DESIGN_NAME)_$mode.sdc

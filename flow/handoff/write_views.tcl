@@ -1,6 +1,8 @@
 read_db $::env(RESULTS_DIR)/$::env(STAGE_NAME).odb
 set block [ord::get_db_block]
 set handoff $::env(HANDOFF_DIR)
+# the views are named after the part
+set design $::env(DESIGN_NAME)
 
 # netlists
 # Both are written without supply connections, because the kit's Liberty has no supply pins and
@@ -15,8 +17,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog $handoff/netlist/cru_chip_physical.v
-write_verilog -remove_cells $physical_masters $handoff/netlist/cru_chip.v
+write_verilog $handoff/netlist/${design}_physical.v
+write_verilog -remove_cells $physical_masters $handoff/netlist/$design.v
 
 set removed 0
 foreach inst [$block getInsts] {
@@ -27,7 +29,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 891 "Netlists: [llength [$block getInsts]] instances, $removed of them physical only."
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $handoff/lef/cru_chip.lef
+write_abstract_lef -bloat_occupied_layers $handoff/lef/$design.lef
 
 # The abstract blocks each layer over the whole die, the bond pads' TopMetal2 included, which
 # would leave no pin reachable. The pins are cut out of the obstruction on their own layer.
@@ -69,7 +71,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set channel [open $handoff/lef/cru_chip.lef]
+set channel [open $handoff/lef/$design.lef]
 set text [read $channel]
 close $channel
 set obstruction_start [string first "\n  OBS\n" $text]
@@ -103,6 +105,6 @@ dict for {layer holes} $pins {
   }
   utl::info FLW 893 "$layer obstruction: [llength $holes] pins cut out, [llength $rects] rectangles left."
 }
-set channel [open $handoff/lef/cru_chip.lef w]
+set channel [open $handoff/lef/$design.lef w]
 puts -nonewline $channel $head$tail
 close $channel
