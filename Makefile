@@ -84,13 +84,17 @@ ci-model:
 # Liberty and the pinout; the check compares it with the committed report and sees the script
 # refuse a pinout that has lost an output
 SSN_ARGS := --liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+# for each part, from its pinout
 ssn-estimate:
 	python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout doc/pinout.txt > doc/ssn_estimate.txt
+	python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout doc/pinout_dual.txt > doc/ssn_estimate_dual.txt
 
 ssn-estimate-check:
 	mkdir -p $(BUILD_DIR)
 	python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout doc/pinout.txt > $(BUILD_DIR)/ssn_estimate.txt
 	diff doc/ssn_estimate.txt $(BUILD_DIR)/ssn_estimate.txt
+	python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout doc/pinout_dual.txt > $(BUILD_DIR)/ssn_estimate_dual.txt
+	diff doc/ssn_estimate_dual.txt $(BUILD_DIR)/ssn_estimate_dual.txt
 	grep -v 'lout_z\[3\]' doc/pinout.txt > $(BUILD_DIR)/ssn_bad_pinout.txt
 	! python3 flow/report/ssn_estimate.py $(SSN_ARGS) --pinout $(BUILD_DIR)/ssn_bad_pinout.txt > /dev/null
 
