@@ -269,7 +269,7 @@ global-route: $(STAMPS)/cts.done
 	$(call tree_timing,5_1_grt,global_routing)
 
 $(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,finish,,$(STAMPS)/route.done flow/config.mk $(FINISH_SCRIPTS),$(RESULTS)/6_final.gds)
+	$(call hash_inputs,finish,"$(PART_FILL_ARGS)",$(STAMPS)/route.done flow/config.mk $(FINISH_SCRIPTS),$(RESULTS)/6_final.gds)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(LATE_FLOW) do-cts
@@ -303,7 +303,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$1 -rd height=$$2 -rd output=$(RESULTS)/6_seal_ring.gds
 	$(LATE_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged SEAL_GDS=$(RESULTS)/6_seal_ring.gds
 	$(KIT_KLAYOUT) -r $(abspath flow/finish/fill.py) -rd input=$(RESULTS)/6_1_merged.gds -rd def_path=$(RESULTS)/6_final.def \
-	  -rd threads=$(THREADS) -rd output=$(RESULTS)/6_final.gds 2>&1 | tee $(LOGS)/6_2_fill.log
+	  -rd threads=$(THREADS) $(PART_FILL_ARGS) -rd output=$(RESULTS)/6_final.gds 2>&1 | tee $(LOGS)/6_2_fill.log
 	cat $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds | sha256sum > $@
 
 clean:

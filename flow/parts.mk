@@ -89,3 +89,13 @@ export PART_METAL2_ADJUSTMENT := 0.35
 else
 export PART_METAL2_ADJUSTMENT := 0.40
 endif
+
+# Metal fill (flow/finish/fill.py). In the two-lane part's first sign-off the 800 x 800 um window
+# (800, 1200) to (1600, 2000) of the gather held 24.56% of Metal2 and its fill against the 25% of
+# rule M2Fil.h, 2,800 um2 short, so its small squares on Metal1 and Metal2 take a second pass on a
+# grid shifted by half a pitch.
+ifeq ($(PART),cru_chip_dual)
+PART_FILL_ARGS := -rd offset_passes=1
+else
+PART_FILL_ARGS :=
+endif

@@ -174,15 +174,16 @@ def fill_cell(name, boxes):
 
 
 def fill(room, passes):
-    for cell, pitch in passes:
+    for cell, pitch, *offset in passes:
         if room.is_empty():
             break
         footprint = cell.bbox()
         step = units(pitch)
         margin = step - max(footprint.width(), footprint.height())
+        shift = units(offset[0]) if offset else 0
         rest = pya.Region()
         top.fill_region(room, cell.cell_index(), footprint, pya.Vector(step, 0), pya.Vector(0, step),
-                        pya.Point(0, 0), rest, pya.Vector(margin, margin), None)
+                        pya.Point(shift, shift), rest, pya.Vector(margin, margin), None)
         room = rest
 
 
@@ -210,6 +211,11 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 # the lower two layers take squares only 0.45 um apart, since their global minimum is close; the upper
 # ones stay sparser to keep under the global maximum
 DENSE_PASSES = [(3.3, 3.75), (1.05, 1.5)]
+# With offset_passes=1 (the two-lane part, flow/parts.mk) the small squares of the lower two layers
+# take a second pass on a grid shifted by half its pitch, into the room that the first grid missed.
+if globals().get("offset_passes", "0") == "1":
+    DENSE_PASSES = DENSE_PASSES + [(1.05, 1.5, 0.75)]
+    print("fill: a second pass of small squares on Metal1 and Metal2, shifted by half a pitch")
 SPARSE_PASSES = [(3.0, 3.75), (1.0, 1.5)]
 METAL_PASSES = {"Metal1": DENSE_PASSES, "Metal2": DENSE_PASSES, "Metal3": SPARSE_PASSES, "Metal4": SPARSE_PASSES,
                 "Metal5": SPARSE_PASSES}
@@ -268,11 +274,16 @@ processor.execute("metal fill")
 print(f"fill: metal rooms found, {time.time() - started:.0f} s")
 
 for metal, layer in METALS.items():
-    passes = [(fill_cell(f"FILL_{metal}_{size:g}", [((layer, FILL), (0, 0, size, size))]), pitch)
-              for size, pitch in METAL_PASSES[metal]]
+    cells = {}
+    passes = []
+    for size, pitch, *offset in METAL_PASSES[metal]:
+        name = f"FILL_{metal}_{size:g}"
+        if name not in cells:
+            cells[name] = fill_cell(name, [((layer, FILL), (0, 0, size, size))])
+        passes.append((cells[name], pitch, *offset))
     for room in rooms[metal].tiles:
         fill(room, passes)
-    print(f"fill: {metal} {sum(placed(cell) for cell, pitch in passes)} shapes, {time.time() - started:.0f} s")
+    print(f"fill: {metal} {sum(placed(cell) for cell in cells.values())} shapes, {time.time() - started:.0f} s")
 
 try:
     layout.write(output_path)
