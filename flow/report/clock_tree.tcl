@@ -390,7 +390,11 @@ dict for {clock port} $roots {
         }
         set label [expr {$count == 1 ? "[lindex $pad_names 0] pad" : "output pads"}]
         set judged 0
-        lappend notes "$clock: the $label has no target of its own and is judged among all sinks."
+        if {$grouped && $judge_groups} {
+          lappend notes "$clock: the $label is judged as the transmitter's leaf and among all sinks."
+        } else {
+          lappend notes "$clock: the $label has no target of its own and is judged among all sinks."
+        }
       }
       all {
         set label "all sinks"
