@@ -13,3 +13,17 @@ cru_chip,setup_slack_ns,0.734772
 cru_chip,synth_cells,31841
 cru_chip,timed_endpoints,46911
 cru_chip,wire_length_um,2.17921e+06
+cru_chip_dual,bench_profile_cycles,1495
+cru_chip_dual,cell_area_um2,801798
+cru_chip_dual,core_area_um2,3.21478e+06
+cru_chip_dual,die_area_um2,6.27502e+06
+cru_chip_dual,excepted_endpoints,1322
+cru_chip_dual,exceptions,30
+cru_chip_dual,hold_slack_ns,0.085763
+cru_chip_dual,max_delays_ns,77.142
+cru_chip_dual,period_ns,7.142
+cru_chip_dual,power_mw,56.6851
+cru_chip_dual,setup_slack_ns,0.831566
+cru_chip_dual,synth_cells,43567
+cru_chip_dual,timed_endpoints,53063
+cru_chip_dual,wire_length_um,2.6878e+06
