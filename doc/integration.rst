@@ -7,7 +7,9 @@ pad has a 70 x 70 um bond pad (the kit's ``bondpad_70x70``) on its outer edge,
 and the kit's seal ring surrounds the whole. The core runs from a 1.2 V supply
 and the I/O cells from 3.3 V. The behaviour at the pins is given in the
 Interface manual, and the internal organisation in the Specification. These
-notes give what a board and a package need from the die.
+notes give what a board and a package need from the die. The two-lane part
+``cru_chip_dual`` (release 1.1) has a die of its own, and the section Two-lane
+part gives where it differs.
 
 Figures measured on the layout change with every sign-off run, so each one
 below names its run. Most come from ``make signoff`` on a clean checkout of
@@ -392,16 +394,14 @@ What the package and board need, from this estimate:
 
 A smaller board load does not help much: the edges get faster as the load
 falls, and ``ssn_estimate.py --load-pf 5`` gives 0.99 V falling and 1.41 V
-rising at the fast corner with three pairs at 3 nH. The pinout is the same for
-both parts, so more I/O supply pads on the east side would need a new pinout.
+rising at the fast corner with three pairs at 3 nH. Both parts have the same
+pad order, so more I/O supply pads on the east side would need a new pinout.
 
 The estimate was not checked by a circuit simulation of the output cell with a
 package model, which the kit's I/O netlists would allow. The two-lane part
 drives the bus through the same pads and logic at the same link rate: each
 transfer switches the same outputs in the same way, so the figures above hold
-for it unchanged. It only sends profiles more often: on the stress workload
-the link is busy about 96% of its cycles against 48% at one lane (1,024 bins
-a profile, one profile every 1,071 link cycles against every 2,142).
+for it (Two-lane part, below).
 
 Pacing of the sender
 ~~~~~~~~~~~~~~~~~~~~
@@ -507,9 +507,9 @@ every view back.
      - the constraints of each mode (``func``, ``bist``, ``shift``,
        ``capture``) as the timer reads them, beside the source constraints
 
-``make handoff`` writes them into ``build/handoff`` from the final layout in
-the build folder, and ``make handoff-check`` reads every view back against the
-kit's views. The SPEF is extracted before the GDS is filled, so it leaves out
+``make handoff`` writes them into ``handoff`` in the part's build folder from
+the final layout there, and ``make handoff-check`` reads every view back
+against the kit's views. The SPEF is extracted before the GDS is filled, so it leaves out
 the fill's capacitance, which adds about 2% to the signal nets (specification,
 Metal fill and timing). The platform has one extraction rule set, so the slow
 and fast SPEF scale its capacitance by 1.12 and 0.88, as sign-off does. The
@@ -517,12 +517,145 @@ Liberty models leave out the exceptions that name ``-through`` or ``-to``, so
 they are stricter than the constraints on ``rst_n``, the SPI inputs and the
 scan inputs.
 
+Two-lane part
+-------------
+
+``cru_chip_dual`` (release 1.1) is a die and package of its own, with the same
+81 pads, signals, sides and order as ``cru_chip``. Everything above holds for
+it, but for the items below. Its figures come from ``make signoff
+PART=cru_chip_dual`` on commit 4a9a661 (run records, Two-lane closure), the
+layout that the release run rebuilt (README, Release 1.1).
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - item
+     - extent
+     - source
+   * - die
+     - (0, 0) to (2505, 2505)
+     - Specification, Two-lane part, Outline
+   * - seal ring
+     - the kit's seal ring at the part's die size: its EdgeSeal 32.2 to 36.4
+       um in from each die edge, as in ``cru_chip``
+     - seal ring GDS of the run
+   * - bond pads, I/O cells, core supply ring
+     - 70 to 140, 140 to 320 and 320 to 355 um in from the edge, as in
+       ``cru_chip``
+     - Specification, Floorplan
+   * - core
+     - (355.20, 355.32) to (2149.44, 2147.04)
+     - final DEF of the run
+   * - keep-out
+     - (1849.44, 1847.04) to (2149.44, 2147.04)
+     - final DEF of the run
+
+The pads of a side are spread evenly over the 1,865 um between its corner
+cells: 21 on the west at 88 um, 20 on the north at 92 um, 21 on the east at
+88 um and 19 on the south at 97 um (``doc/pinout_dual.txt``). The bond pad
+centres are listed there.
+
+Every VDD and VSS pad has its own strap to the core ring but ``vss_0`` on the
+west side, where the grid's straps leave no room for one: the grid's own 13.3
+um TopMetal2 join from the pad's rail to the VSS ring feeds it there.
+
+Clocks
+~~~~~~
+
+The clocks, constraints and budgets at the pins are ``cru_chip``'s. The tree
+of ``clk_link`` is built in two groups (Specification, Two-lane part, Link
+clock tree): the transmitter's registers and the ``lout_clk`` leaf hang on one
+root, at the end of a trunk from the ``lin_clk`` pad along the core, and the
+receiver and the input FIFO's write side on a second root, matched to the
+first. On the final layout at the slow corner the transmitter's registers read
+1.400 to 1.409 ns and the receiver's 1.436 to 1.483 ns from the ``lin_clk``
+pin, and the leaf comes 0.020 ns after the transmitter's earliest register;
+``clk_core`` reads 1.533 to 1.739 ns at its registers (``make
+final-clock-tree``). The forwarded clock therefore leaves with the
+transmitter's data, as in ``cru_chip``.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - figure
+     - value
+     - run
+   * - total power, the part's stress workload
+     - 56.7 mW
+     - sign-off power check
+   * - clock trees
+     - 11.2 mW
+     - sign-off power check
+   * - pads
+     - 17.0 mW
+     - sign-off power check
+   * - leakage
+     - 0.01 mW
+     - sign-off power check
+   * - static IR drop at 1.0 times, fed at the ten core supply pads, limit
+       1.6%
+     - VDD 0.18% (2.18 mV), VSS 0.17% (2.00 mV)
+     - sign-off IR check
+   * - static IR drop at 1.25 times (70.9 mW on the core grid), limit 2%
+     - VDD 0.756% (9.07 mV), VSS 0.337% (4.04 mV)
+     - ``make final-ir``
+   * - current density on the supply at 1.25 times
+     - worst 23% of a limit (a Via4 cut of VDD); supply pads at most 1.5% of
+       the 1,120 mA that their pin allows
+     - ``make final-em``
+
+The power comes from the activity of the two-lane bench's whole workload run.
+Its pads' share is 17.0 mW against 16.7 mW at one lane, although in the
+workload's steady state the output link is busy about twice as often (below),
+so the average over the run understates a steady stream of profiles; the
+figure was not analysed further. VDD's drop at 1.25 times, 0.756%, is the
+larger die's: its worst pin, at (1523.5, 1477.6) um near the middle of the
+core, lies about 1,180 um from the nearest VDD pad's strap (``vdd_1`` on the
+west side).
+
+Simultaneous switching
+~~~~~~~~~~~~~~~~~~~~~~
+
+``doc/ssn_estimate_dual.txt`` is the estimate of Board requirements,
+Simultaneous switching on the output link, from the part's own pinout. Each
+transfer switches the same 18 outputs into the same 10 pF through the same
+cells and I/O supply pads, so the figures are ``cru_chip``'s: up to 0.21 V at
+the slow corner and, as an upper bound, 1.19 V at the fast corner with the
+three I/O supply pairs at an assumed 3 nH each, within 0.4 V only at about 1
+nH per pad. At twice the link duty (on the stress workload the link is busy
+about 96% of its cycles against 48% at one lane: 1,024 bins a profile, one
+profile every 1,071 link cycles against every 2,142), the bounce of one
+transfer is the same and comes twice as often, so the package requirement
+does not change, while the I/O supplies carry about twice the mean current of
+the output link.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff PART=cru_chip_dual`` writes the same views as for ``cru_chip``,
+named after the part (``cru_chip_dual.gds``, ``netlist/cru_chip_dual.v``,
+``lef/cru_chip_dual.lef``, ``lib/cru_chip_dual_<corner>.lib``,
+``spef/cru_chip_dual_<corner>.spef``, ``sdc/cru_chip_dual_<mode>.sdc``), into
+the part's build folder, and ``make handoff-check PART=cru_chip_dual`` read all
+18 back in the run.
+
 Not signed off and not checked
 ------------------------------
 
 ``make signoff`` on a clean checkout of commit 2cd8722 ended with SIGNOFF OPEN,
 27 checks passed and one item open, a fault of the sign-off tool, and every
-own check passed. The chip is therefore not signed off. These items are open or were not checked:
+own check passed. ``make signoff PART=cru_chip_dual`` on commit 4a9a661 ended
+the same way for the two-lane part, SIGNOFF OPEN with 28 checks passed and the
+same item open. Neither part is therefore signed off. These items are open or
+were not checked, for both parts unless a row says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +693,11 @@ own check passed. The chip is therefore not signed off. These items are open or 
      - passed, thin margin
      - Sign-off's density check read Activ at 36.84% and Metal2 at 38.60%
        against a minimum of 35% (release run), so a change of the
-       layout or the fill can push them under.
+       layout or the fill can push them under. In the two-lane part an 800 um
+       window of the gather read 24.56% of Metal2 against rule M2Fil.h's 25%
+       before the second pass of small fill squares; with it sign-off's
+       density check passes, and the project's own measure of that window rose
+       from 22.5% to 25.2%, but the deck's figure after it was not read.
    * - TAP reset by TMS
      - design hazard
      - A TAP that powers up in the instruction path can pass Update-IR on its

@@ -1,10 +1,14 @@
 Interface
 =========
 
-This manual gives what is seen at the pins of ``cru_chip`` and in its
-registers. It is the reference for the testbench and the reference model.
-Numbers that a test needs are given here once. The specification gives the
-internal organisation.
+This manual gives what is seen at the pins of ``cru_chip`` (release 1.0) and
+``cru_chip_dual`` (release 1.1) and in their registers. The two parts have the
+same pins, registers, timing at the pins and pad order; they differ only where
+this manual says so: the IDCODE, and the gather's second cycles and the cycle
+budget with two lanes (Throughput). Each part's pad coordinates are in its
+own pinout (``doc/pinout.txt``, ``doc/pinout_dual.txt``). It is the reference
+for the testbench and the reference model. Numbers that a test needs are given
+here once. The specification gives the internal organisation.
 
 Pins
 ----
@@ -200,7 +204,7 @@ behind the words already sent.
 Throughput
 ----------
 
-The chip is built with one lane (``LANES`` = 1). The gather then takes two
+``cru_chip`` is built with one lane (``LANES`` = 1). The gather then takes two
 cycles for every beat, one for each lane, whatever the peaks, and one cycle
 for a close token. One lane drains 70 M beats a second, so a sender keeps
 ``lin_valid`` high for at most 70% of a profile's cycles. The sustained rate is
@@ -216,13 +220,14 @@ most 24 cycles. With one lane every beat has a second cycle, so a 1,024-beat
 profile takes at most 2,072 cycles against the limit of 3,000. CONFLICT_CYCLES
 reads the profile's second cycles, which with one lane equal its beats.
 
-The design also builds with two lanes (``LANES`` = 2), where the gather issues
+``cru_chip_dual`` is built with two lanes (``LANES`` = 2), where the gather issues
 one beat a cycle and a beat takes a second cycle only when its two lanes need
 different rows of one grid bank. With cy0 and cy1 the row cells of lanes 0 and
 1, that happens exactly when both lanes have a peak and cy0 and cy1 differ by at least 3 and by an amount
 that is not 2 modulo 4. A lane without a peak never causes a second cycle. The
 limit there is 1,500 cycles, met with at most 452 second cycles in a
-1,024-beat profile, at one profile every 1,071 ``lin_clk`` cycles.
+1,024-beat profile, at one profile every 1,071 ``lin_clk`` cycles, about 93,400
+profiles a second.
 
 SPI
 ---

@@ -331,7 +331,9 @@ layout, close to the 589,000 um2 planned above, so the planned outline stands:
    * - keep-out
      - the north-east 300 x 300 um of the core
    * - utilization of the core less the keep-out
-     - 53.8% after placement, 55.1% in the routed layout
+     - 53.9% after placement (``make check``) and 54.7% in the routed layout
+       (``make final-check``), on release 1.0's layout (run records, Release
+       1.0 and Two-lane closure)
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and CI runs coverage.
@@ -812,18 +814,20 @@ Cell budget
 Two-lane part
 -------------
 
-``cru_chip_dual`` is the faster grade: the same RTL built with two lanes, in
-the same pads, pinout and 2,390 x 2,390 um outline, so that it drops into
-release 1.0's package and board. It is being built and is not signed off. The
-figures below come from the trial of commit 203f6e0 (run records, Two-lane
-trial) unless a row says otherwise.
+``cru_chip_dual`` is the faster grade: the same RTL built with two lanes, with
+the same 81 pads on the same sides in the same order as release 1.0, on a die
+and package of its own. The figures below come from the closing build of the
+part (run records, Two-lane closure) unless a row says otherwise.
 
 The define ``CRU_DUAL`` selects it in ``rtl/cru_chip.sv``, which passes the
 lane count and the IDCODE part number to the core; without the define the
 build is release 1.0's ``cru_chip``, and its netlist is proved equivalent to
 release 1.0's RTL (``make equiv-release``). ``make PART=cru_chip_dual`` builds
 it in a folder of its own, and the bench takes the lane count, the part
-number and its cases from the same define.
+number and its cases from the same define. The two-lane RTL is frozen with
+its outline: a later change needs a reason from a report, a review or a
+failing test, sits in a ``LANES = 2`` branch, and keeps ``make
+equiv-release`` EQUIVALENT.
 
 What differs
 ~~~~~~~~~~~~
@@ -859,72 +863,207 @@ What differs
    * - cells and registers after synthesis
      - 31,868 and 5,316
      - 43,594 and 6,080 (40,000 cells planned)
-     - trial
+     - synthesis
+   * - die
+     - 2,390 x 2,390 um
+     - 2,505 x 2,505 um
+     - below, Outline
    * - scan chains
      - 16 of 324 to 325 flops
-     - 16 of 371 to 374 flops
-     - trial
-   * - utilization of the core less the keep-out, placed
-     - 53.9%
-     - 59.6%
-     - trial
+     - 16 of 372 to 373 flops, 11 lockup latches
+     - ``doc/scan_chains_dual.txt``
+   * - top of the ``clk_link`` tree
+     - the tree builder's
+     - a scripted trunk and two roots
+     - below, Link clock tree
+   * - memories of ``clk_core`` asked early by
+     - 0.5 ns
+     - 0.6 ns
+     - ``flow/parts.mk``
+   * - Metal2 kept back in global routing
+     - 0.40
+     - 0.35
+     - ``flow/parts.mk``
+   * - small Metal1 and Metal2 fill squares
+     - one pass
+     - a second pass on a grid shifted by half a pitch
+     - ``flow/parts.mk``
+   * - utilization of the core less the keep-out, routed
+     - 54.7%
+     - 52.8%
+     - ``make final-check``
    * - power, stress workload
-     - 55.2 mW (release run)
-     - about 90 to 100 mW, estimate
-     - below
+     - 55.2 mW
+     - 56.7 mW
+     - sign-off power check
 
 The two-lane RTL differs only in its ``LANES = 2`` branches. In the
 resampler, each window slot keeps its own copy of each lane's code and merges
 the written word within the slot, and the window edges are compared for the
 held and the arriving token side by side; both came from the trial's placed
-timing. The rest of the lane logic (the second interpolator and binner, the
-gather's second cycles, the FIFO's pacing) is the same RTL as in release 1.0
-with the lane count at two (Lane count, Input FIFO).
-
-The power estimate scales release 1.0's figures (Integration Notes, Power) by
-the trial's counts and the workload's rate; no power analysis of the two-lane
-part has been run. The clock trees grow with the registers, 11.2 mW x 1.14,
-about 12.8 mW. The pads follow the output link, which is busy 48% of link
-cycles at one lane and 96% at two, so 16.7 mW becomes at most about 33 mW. The
-rest, 27.3 mW, does the same work per profile at twice the profile rate, and
-is taken as 1.5 to 2 times, 41 to 55 mW. Static IR drop at 1.25 times that
-power scales to about 0.8% against the 2% limit.
+timing (run records, Two-lane trial). The rest of the lane logic (the second
+interpolator and binner, the gather's second cycles, the FIFO's pacing) is the
+same RTL as in release 1.0 with the lane count at two (Lane count, Input
+FIFO).
 
 What is shared
 ~~~~~~~~~~~~~~
 
-The pads, pinout and pad ring, the outline, core and keep-out, the macro
-placement, the power grid and straps, the clocks, constraints and modes, the
-scan architecture of 16 chains, the test access port and BIST, and every flow
-setting. Where a setting could have differed, the trial kept it shared
-(``flow/parts.mk`` gives each with its figures). The die-area limit of the
-two-lane part is release 1.0's outline, 5,712,100 um2.
+The pads and their order, the pad ring's cells, the core's 355 um from the die
+edge, the keep-out in the core's north-east corner, the macro placement and
+its channels relative to the core, the power grid, rings and supply straps,
+the clocks, constraints and modes, the scan architecture of 16 chains, the
+test access port and BIST, and every flow setting that ``flow/parts.mk`` does
+not name. The floorplan scripts find the core, the macros and the pads by
+query, so they serve both outlines unchanged.
 
-Floorplan around the gather
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
-.. image:: images/cru_chip_dual_placed.png
-   :width: 420
+The die follows the Floorplan section's rule, (standard cells + SRAMs) / 0.53
++ keep-out, with the same 355 um from die edge to core, but from the routed
+area. Release 1.0's cells grew 3.5% from placement (620,178 um2) to the routed
+layout (641,871 um2), so the trial's placed 775,616 um2 of cells becomes about
+802,700 um2:
 
-.. image:: images/cru_chip_placed.png
-   :width: 420
+.. list-table::
+   :header-rows: 1
 
-The pictures are the placements of the trial, two lanes first, then one lane
-(``make images``). At two lanes the logic fills the gather column from the
-upper bank row down to the south-west, and more of it spills into the
-channels beside the banks. The estimated congestion is highest where the
-upper channel crosses the gather column, at both lane counts, as a continuous
-band at two lanes against isolated gcells at one. The trial's global route
-used 13.7% of Metal2 to Metal5 against 10.4%, and left one edge one track over
-at the corner of profile buffer 0, none in the gather.
+   * - item
+     - value
+   * - standard cells, routed estimate
+     - 802,700 um2
+   * - SRAMs
+     - 849,427 um2
+   * - at 53%
+     - 3,117,200 um2
+   * - with the 300 x 300 um keep-out
+     - 3,207,200 um2, a core of 1,790.9 um square
+   * - die, adding 355 um a side
+     - 2,501.5 um square
 
-At the specification's 53%, the trial's cells and memories would need a die
-of about 2,487 um square, above the two-lane part's area limit and outside the
-shared package. The two-lane part is therefore planned in the released
-outline at about 60%, which stays listed against the 53% target until the
-outline is decided before the part is closed.
+A first placement at a 2,502 um die read 52.3% placed with 778,600 um2 of
+cells, and the rows there lose 3.4 um of the core's height to the row pitch,
+so the same 3.5% of growth would read 53.2% routed. The outline therefore
+takes the ceiling of the part's die-area limit:
 
-Open before the two-lane part is closed: the ``clk_link`` tree, which missed
-its targets in the trial; the global-route edge; the detailed route and the
-whole sign-off; the scan chain definition and the replay of its SVF file on
-its final netlist; and a power analysis.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,505 x 2,505 um, 6,275,025 um2
+   * - core
+     - (355.20, 355.32) to (2149.44, 2147.04) um, 1,794.24 x 1,791.72 um
+   * - keep-out
+     - the north-east 300 x 300 um of the core, (1849.44, 1847.04) to
+       (2149.44, 2147.04) um
+   * - pads
+     - 81, the same signals on the same sides in the same order as release
+       1.0, spread evenly on each side: 21 on the west and east, 20 on the
+       north and 19 on the south (``doc/pinout_dual.txt``)
+   * - utilization of the core less the keep-out
+     - 52.1% after placement, 52.8% in the routed layout (``make
+       final-check``; run records, Two-lane closure)
+
+The two pinouts agree in every column but the bond pads' coordinates (``make
+pinout-order``, in CI). Each core supply pad has its own strap to the core
+ring, but for ``vss_0`` on the west side, where the grid's own 13.3 um join
+from the pad's rail to the ring leaves no room for a strap beside the grid's
+straps; the grid's join serves there.
+
+Link clock tree
+~~~~~~~~~~~~~~~
+
+At two lanes the tree builder alone missed the ``clk_link`` targets in three
+placements of the trial (1.507 to 1.605, 2.104 to 2.240 and 1.702 to 2.115 ns
+at the slow corner), with the transmitter within 200 um of the same place each
+time: its registers and the ``lout_clk`` pad sit on the east side and the
+receiver, the FIFO's write side and the ``lin_clk`` pad in the north-west,
+about 2,800 um apart along the rows. The top of the tree is therefore built by
+``flow/cts/link_trunk.tcl`` before the tree builder runs, finding its objects
+by query:
+
+* one ``sg13g2_buf_16`` where the ``lin_clk`` pad's pin meets the core;
+* a trunk of ``sg13g2_buf_16`` at most 700 um apart, along the shorter L-shaped
+  way round the macros, to the transmitter's root at the middle of the
+  transmitter's registers and the ``lout_clk`` pad's pin; that root drives
+  both;
+* a chain of the same cells to the receiver's root at the middle of the
+  receiver's registers and the FIFO's write clock;
+* the groups by query (``flow/cts/link_groups.tcl``): the transmitter is the
+  registers under ``u_core.u_link_tx`` and the ``lout_clk`` pad, the receiver
+  every other sink, and a scan lockup latch joins the group of the register
+  that feeds it.
+
+The trunk's cells and nets are kept as built, so the tree builder works only
+below the two roots, with its skew bounded at 0.15 ns: unbounded, it spent
+0.44 ns of skew delaying the receiver's input flops. After the trees,
+``flow/cts/link_match.tcl`` compares the two groups' mean insertion delays and
+takes chain stages out of or adds them to the receiver's chain until they
+agree within 0.05 ns. The FIFO's write clock is asked 0.2 ns early, as the
+memories of ``clk_core`` are, since the builder left it 0.10 ns after the
+receiver's first registers against its window of 0.05 ns.
+
+The targets of each group follow from the link budgets:
+
+* Receiver. Data reach the pins 1.0 to 4.5 ns after ``lin_clk`` and pass the
+  input pad (0.41 ns at the slow corner, 0.17 ns at the fast) before the
+  input flops. Setup has about 4.5 ns to spare at the slow corner however late
+  the tree comes, so the bound is hold at the fast corner: with the flops'
+  hold and 0.05 ns of uncertainty, an insertion delay above about 1.1 ns there
+  needs hold buffers on the 32 link inputs. The group is held to 1.00 ns at
+  the fast corner, 1.40 at the typical and 2.00 at the slow, as the other
+  trees. Skew across the receiver narrows the input window directly; it is
+  held to 0.15 ns, the builder's bound, 2% of the 6.5 ns that the budget
+  leaves.
+* Transmitter. The outputs are due 1.0 to 5.0 ns before the next edge of
+  ``lout_clk`` at the pins, so with 0.2 ns and 0.05 ns of uncertainty the data
+  may leave the pads from 0.95 ns before to 4.8 ns after the forwarded edge.
+  Data and clock leave through the same cell into the same load, so the pads'
+  delays cancel, and what is left is the transmitter's register insertion
+  less the leaf's, plus the flops' clock-to-output (0.37 to 0.55 ns at the slow
+  corner, about 0.15 ns at the fast). The leaf may therefore come at most
+  about 1.1 ns after the registers at the fast corner, and up to 4 ns before
+  them at the slow. It is held from 1.00 ns before to 0.50 ns after the
+  transmitter's earliest register at the slow corner, scaled by 0.7 and 0.5
+  at the typical and fast, which keeps half the hold room for the pads'
+  differing slews. The registers' own latency and skew targets are the
+  receiver's, and their skew widens the output data window.
+* Between the groups. The link reset synchronizer and the clear's
+  synchronizer in the receiver's group drive the transmitter's registers, and
+  scan chains pass between the groups in ``shift``. These paths have 10 to 40
+  ns, so only hold binds, and the latest register of either group is held to
+  within 0.20 ns of the earliest of the other, the whole clock's register skew
+  target, so that the two groups together stay inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_link`` group
+     - slow
+     - typical
+     - fast
+   * - transmitter registers, receiver registers: insertion, skew
+     - 2.00, 0.15 ns
+     - 1.40, 0.15 ns
+     - 1.00, 0.15 ns
+   * - between the groups, skew
+     - 0.20 ns
+     - 0.20 ns
+     - 0.20 ns
+   * - ``lout_clk`` leaf against the transmitter's earliest register
+     - -1.00 to +0.50 ns
+     - -0.70 to +0.35 ns
+     - -0.50 to +0.25 ns
+
+The clock tree check (Clock trees) reports each group, the skew between them
+and the leaf, and judges them where the part builds the trunk, at the tree
+stage on placement parasitics and on the final layout in every mode and
+corner. On the final layout at the slow corner the transmitter's registers
+read 1.400 to 1.409 ns and the receiver's 1.436 to 1.483 ns, 0.083 ns between
+the groups, and the leaf comes 0.020 ns after the transmitter's earliest
+register; every group passes in every mode at the slow, typical and fast
+corners (``make final-clock-tree``; run records, Two-lane closure).
+

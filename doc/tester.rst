@@ -30,15 +30,28 @@ to the tester:
 CI compares the committed pinout and scan chain definition with the placed
 layout, and ``make final-pinout`` compares the pinout with the final layout.
 
-The two-lane part ``cru_chip_dual``, which is being built and is not released,
-has the same pads and pinout (CI compares its placed layout with the pinout
-below the title line), its own IDCODE ``10C5B001`` and its own SVF file,
-``tests/gate/cru_chip_dual_bist.svf``, which differs from the one-lane file
-only in that IDCODE. That file has not been replayed on a two-lane netlist
-yet, since no final two-lane layout exists. Its scan chain definition is
-committed with its release: in the trial layout its 16 chains held 371 to 374
-flops (run records, Two-lane trial), so a full load or unload takes more shift
-cycles than at one lane.
+The two-lane part ``cru_chip_dual`` (release 1.1) has its own files of the
+same kinds, generated and compared in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - source
+   * - ``doc/pinout_dual.txt`` (title "cru_chip_dual pinout")
+     - the same 81 pads, signals, sides and order as ``doc/pinout.txt``, with
+       the bond pad centres of its 2,505 x 2,505 um die
+     - ``make PART=cru_chip_dual pinout``; ``make pinout-order`` compares the
+       two pinouts in every column but the coordinates
+   * - ``doc/scan_chains_dual.txt`` (title "cru_chip_dual scan chains")
+     - 16 chains of 372 to 373 flops with 11 lockup latches, so a full load or
+       unload takes 373 shift cycles
+     - ``make PART=cru_chip_dual scan-chains``
+   * - ``tests/gate/cru_chip_dual_bist.svf``
+     - as the one-lane file, with the IDCODE ``10C5B001``
+     - replayed on the part's final netlist by ``make PART=cru_chip_dual
+       gate-bist``: all 11 memories pass
 
 Pads
 ----

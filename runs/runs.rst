@@ -219,3 +219,53 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 641,871 um2 of cells, 54.7%
      - Two-lane trial
+   * - two lanes in a 2,502 um die
+     - the working tree after 82eb8d3, die side 2502.0
+     - placement
+     - -0.626 inside (bist -0.626), -0.961 link outputs
+     - -32.2
+     - 
+     - 
+     - 
+     - 778,600 um2 of cells, 52.3%
+     - Two-lane closure
+   * - two lanes in the 2,505 um die
+     - c97856a
+     - placement
+     - -0.300 inside (bist -0.482), -1.029 link outputs
+     - -19.8
+     - 
+     - 
+     - 
+     - 52.1%
+     - Two-lane closure
+   * - two lanes, scripted link trunk, clock trees
+     - c97856a
+     - clock tree
+     - +0.941
+     - 0
+     - +0.100
+     - 
+     - 
+     - 52.1%
+     - Two-lane closure
+   * - two lanes, Metal2 kept back 0.35
+     - 98166e1
+     - global route
+     - +0.921
+     - 0
+     - +0.101
+     - none
+     - 
+     - 
+     - Two-lane closure
+   * - two lanes, closing sign-off
+     - 4a9a661
+     - whole sign-off, SIGNOFF OPEN (one tool item)
+     - +0.832
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 801,798 um2 of cells, 52.8%
+     - Two-lane closure
