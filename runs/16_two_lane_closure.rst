@@ -272,3 +272,24 @@ sign-off's own equiv and rtl checks, which pass; CI proves the placed netlist
 equal to the RTL (``make ci-equiv``). The strict antenna deck of the kit was
 not run. The fill's effect on the deck's density figure of the gather's
 window was read only as a pass.
+
+Release 1.1
+-----------
+
+On a clean checkout of commit cfaf29b, with an empty home folder and 8
+threads, ``make signoff PART=cru_chip_dual SIGNOFF_ARGS=--record`` took 49
+minutes and ended SIGNOFF OPEN: 27 checks passed, the routing item open, and
+the lock check not applicable, since such a checkout has no locked originals
+to compare with (it passes in the working tree). ``make signoff`` exited 0
+with every own check passing. The 14 figures it wrote to its
+``runs/signoff.csv`` equal the closing run's rows, the IR drop at 1.25 times
+read the same 0.756% and 0.337%, and the hand-off check read 18 views back.
+
+``make signoff PART=cru_chip SIGNOFF_ARGS=--record`` on the same checkout then
+took 36 minutes and ended SIGNOFF OPEN with the same item open and every own
+check passing (54.7% routed, hold buffers 0.460%, IR at 1.25 times 0.447% and
+0.410%, 18 hand-off views named ``cru_chip``). Its figures equal release 1.0's
+rows but the power, 55.2215 mW against 55.2354 mW, as in the rebuild of
+c3ba530 (Two-lane trial); the committed ``runs/signoff.csv`` keeps release
+1.0's rows. ``make equiv-release`` on the working tree of the same commit's
+successor found the one-lane placed netlist EQUIVALENT to 2cd8722's RTL.

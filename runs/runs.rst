@@ -269,3 +269,23 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 801,798 um2 of cells, 52.8%
      - Two-lane closure
+   * - release 1.1, two lanes, from a clean checkout
+     - cfaf29b
+     - whole sign-off, SIGNOFF OPEN (one tool item)
+     - +0.832
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 801,798 um2 of cells, 52.8%
+     - Two-lane closure
+   * - release 1.0 rebuilt beside release 1.1
+     - cfaf29b
+     - whole sign-off, SIGNOFF OPEN (one tool item)
+     - +0.735
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 641,871 um2 of cells, 54.7%
+     - Two-lane closure
