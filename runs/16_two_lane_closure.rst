@@ -291,5 +291,5 @@ check passing (54.7% routed, hold buffers 0.460%, IR at 1.25 times 0.447% and
 0.410%, 18 hand-off views named ``cru_chip``). Its figures equal release 1.0's
 rows but the power, 55.2215 mW against 55.2354 mW, as in the rebuild of
 c3ba530 (Two-lane trial); the committed ``runs/signoff.csv`` keeps release
-1.0's rows. ``make equiv-release`` on the working tree of the same commit's
-successor found the one-lane placed netlist EQUIVALENT to 2cd8722's RTL.
+1.0's rows. ``make equiv-release`` on commit 8d45640, whose RTL is cfaf29b's, found the
+one-lane placed netlist EQUIVALENT to 2cd8722's RTL.
