@@ -10,6 +10,9 @@ GATE_SVF ?= tests/gate/$(PART)_bist.svf
 GATE_TCK_PERIOD_NS = 100
 gate-bist: GATE_ARGUMENTS = +svf_vectors=svf_vectors.hex +tck_period_ns=$(GATE_TCK_PERIOD_NS)
 
+# GATE_VCD names a dump of the run's activity, for the test-mode power
+GATE_VCD ?=
+
 .PHONY: gate gate-bist gate-powerup
 
 gate: gate-bist gate-powerup
@@ -32,7 +35,8 @@ gate-bist gate-powerup: gate-%:
 	  echo $(abspath $(GATE_NETLIST)); \
 	  echo $(abspath tests/gate/tb_gate_$*.sv); } > $(GATE_DIR)/$*/files.f
 	cd $(GATE_DIR)/$* && timeout $(GATE_TIMEOUT) $(SIMULATOR_EXE) sim -f files.f --top tb_gate_$* \
-	  --timescale 1ns/1ps -nospecify --seed 1 --threads 1 --build-threads 1 $(GATE_ARGUMENTS) > $*.log 2>&1; \
+	  --timescale 1ns/1ps -nospecify --seed 1 --threads 1 --build-threads 1 $(GATE_ARGUMENTS) \
+	  $(if $(GATE_VCD),+vcd=$(abspath $(GATE_VCD))) > $*.log 2>&1; \
 	status=$$?; \
 	test $$status != 124 || echo "The $* run was stopped after $(GATE_TIMEOUT) s."; \
 	grep -v '^- ' $*.log | tail -40; \

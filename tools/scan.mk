@@ -2,6 +2,9 @@
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_SIM_DIR = $(BUILD_DIR)/scan_sim
 
+# SCAN_VCD names a dump of the shift's activity, for the test-mode power
+SCAN_VCD ?=
+
 .PHONY: scan-sim
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
@@ -21,7 +24,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	  echo $(abspath $(SCAN_NETLIST)); \
 	  echo $(abspath tests/scan/tb_scan_shift.sv); } > $(SCAN_SIM_DIR)/files.f
 	$(SIMULATOR_EXE) sim -f $(SCAN_SIM_DIR)/files.f --top tb_scan_shift --timescale 1ns/1ps -nospecify --seed 1 \
-	  +chain_lengths=$(SCAN_SIM_DIR)/lengths.txt > $(SCAN_SIM_DIR)/scan_shift.log 2>&1; \
+	  +chain_lengths=$(SCAN_SIM_DIR)/lengths.txt $(if $(SCAN_VCD),+vcd=$(abspath $(SCAN_VCD))) > $(SCAN_SIM_DIR)/scan_shift.log 2>&1; \
 	status=$$?; \
 	grep -v '^- ' $(SCAN_SIM_DIR)/scan_shift.log | tail -20; \
 	last=$$(grep -v '^- ' $(SCAN_SIM_DIR)/scan_shift.log | grep -v '^\s*$$' | tail -1); \
