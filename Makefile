@@ -48,7 +48,7 @@ all: place
 # The whole sign-off of the routed layout, then the project's own checks of it. Every own check
 # runs even when sign-off or another check fails, and any failure fails the target.
 FINAL_CHECKS := final-check final-keepout final-pinout final-scan-check final-scan-sim final-gate final-ir final-hold-area \
-  final-pad-slew final-clock-tree final-em final-fill-timing handoff-check
+  final-pad-slew final-clock-tree final-em final-test-power final-fill-timing handoff-check
 
 SIGNOFF_ARGS ?=
 
@@ -206,17 +206,6 @@ final-scan-sim: finish $(SCAN_CHAINS)
 # BIST through the TAP, and power-up with only rst_n, on the final netlist from X
 final-gate: finish
 	$(MAKE) --no-print-directory -k gate-bist gate-powerup GATE_NETLIST=$(RESULTS)/6_final.v
-
-# Static IR drop per rail at 1.25 times the workload's power, fed from the supply pads alone. The
-# power is sign-off's figure for the workload, so sign-off runs first.
-SIGNOFF_REPORT := $(abspath build)/signoff/$(PART)/report.json
-
-final-ir: finish
-	@test -f $(SIGNOFF_REPORT) || { echo "No sign-off report at $(SIGNOFF_REPORT): its power figure sets the load"; exit 1; }
-	power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SIGNOFF_REPORT)) && \
-	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/ir_drop.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_ir_drop \
-	  CONSTRAINTS_DIR=$(abspath constraints) WORKLOAD_POWER_MW=$$power POWER_SCALE=1.25 SUPPLY_VOLTAGE=1.2 \
-	  IR_DROP_LIMIT_PCT=2.0
 
 # hold buffers against 8% of the standard-cell area
 final-hold-area: finish

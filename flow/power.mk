@@ -1,4 +1,4 @@
-.PHONY: final-fill-timing final-em
+.PHONY: final-fill-timing final-ir final-em final-test-power final-test-power-bist final-test-power-shift
 
 # Setup at the slow corner and hold at the fast corner in every mode, with the metal fill. The fill
 # is drawn into the GDS after extraction, so its squares are read back into the final database and
@@ -29,13 +29,49 @@ final-fill-timing: finish
 	cat $$summary; \
 	exit $$status
 
-# Current in every piece of the supply grid, every supply pad and its strap at 1.25 times the
-# workload's power, against the technology LEF's limits. The power is sign-off's figure for the
-# workload, so sign-off runs first.
-final-em: finish
+# Static IR drop per rail, and the current in every piece of the supply grid, every supply pad and
+# its strap against the technology LEF's limits, at 1.25 times the stress workload's power and fed
+# from the supply pads alone. The power and its spread over the cells are sign-off's, from the
+# workload's stress window, so sign-off runs first.
+SIGNOFF_DIR := $(abspath build)/signoff/$(PART)
+SIGNOFF_REPORT := $(SIGNOFF_DIR)/report.json
+GRID_LOAD = POWER_SCALE=1.25 SUPPLY_VOLTAGE=1.2 IR_DROP_LIMIT_PCT=2.0 CONSTRAINTS_DIR=$(abspath constraints)
+
+final-ir final-em: final-%: finish
 	@test -f $(SIGNOFF_REPORT) || { echo "No sign-off report at $(SIGNOFF_REPORT): its power figure sets the load"; exit 1; }
 	power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SIGNOFF_REPORT)) && \
-	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/em.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_em \
-	  CONSTRAINTS_DIR=$(abspath constraints) WORKLOAD_POWER_MW=$$power POWER_SCALE=1.25 SUPPLY_VOLTAGE=1.2 \
-	  IR_DROP_LIMIT_PCT=2.0
-	cat $(REPORTS)/6_final_em.rpt
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/$(if $(filter ir,$*),ir_drop,em).tcl) STAGE_NAME=6_final \
+	  RUN_LOG_NAME_STEM=6_final_$*_workload $(GRID_LOAD) IR_LOAD=workload WORKLOAD_POWER_MW=$$power \
+	  INSTANCE_POWER_FILE=$(SIGNOFF_DIR)/power/instances.tsv
+	cat $(REPORTS)/6_final_$(if $(filter ir,$*),ir_drop,em)_workload.rpt
+
+# Power of the test modes on the final netlist, each from the activity of its own gate-level run:
+# BIST through the TAP at the core clock's period, from BIST_START to its interrupt, and scan shift
+# at 25 MHz with both clocks in phase and random data on every chain. The IR drop and currents
+# follow at 1.25 times each mode's power.
+final-test-power: final-test-power-bist final-test-power-shift
+
+final-test-power-bist: finish
+	mkdir -p $(BUILD_DIR)/power
+	$(MAKE) --no-print-directory gate-bist GATE_NETLIST=$(RESULTS)/6_final.v GATE_VCD=$(BUILD_DIR)/power/bist.vcd
+	$(call test_power,bist,$(BUILD_DIR)/gate/bist/bist.log,tb_gate_bist/dut)
+
+final-test-power-shift: finish $(SCAN_CHAINS)
+	mkdir -p $(BUILD_DIR)/power
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_VCD=$(BUILD_DIR)/power/shift.vcd
+	$(call test_power,shift,$(BUILD_DIR)/scan_sim/scan_shift.log,tb_scan_shift/dut)
+
+# the window comes from the run's POWER WINDOW line, in ns
+define test_power
+	window=$$(awk '/^POWER WINDOW/ {print $$3, $$4}' $(2)) && \
+	test "$$(echo $$window | wc -w)" = 2 || { echo "No POWER WINDOW line in $(2)"; exit 1; }; \
+	set -- $$window; \
+	activity="ACTIVITY_VCD=$(BUILD_DIR)/power/$(1).vcd ACTIVITY_SCOPE=$(3) ACTIVITY_FROM_NS=$$1 ACTIVITY_TO_NS=$$2"; \
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/mode_power.tcl) STAGE_NAME=6_final \
+	  RUN_LOG_NAME_STEM=6_final_power_$(1) CONSTRAINTS_DIR=$(abspath constraints) TIMING_MODE=$(1) \
+	  SUPPLY_VOLTAGE=1.2 $$activity && \
+	power=$$(cat $(REPORTS)/6_final_power_$(1).mw) && \
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/em.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_em_$(1) \
+	  $(GRID_LOAD) IR_LOAD=$(1) WORKLOAD_POWER_MW=$$power $$activity && \
+	cat $(REPORTS)/6_final_power_$(1).rpt $(REPORTS)/6_final_ir_drop_$(1).rpt $(REPORTS)/6_final_em_$(1).rpt
+endef

@@ -2,7 +2,7 @@
 # both see the same grid. It writes its own reports and checks its own limit on the way.
 source [file join [file dirname [info script]] ir_drop.tcl]
 
-set em_prefix $::env(REPORTS_DIR)/$::env(STAGE_NAME)_em
+set em_prefix $::env(REPORTS_DIR)/$::env(STAGE_NAME)_em_$load
 
 # current limits from the technology LEF, mA per um of width or per cut
 set channel [open $::env(TECH_LEF)]

@@ -1,11 +1,13 @@
-# The typical corner is used: the limit is a share of the nominal supply, and the workload's
-# power figure comes from the typical libraries.
+# The typical corner is used: the limit is a share of the nominal supply, and the power figures come
+# from the typical libraries.
 foreach lib $::env(TYP_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE_NAME).odb
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/cru_chip_func.sdc
+set load $::env(IR_LOAD)
+set load_mode [expr {$load eq "workload" ? "func" : $load}]
+read_sdc $::env(CONSTRAINTS_DIR)/cru_chip_$load_mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/$::env(STAGE_NAME).spef
 
@@ -14,19 +16,41 @@ set dbu [$block getDbUnitsPerMicron]
 set supply_volts $::env(SUPPLY_VOLTAGE)
 set limit_pct $::env(IR_DROP_LIMIT_PCT)
 set target_watts [expr {$::env(POWER_SCALE) * $::env(WORKLOAD_POWER_MW) * 1e-3}]
-set prefix $::env(REPORTS_DIR)/$::env(STAGE_NAME)_ir_drop
+set prefix $::env(REPORTS_DIR)/$::env(STAGE_NAME)_ir_drop_$load
 
 # cell powers
-# The propagated activity only shapes how the power is spread over the cells. Every core cell and
-# memory is scaled by one factor, so that the grid carries the whole of the workload's power times
-# the margin, the pads' share included. The pads themselves draw from the pad ring, not the grid.
-report_power -instances [get_cells *] -format json -digits 6 > $prefix.power.json
-set channel [open $prefix.power.json]
-set text [read $channel]
-close $channel
-set rows [regexp -all -inline {"name": "((?:[^"\\]|\\.)*)",[^\}]*?"total": ([-+0-9.eE]+)} $text]
-if {[llength $rows] == 0 || [llength $rows] / 3 != [regexp -all {"name":} $text]} {
-  utl::error FLW 771 "Cell powers in $prefix.power.json missing or unparsed."
+# Each cell's power over the load's own window shapes how the power is spread: sign-off's instance
+# powers for the workload, and the gate-level run's activity for a test mode. Every core cell and
+# memory is then scaled by one factor, so that the core grid carries the whole power times the
+# margin, the I/O cells' share included. Most of that share is drawn from IOVDD, but the power report
+# does not split an I/O cell's power between its supplies, so the core grid is given all of it.
+set rows {}
+if {$load eq "workload"} {
+  set channel [open $::env(INSTANCE_POWER_FILE)]
+  gets $channel header
+  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    utl::error FLW 770 "Unexpected header in $::env(INSTANCE_POWER_FILE): $header"
+  }
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      utl::error FLW 771 "Unparsed instance power line: $line"
+    }
+    lappend rows {} [lindex $fields 0] [lindex $fields 5]
+  }
+  close $channel
+} else {
+  source [file join [file dirname [info script]] activity.tcl]
+  read_window_activity $::env(ACTIVITY_VCD) $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FROM_NS) $::env(ACTIVITY_TO_NS) \
+    $prefix.annotation.rpt
+  report_power -instances [get_cells *] -format json -digits 6 > $prefix.power.json
+  set channel [open $prefix.power.json]
+  set text [read $channel]
+  close $channel
+  set rows [regexp -all -inline {"name": "((?:[^"\\]|\\.)*)",[^\}]*?"total": ([-+0-9.eE]+)} $text]
+  if {[llength $rows] == 0 || [llength $rows] / 3 != [regexp -all {"name":} $text]} {
+    utl::error FLW 771 "Cell powers in $prefix.power.json missing or unparsed."
+  }
 }
 set grid_cells {}
 set computed_watts 0.0
@@ -48,12 +72,22 @@ foreach {match name watts} $rows {
 if {$computed_watts <= 0.0} {
   utl::error FLW 773 "The core cells have no power."
 }
+
+# cells with no power of their own in the report, such as fill, taps and antenna diodes
+set unlisted 0
+foreach inst [$block getInsts] {
+  if {![dict exists $grid_cells [$inst getName]] && [regexp {^(CORE|BLOCK)} [[$inst getMaster] getType]]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    incr unlisted
+  }
+}
+utl::info FLW 769 "$unlisted core cells have no reported power."
 set scale [expr {$target_watts / $computed_watts}]
 dict for {name watts} $grid_cells {
   set_pdnsim_inst_power -inst $name -power [expr {$watts * $scale}]
 }
-puts [format "power: %.2f mW on the core grid (%.3f times the computed %.2f mW, pads' %.2f mW left out)" \
-  [expr {$target_watts * 1e3}] $scale [expr {$computed_watts * 1e3}] [expr {$pad_watts * 1e3}]]
+puts [format "%s power: %.2f mW on the core grid (%.3f times the core cells' %.2f mW, whose I/O cells' %.2f mW is spread over them)" \
+  $load [expr {$target_watts * 1e3}] $scale [expr {$computed_watts * 1e3}] [expr {$pad_watts * 1e3}]]
 
 # pad ring rails
 # The core ring's straps end on the pad ring's supply rails, which run through the pad cells and are

@@ -229,6 +229,20 @@ module tb_gate_bist;
 
   always @(posedge irq) if (irq_armed && irq_rise == 0) irq_rise = $realtime;
 
+  // activity for the test-mode power, from Update-IR of BIST_START to the interrupt
+  string vcd_file;
+
+  initial begin
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      wait (test_loaded);
+      $dumpfile(vcd_file);
+      $dumpvars(0, dut);
+      wait (irq_rise != 0);
+      #100;
+      $dumpoff;
+    end
+  end
+
   function automatic string memory_name(input int m);
     if (m < 8) return $sformatf("grid bank %0d", m);
     if (m < 10) return $sformatf("profile buffer %0d", m - 8);
@@ -288,6 +302,7 @@ module tb_gate_bist;
     end else begin
       cycles = (irq_rise - start) / CLK_PERIOD;
       $display("BIST_DONE interrupt %0.1f core cycles after Update-IR", cycles);
+      $display("POWER WINDOW %0.3f %0.3f ns", start, irq_rise);
       if (cycles < TEST_CYCLES_MIN || cycles > TEST_CYCLES_MAX)
         problems.push_back($sformatf("BIST_DONE interrupt %0.1f core cycles after Update-IR, expected %0.0f to %0.0f",
                                      cycles, TEST_CYCLES_MIN, TEST_CYCLES_MAX));

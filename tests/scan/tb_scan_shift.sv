@@ -66,6 +66,8 @@ module tb_scan_shift;
   int               checked [CHAINS];
   int               errors [CHAINS];
   int               failed;
+  string            vcd_file;
+  realtime          window_start;
 
   task automatic tck_cycle(input logic tms, input logic tdi);
     jtag_tms = tms;
@@ -144,6 +146,13 @@ module tb_scan_shift;
 
     load_scan_mode();
 
+    // activity for the test-mode power, over the whole shift
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      $dumpfile(vcd_file);
+      $dumpvars(0, dut);
+    end
+    window_start = $realtime;
+
     // Inputs change and outputs are read while both clocks are low. Before rising edge n the last
     // flop of a chain of length L holds the bit applied before edge n - L.
     for (int cycle = 0; cycle < shifted + longest; cycle++) begin
@@ -169,6 +178,9 @@ module tb_scan_shift;
       clk     = 1'b0;
       lin_clk = 1'b0;
     end
+
+    $display("POWER WINDOW %0.3f %0.3f ns", window_start, $realtime);
+    if (vcd_file != "") $dumpoff;
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
