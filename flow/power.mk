@@ -69,7 +69,7 @@ define test_power
 	activity="ACTIVITY_VCD=$(BUILD_DIR)/power/$(1).vcd ACTIVITY_SCOPE=$(3) ACTIVITY_FROM_NS=$$1 ACTIVITY_TO_NS=$$2"; \
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/mode_power.tcl) STAGE_NAME=6_final \
 	  RUN_LOG_NAME_STEM=6_final_power_$(1) CONSTRAINTS_DIR=$(abspath constraints) TIMING_MODE=$(1) \
-	  SUPPLY_VOLTAGE=1.2 $$activity && \
+	  SUPPLY_VOLTAGE=1.2 IO_SUPPLY_VOLTAGE=3.3 $$activity && \
 	power=$$(cat $(REPORTS)/6_final_power_$(1).mw) && \
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/em.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_em_$(1) \
 	  $(GRID_LOAD) IR_LOAD=$(1) WORKLOAD_POWER_MW=$$power $$activity && \

@@ -39,6 +39,11 @@ set channel [open $prefix.mw w]
 puts $channel [format %.4f $total_mw]
 close $channel
 
+# supply currents
+# The I/O cells' power is drawn almost wholly from IOVDD: the Liberty puts under 0.13 pJ of an output
+# cell's transition on vdd, against 9 to 54 pJ on iovdd, and the board load switches at IOVDD.
+set core_mw [expr {$total_mw - [dict get $groups Pad] * 1e3}]
+set io_mw [expr {[dict get $groups Pad] * 1e3}]
 set window_us [expr {($::env(ACTIVITY_TO_NS) - $::env(ACTIVITY_FROM_NS)) * 1e-3}]
 set report [open $prefix.rpt w]
 puts $report [format "%s power, typical corner, %.3f us window of %s" $mode $window_us [file tail $::env(ACTIVITY_VCD)]]
@@ -46,8 +51,10 @@ foreach group {Sequential Combinational Clock Macro Pad} {
   puts $report [format "  %-14s %9.3f mW" [string tolower $group] [expr {[dict get $groups $group] * 1e3}]]
 }
 puts $report [format "  %-14s %9.3f mW" total $total_mw]
-puts $report [format "  %-14s %9.3f mA at %.2f V" "supply current" [expr {$total_mw / $::env(SUPPLY_VOLTAGE)}] \
+puts $report [format "  VDD current    %9.3f mA, core cells and memories at %.2f V" [expr {$core_mw / $::env(SUPPLY_VOLTAGE)}] \
   $::env(SUPPLY_VOLTAGE)]
+puts $report [format "  IOVDD current  %9.3f mA, I/O cells at %.2f V" [expr {$io_mw / $::env(IO_SUPPLY_VOLTAGE)}] \
+  $::env(IO_SUPPLY_VOLTAGE)]
 close $report
 set channel [open $prefix.rpt]
 puts [read $channel]
