@@ -52,7 +52,7 @@ their ``+test`` argument.
      - East-west TopMetal1 straps ran parallel to the cell rails and fed rails boxed in by macros from nowhere.
      - high
      - TopMetal1 runs north-south over every rail, TopMetal2 east-west, Metal5 over the SRAMs.
-     - the flow's supply-pin check in CI; sign-off grid and ir checks; ``make final-ir``, static drop per rail at 1.25 times the workload's power fed from the supply pads alone; the TopMetal2 spacing check
+     - the flow's supply-pin check in CI; sign-off grid and ir checks; ``make final-ir`` and ``make final-test-power``, static drop per rail at 1.25 times the stress workload's, BIST's and scan shift's power fed from the supply pads alone; the TopMetal2 spacing check
    * - R8
      - A 10 pF board load is above every output pad's Liberty limit.
      - medium

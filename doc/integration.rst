@@ -442,40 +442,66 @@ IOVDD at power-up was not analysed.
 Power
 -----
 
-Power is reported for the stress workload in the ``func`` mode at the
-typical corner, with activity from the testbench's workload run.
+Power is reported at the typical corner for three loads: the stress
+workload, the steady stream of profiles in the bench's workload run
+(Specification, Power), in the ``func`` mode; BIST through the TAP with
+``clk`` at 140 MHz; and scan shift at 25 MHz with random data on all 16
+chains. The core cells and memories draw from VDD, and the I/O cells' power,
+almost all of it the output link's switching into the board load, from
+IOVDD. The figures come from the release 1.2 run (Releases, in the README).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 28 18 18 18 18
 
    * - figure
-     - value
+     - stress workload
+     - BIST
+     - scan shift
      - run
-   * - total power, stress workload
-     - 55.2 mW
-     - sign-off power check, release run
-   * - clock trees
-     - 11.2 mW
-     - sign-off power check, release run
-   * - pads
-     - 16.7 mW
-     - sign-off power check, release run
-   * - leakage
-     - 0.01 mW
-     - sign-off power check, release run
-   * - static IR drop at 1.0 times the workload's power, fed at the ten core
-       supply pads, limit 1.6%
-     - VDD 0.194% (2.33 mV), VSS 0.161% (1.93 mV)
-     - sign-off IR check, release run
-   * - static IR drop at 1.25 times (69.0 mW on the core grid), limit 2%
-     - VDD 0.447% (5.37 mV), VSS 0.410% (4.92 mV)
-     - ``make final-ir`` in the release run
+   * - total power
+     - 80.5 mW
+     - 98.8 mW
+     - 27.6 mW
+     - sign-off power check; ``make final-test-power``
+   * - memories
+     - 6.3 mW
+     - 53.5 mW
+     - 1.2 mW
+     - the same
+   * - I/O cells
+     - 29.2 mW
+     - 15.9 mW
+     - 14.8 mW
+     - the same
+   * - VDD current at 1.2 V
+     - 42.7 mA
+     - 69.1 mA
+     - 10.7 mA
+     - the same
+   * - IOVDD current at 3.3 V
+     - 8.8 mA
+     - 4.8 mA
+     - 4.5 mA
+     - the same
+   * - static IR drop at 1.25 times, limit 2%
+     - VDD 0.715%, VSS 0.721%
+     - VDD 0.717%, VSS 0.631%
+     - VDD 0.235%, VSS 0.289%
+     - ``make final-ir``; ``make final-test-power``
+   * - current on the supply at 1.25 times, worst share of a limit
+     - 38.7%
+     - 51.6%
+     - 13.1%
+     - ``make final-em``; ``make final-test-power``
 
-The activity comes from a run without cell delays, so glitch power is left
-out. The 1.25 times analysis puts the pads' power on the core grid as well.
-Neither IR analysis includes the pads' own current or looks at IOVDD and
-IOVSS, and no dynamic drop was analysed.
+Sign-off's IR check reads 0.272% (3.27 mV) at 1.0 times the stress
+workload's power against its limit of 1.6%. BIST draws the most from VDD.
+The 1.25 times analyses put the I/O cells' power on the core grid as well, as
+a bound. Neither IR analysis looks at IOVDD and IOVSS, and no dynamic drop was
+analysed. The figures of release 1.0 (55.2 mW, IR drop 0.447% and 0.410% at
+1.25 times) took the activity of the whole workload run, most of which is the
+grid load over SPI, and are superseded.
 
 Hand-off views
 --------------
@@ -583,43 +609,60 @@ Power
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 28 18 18 18 18
 
    * - figure
-     - value
+     - stress workload
+     - BIST
+     - scan shift
      - run
-   * - total power, the part's stress workload
-     - 56.7 mW
-     - sign-off power check
-   * - clock trees
-     - 11.2 mW
-     - sign-off power check
-   * - pads
-     - 17.0 mW
-     - sign-off power check
-   * - leakage
-     - 0.01 mW
-     - sign-off power check
-   * - static IR drop at 1.0 times, fed at the ten core supply pads, limit
-       1.6%
-     - VDD 0.18% (2.18 mV), VSS 0.17% (2.00 mV)
-     - sign-off IR check
-   * - static IR drop at 1.25 times (70.9 mW on the core grid), limit 2%
-     - VDD 0.756% (9.07 mV), VSS 0.337% (4.04 mV)
-     - ``make final-ir``
-   * - current density on the supply at 1.25 times
-     - worst 23% of a limit (a Via4 cut of VDD); supply pads at most 1.5% of
-       the 1,120 mA that their pin allows
-     - ``make final-em``
+   * - total power
+     - 116.4 mW
+     - 102.2 mW
+     - 30.7 mW
+     - sign-off power check; ``make final-test-power``
+   * - memories
+     - 13.2 mW
+     - 53.5 mW
+     - 1.1 mW
+     - the same
+   * - I/O cells
+     - 46.5 mW
+     - 15.9 mW
+     - 15.6 mW
+     - the same
+   * - VDD current at 1.2 V
+     - 58.3 mA
+     - 71.9 mA
+     - 12.6 mA
+     - the same
+   * - IOVDD current at 3.3 V
+     - 14.1 mA
+     - 4.8 mA
+     - 4.7 mA
+     - the same
+   * - static IR drop at 1.25 times, limit 2%
+     - VDD 1.462%, VSS 0.812%
+     - VDD 1.076%, VSS 0.603%
+     - VDD 0.375%, VSS 0.240%
+     - ``make final-ir``; ``make final-test-power``
+   * - current on the supply at 1.25 times, worst share of a limit
+     - 56.2%
+     - 52.9%
+     - 14.0%
+     - ``make final-em``; ``make final-test-power``
 
-The power comes from the activity of the two-lane bench's whole workload run.
-Its pads' share is 17.0 mW against 16.7 mW at one lane, although in the
-workload's steady state the output link is busy about twice as often (below),
-so the average over the run understates a steady stream of profiles; the
-figure was not analysed further. VDD's drop at 1.25 times, 0.756%, is the
-larger die's: its worst pin, at (1523.5, 1477.6) um near the middle of the
-core, lies about 1,180 um from the nearest VDD pad's strap (``vdd_1`` on the
-west side).
+Sign-off's IR check reads 0.317% (3.80 mV) at 1.0 times the stress
+workload's power. At two lanes the output link is busy about twice as often
+as at one, and the I/O cells draw 46.5 mW against 29.2 mW. With that share on
+the core grid, the stress workload is the largest load of the 1.25 times
+analyses (145.6 mW), while BIST still draws the most from VDD. VDD's drop at
+the workload, 1.462%, is the larger die's: its worst pin, at (1523.5, 1477.6)
+um near the middle of the core, lies about 1,180 um from the nearest VDD pad's
+strap (``vdd_1`` on the west side). The worst current is in the TopVia2 cuts
+where that strap meets the core ring. The release 1.1 figures (56.7 mW, VDD
+0.756% and VSS 0.337% at 1.25 times) took the whole workload run's activity
+and are superseded.
 
 Simultaneous switching
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -671,11 +714,11 @@ were not checked, for both parts unless a row says otherwise:
        Metal5.
    * - electromigration
      - DC supply only
-     - ``make final-em`` holds every supply pad, strap, wire and via of the
-       core grid to the technology LEF's average current limits at 1.25 times
-       the workload's power. Peak currents, signal wires and the pad cells'
-       own metal are not checked, and the kit states no rated current for a
-       supply pad.
+     - ``make final-em`` and ``make final-test-power`` hold every supply pad,
+       strap, wire and via of the core grid to the technology LEF's average
+       current limits at 1.25 times the stress workload's, BIST's and scan
+       shift's power. Peak currents, signal wires and the pad cells' own metal
+       are not checked, and the kit states no rated current for a supply pad.
    * - fill and timing
      - checked by the flow
      - ``make final-fill-timing`` reads the fill back into the layout and
@@ -683,8 +726,8 @@ were not checked, for both parts unless a row says otherwise:
        fill.
    * - I/O supplies
      - estimate only
-     - The IR analyses leave out the pads' current and do not analyse IOVDD
-       and IOVSS. The ground bounce of the link outputs is a first-order
+     - IOVDD and IOVSS are not analysed for IR drop. The I/O cells' power is
+       put on the core grid instead, as a bound. The ground bounce of the link outputs is a first-order
        estimate with an assumed package inductance (Board requirements,
        Simultaneous switching on the output link), not a circuit simulation,
        and by that bound it exceeds 0.4 V at the typical and fast corners

@@ -396,6 +396,77 @@ each on Metal2 to Metal5. Soft placement blockages keep their mouths for
 routing, because the crossbar buses and the scan chains threading them compete
 for the same tracks.
 
+Power
+-----
+
+Power is given at the typical corner, with the extracted parasitics of the
+final layout and the activity of gate-level runs of the final netlist. The
+runs have no cell delays, so glitch power is left out.
+
+Stress workload
+~~~~~~~~~~~~~~~
+
+The bench's workload run loads the calibration grid over SPI, configures the
+chip and then sends its profiles back to back, six at one lane and seven at
+two. The loading takes almost all of the run while the data path idles, so
+the power is taken over a window of it: from the first beat of the second
+profile (``stress_start_ns``) to the last beat sent (``stress_end_ns``), which
+the run prints. By the window's start the first profile has filled the
+pipeline, and to its end the input link, the data path and the output link
+are all busy. This is the steady state of a stream of profiles at either lane
+count: 100.29 us at one lane and 63.78 us at two.
+
+The figures of releases 1.0 and 1.1, 55.2 and 56.7 mW from the release runs of
+2cd8722 and cfaf29b, took the whole run and are superseded, because most of
+that run is the grid load.
+
+Supplies
+~~~~~~~~
+
+The core cells and the memories draw from VDD and VSS through the core grid.
+The I/O cells' power is almost all the output link's switching into the 10 pF
+board load at 3.3 V, and is drawn from IOVDD and IOVSS through the pad ring:
+the Liberty of the output cell puts under 0.13 pJ of a transition on ``vdd``
+against 9 to 54 pJ on ``iovdd``. Sign-off's IR check leaves the I/O cells'
+own current out. ``make final-ir``, ``make final-em`` and ``make
+final-test-power`` put the whole power on the core grid, the I/O cells' share
+included, because the power report does not split a cell's power between its
+supplies. This overstates the core grid's load by that share.
+
+Loads
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - ``cru_chip``
+     - ``cru_chip_dual``
+   * - stress workload, ``func``
+     - 80.5 mW (I/O cells 29.2)
+     - 116.4 mW (I/O cells 46.5)
+   * - BIST at 140 MHz, ``bist``
+     - 98.8 mW (memories 53.5, I/O cells 15.9)
+     - 102.2 mW (memories 53.5, I/O cells 15.9)
+   * - scan shift at 25 MHz, ``shift``
+     - 27.6 mW (I/O cells 14.8)
+     - 30.7 mW (I/O cells 15.6)
+   * - VDD current, stress workload
+     - 42.7 mA
+     - 58.3 mA
+   * - VDD current, BIST
+     - 69.1 mA
+     - 71.9 mA
+
+The requirements take the stress workload as the chip's highest-power
+condition. BIST, which the tester runs on every die, accesses all 11 memories
+in every core cycle and draws more from VDD than the stress workload at both
+lane counts, and more in all at one lane. The grid is therefore held at both
+loads, and at scan shift's, each at 1.25 times its power: the IR drop within
+2% per rail (``make final-ir`` for the workload, ``make final-test-power`` for
+the test modes) and the currents within the limits below. The tester's supply
+currents are given in the Test Program Interface, Supply current.
+
 Power grid
 ----------
 
@@ -448,96 +519,62 @@ The kit states no rated current for the supply pads (``sg13g2_IOPadVdd``,
 pad is therefore held to its supply pin where it meets the bond pad, 70 um of
 TopMetal2, which allows 1,120 mA.
 
-The load is 1.25 times the stress workload's power, as for the IR drop. The
-cells' powers and the pad ring rails are those of the IR drop analysis, with
-70.7 mW on the core grid, which is 58.9 mA on each rail at 1.2 V. The grid is
-fed at the bond pads of the supply pads, and a pad's current is the current
-that leaves its cell. A strap's current is measured across its middle.
-The rest of a pad's current runs along the pad ring rails to the other pad
-cells, which join the ring. The figures come from the final layout of commit
-3c8af87 (run records, Metal fill timing and current density).
+The loads are 1.25 times the stress workload's, BIST's and scan shift's
+power, as for the IR drop, all of it on the core grid (Power, Loads). Each
+cell carries its share from the load's own activity, and the pad ring rails
+are those of the IR drop analysis. The grid is fed at the bond pads of the
+supply pads, and a pad's current is the current that leaves its cell. A
+strap's current is measured across its middle. The rest of a pad's current
+runs along the pad ring rails to the other pad cells, which join the ring.
+The figures come from the release 1.2 run; release 1.0's figures (26% of a
+Via4 cut's limit at 70.7 mW on the grid, run records, Metal fill timing and
+current density) took the whole workload run's activity and are superseded.
 
 .. list-table::
    :header-rows: 1
 
-   * - pad
-     - side
-     - pad current
-     - strap
-     - strap current
-     - share of the strap's limit
-   * - ``u_pad_vdd_0``
-     - west
-     - 7.5 mA
-     - TopMetal2, 27 um
-     - 2.3 mA
-     - 0.5%
-   * - ``u_pad_vdd_1``
-     - west
-     - 12.0 mA
-     - TopMetal2, 27 um
-     - 3.3 mA
-     - 0.8%
-   * - ``u_pad_vdd_2``
-     - north
-     - 9.8 mA
-     - TopMetal2, 30 um
-     - 5.3 mA
-     - 1.1%
-   * - ``u_pad_vdd_3``
-     - south
-     - 12.6 mA
-     - TopMetal2, 30 um
-     - 11.7 mA
-     - 2.4%
-   * - ``u_pad_vdd_4``
-     - south
-     - 17.0 mA
-     - TopMetal2, 30 um
-     - 12.9 mA
-     - 2.7%
-   * - ``u_pad_vss_0``
-     - west
-     - 10.1 mA
-     - TopMetal2, 13.3 and 13.7 um
-     - 2.5 and 1.6 mA
-     - 1.2%
-   * - ``u_pad_vss_1``
-     - west
-     - 14.0 mA
-     - TopMetal2, 13.3 and 13.7 um
-     - 3.7 and 2.1 mA
-     - 1.7%
-   * - ``u_pad_vss_2``
-     - north
-     - 9.1 mA
-     - TopMetal1, 30 um
-     - 4.4 mA
-     - 1.0%
-   * - ``u_pad_vss_3``
-     - south
-     - 10.5 mA
-     - TopMetal1, 28.1 um
-     - 9.8 mA
-     - 2.3%
-   * - ``u_pad_vss_4``
-     - south
-     - 15.3 mA
-     - TopMetal1, 30 um
-     - 10.3 mA
-     - 2.3%
+   * - part and load
+     - on the core grid
+     - largest pad current
+     - largest strap share
+     - worst cut
+     - worst wire
+   * - ``cru_chip``, stress workload
+     - 100.6 mW
+     - 22.1 mA (``vss_1``)
+     - 3.4%
+     - 38.7%, TopVia2
+     - 8.0%, Metal1
+   * - ``cru_chip``, BIST
+     - 123.5 mW
+     - 27.6 mA (``vss_1``)
+     - 3.9%
+     - 51.6%, TopVia2
+     - 10.6%, Metal1
+   * - ``cru_chip_dual``, stress workload
+     - 145.6 mW
+     - 35.4 mA (``vdd_1``)
+     - 5.7%
+     - 56.2%, TopVia2
+     - 8.9%, TopMetal2
+   * - ``cru_chip_dual``, BIST
+     - 127.8 mW
+     - 31.1 mA (``vdd_1``)
+     - 5.2%
+     - 52.9%, TopVia2
+     - 8.4%, TopMetal2
 
-The largest pad current, 17.0 mA, is 1.5% of the pad's 1,120 mA. The
-analyzer does not tell how many cuts a via piece of its model stands for, so
-each is taken as one cut. This overstates the current per cut, since a via
-stack from a TopMetal1 strap to a Metal1 rail has 7 cuts on each of Via1 to
-Via4 and 3 on TopVia1. The worst via pieces are then at 27% of a cut's limit
-(0.107 mA on Via4, at a memory's supply pins), 20% on Via1 to Via3 and TopVia1
-and 23% on TopVia2 (2.27 mA). The worst wire is at 7.4% of its limit (0.30 mA
-in a 2 um Metal5 strap over a memory), and the core ring carries at most 8.3 mA
-in 10 um of TopMetal2 (5.2%). No figure comes within half of its limit.
-``make final-em`` measures every pad, strap, wire and via piece of both rails on
-the final layout and fails where one exceeds its limit.
+Scan shift's load is about a third of these or less, and its worst cut is at
+14% of the limit. The largest pad current, 35.4 mA, is 3.2% of the pad's 1,120 mA.
+The worst cuts are the TopVia2 stacks where the west pads' straps meet the
+core ring, at (331.20, 1218.92) um in ``cru_chip`` and (331.20, 1521.32) um in
+``cru_chip_dual``. The analyzer does not tell how many cuts a via piece of its
+model stands for, so each is taken as one cut. This overstates the current per
+cut, since a via stack from a TopMetal1 strap to a Metal1 rail has 7 cuts on
+each of Via1 to Via4 and 3 on TopVia1. No figure reaches its limit. ``make
+final-em`` at the workload and ``make final-test-power`` at the test modes
+measure every pad, strap, wire and via piece of both rails on the final layout
+and fail where one exceeds its limit.
 
 Metal fill and timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -893,9 +930,9 @@ What differs
      - 52.8%
      - ``make final-check``
    * - power, stress workload
-     - 55.2 mW
-     - 56.7 mW
-     - sign-off power check
+     - 80.5 mW
+     - 116.4 mW
+     - sign-off power check over the stress window (Power)
 
 The two-lane RTL differs only in its ``LANES = 2`` branches. In the
 resampler, each window slot keeps its own copy of each lane's code and merges

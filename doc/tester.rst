@@ -420,6 +420,53 @@ reason for one clock per capture cycle is given in the Scan hand-off, Capture.
 Scan mode ends when ``jtag_trst_n`` is asserted, the TAP passes
 Test-Logic-Reset, another instruction is loaded, or ``rst_n`` falls.
 
+Supply current
+--------------
+
+Both test modes were run on each part's final netlist with the activity of a
+gate-level run and the layout's extracted parasitics, at the typical corner
+(1.2 V core, 3.3 V I/O, 25 °C), by ``make final-test-power`` in the release
+1.2 run. The memory test is the SVF file above with ``clk`` at 140 MHz, over
+its 2,594 core cycles. Scan shift is a full load and unload of random data on
+all 16 chains at 25 MHz with ``clk`` and ``lin_clk`` in phase. The core cells
+and memories draw from VDD, and the I/O cells from IOVDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cru_chip`` memory test
+     - ``cru_chip`` shift
+     - ``cru_chip_dual`` memory test
+     - ``cru_chip_dual`` shift
+   * - power
+     - 98.8 mW
+     - 27.6 mW
+     - 102.2 mW
+     - 30.7 mW
+   * - VDD current
+     - 69.1 mA
+     - 10.7 mA
+     - 71.9 mA
+     - 12.6 mA
+   * - IOVDD current
+     - 4.8 mA
+     - 4.5 mA
+     - 4.8 mA
+     - 4.7 mA
+   * - static IR drop at 1.25 times, VDD and VSS, limit 2%
+     - 0.717% and 0.631%
+     - 0.235% and 0.289%
+     - 1.076% and 0.603%
+     - 0.375% and 0.240%
+
+The memory test draws more from VDD than any other condition of the chip,
+the stress workload included (42.7 mA at one lane and 58.3 mA at two), because
+it accesses all 11 memories in every core cycle. A tester's VDD supply and its
+current limit must allow for it. The IOVDD currents assume the board's 10 pF
+on every output, and the shift's figure follows the random data on
+``lout_z[15:0]``.
+
 Not covered
 -----------
 
@@ -431,3 +478,5 @@ Not covered
   own TAP driver.
 * The gate-level runs have no timing. The TAP and scan timing at the pins
   rests on the layout's constraints alone.
+* The supply currents were measured at the typical corner only, and without
+  glitches. Capture cycles were not measured, since no patterns exist.

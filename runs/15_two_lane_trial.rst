@@ -184,8 +184,8 @@ after each the one-lane netlist stayed equivalent to release 1.0's RTL.
 
 Every variant kept passed all eleven bench runs at two lanes with
 ``profile_cycles`` 1,495, and the placed netlist of 203f6e0 is equivalent to
-its RTL (``make ci-equiv``). eqcheck of the two-lane RTL of 684c6e3, before
-any fix, against a placed two-lane netlist after them ended INCONCLUSIVE
+its RTL (``make ci-equiv``). The equivalence checker, run on the two-lane RTL of 684c6e3 before
+any fix against a placed two-lane netlist after them, ended INCONCLUSIVE
 (exit 2) three times: against 58adb42's netlist, and against 203f6e0's in the
 job of ``make ci-equiv`` with a budget of 1,800 s, once without a reset (no
 relation found between the registers; 660 compare points rest on registers

@@ -267,7 +267,7 @@ The routed layout of the run is ``doc/images/cru_chip_dual_routed.png``
 What was not run
 ----------------
 
-No eqcheck of the final two-lane netlist against the RTL was run beyond
+The equivalence checker was not run on the final two-lane netlist against the RTL beyond
 sign-off's own equiv and rtl checks, which pass; CI proves the placed netlist
 equal to the RTL (``make ci-equiv``). The strict antenna deck of the kit was
 not run. The fill's effect on the deck's density figure of the gather's

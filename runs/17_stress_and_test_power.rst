@@ -1,0 +1,256 @@
+Stress and test-mode power
+==========================
+
+Power, IR drop and current density of both parts at the stress workload, and
+in BIST and scan shift, on the layouts of releases 1.0 and 1.1. No layout
+changed: the routed databases of both parts rebuilt to the same content hashes
+as release 1.1's, and every grid check passed at every load, so the grid was
+left as it is.
+
+The stress window
+-----------------
+
+Sign-off's power took its activity from the bench's whole ``workload`` run,
+2.10 ms at one lane and 2.05 ms at two. Almost all of it is the grid load over
+SPI and the configuration, with the clocks running and the data path idle; the
+profiles stream for about 100 us and 64 us of it. The recorded power was
+therefore mostly the clock trees, the flops' clock pins and the forwarded
+``lout_clk`` into 10 pF, and the pads' share barely differed between the parts
+although the link is busy twice as often at two lanes.
+
+The bench's workload run now prints the window of back-to-back profiles, from
+the first beat of the second profile (``stress_start_ns``) to the last beat
+sent (``stress_end_ns``), and ``[power]`` in ``signoff/cru_parts.toml`` names
+those figures. No check of the bench changed. The window gave activity to
+every pin in sign-off's power check (none unannotated at either part).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - window, ns
+     - length
+     - profiles sent
+   * - ``cru_chip``
+     - 1,912,000.3 to 2,012,290.3
+     - 100.29 us
+     - 2 to 6 of 6
+   * - ``cru_chip_dual``
+     - 1,901,290.3 to 1,965,070.3
+     - 63.78 us
+     - 2 to 7 of 7
+
+The bench is one of the locked files, so in the working tree sign-off's lock
+check now fails on it until the lock is copied again. Sign-off refuses a
+pending row for the lock (``the lock can't be left open``), so no row stands
+for it; a clean checkout, which has no locked originals beside it, reads the
+lock check as not applicable.
+
+Power by group
+--------------
+
+Sign-off's power check (typical corner, ``func``), before on the release runs
+of 2cd8722 and cfaf29b over the whole run, after over the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - ``cru_chip`` before
+     - ``cru_chip`` after
+     - ``cru_chip_dual`` before
+     - ``cru_chip_dual`` after
+   * - sequential
+     - 26.68
+     - 28.50
+     - 27.93
+     - 35.34
+   * - clock trees
+     - 11.24
+     - 12.10
+     - 11.17
+     - 13.43
+   * - combinational
+     - 0.36
+     - 4.42
+     - 0.40
+     - 7.95
+   * - memories
+     - 0.21
+     - 6.26
+     - 0.21
+     - 13.24
+   * - I/O cells
+     - 16.72
+     - 29.19
+     - 16.98
+     - 46.47
+   * - total
+     - 55.24
+     - 80.47
+     - 56.69
+     - 116.44
+
+The I/O cells' share is the output link's switching into 10 pF at 3.3 V: 10.9
+mW for ``lout_clk`` alone, and 3.5 mW for one ``lout_z`` bit at two lanes. The
+Liberty of ``sg13g2_IOPadOut30mA`` puts under 0.13 pJ of a transition on
+``vdd`` against 9 to 54 pJ on ``iovdd``, so this share is drawn from IOVDD.
+
+IR drop and current density at the workload
+-------------------------------------------
+
+``make final-ir`` and ``make final-em`` now spread sign-off's own instance
+powers of the window (``power/instances.tsv``) over the cells, where they had
+spread the flow's propagated activity, and scale them so that the core grid
+carries 1.25 times the whole power, the I/O cells' share included. That share
+belongs to IOVDD, but the power report does not split an I/O cell between its
+supplies, so the core grid is given all of it as a bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cru_chip`` before
+     - ``cru_chip`` after
+     - ``cru_chip_dual`` before
+     - ``cru_chip_dual`` after
+   * - sign-off IR drop at 1.0 times, limit 1.6%
+     - 0.194%
+     - 0.272%
+     - 0.181%
+     - 0.317%
+   * - load on the core grid at 1.25 times
+     - 69.0 mW
+     - 100.6 mW
+     - 70.9 mW
+     - 145.6 mW
+   * - VDD drop, limit 2%
+     - 0.447%
+     - 0.715%
+     - 0.756%
+     - 1.462%
+   * - VSS drop, limit 2%
+     - 0.410%
+     - 0.721%
+     - 0.337%
+     - 0.812%
+   * - worst share of a current limit
+     - 26.4%, Via4
+     - 38.7%, TopVia2
+     - 23.3%, Via4
+     - 56.2%, TopVia2
+
+The two-lane part's worst VDD pin stays where it was, at (1523.5, 1477.6) um
+near the middle of the core and about 1,180 um from the nearest VDD pad's
+strap. The worst current is now the TopVia2 cuts where the west VDD pad's
+strap (``u_pad_vdd_1``) meets the core ring, at (331.20, 1521.32) um at two
+lanes and (331.20, 1218.92) um at one.
+
+Test modes
+----------
+
+``make final-test-power`` runs both test modes on the final netlist with an
+activity dump, reports the power with the extracted parasitics
+(``flow/report/mode_power.tcl``), and holds the grid at 1.25 times each mode's
+power. BIST replays the tester's SVF file through the TAP with ``clk`` at 140
+MHz, and its window runs from the Update-IR of BIST_START to the BIST_DONE
+interrupt, 2,594 core cycles. Scan shift loads SCAN_MODE, then shifts random
+data into all 16 chains for a full load and unload at 25 MHz with ``clk`` and
+``lin_clk`` in phase, and its window is the whole shift. Both gave activity to
+99.9% of the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cru_chip`` BIST
+     - ``cru_chip`` shift
+     - ``cru_chip_dual`` BIST
+     - ``cru_chip_dual`` shift
+   * - sequential
+     - 15.61 mW
+     - 6.42 mW
+     - 17.87 mW
+     - 7.45 mW
+   * - clock trees
+     - 12.69 mW
+     - 2.34 mW
+     - 13.74 mW
+     - 2.54 mW
+   * - combinational
+     - 1.14 mW
+     - 2.90 mW
+     - 1.21 mW
+     - 3.99 mW
+   * - memories
+     - 53.50 mW
+     - 1.15 mW
+     - 53.50 mW
+     - 1.14 mW
+   * - I/O cells
+     - 15.90 mW
+     - 14.77 mW
+     - 15.90 mW
+     - 15.55 mW
+   * - total
+     - 98.84 mW
+     - 27.57 mW
+     - 102.23 mW
+     - 30.67 mW
+   * - VDD current
+     - 69.1 mA
+     - 10.7 mA
+     - 71.9 mA
+     - 12.6 mA
+   * - IOVDD current
+     - 4.8 mA
+     - 4.5 mA
+     - 4.8 mA
+     - 4.7 mA
+   * - VDD and VSS drop at 1.25 times
+     - 0.717% and 0.631%
+     - 0.235% and 0.289%
+     - 1.076% and 0.603%
+     - 0.375% and 0.240%
+   * - worst share of a current limit
+     - 51.6%
+     - 13.1%
+     - 52.9%
+     - 14.0%
+
+BIST accesses all 11 memories every core cycle, and their 53.5 mW makes it
+the largest load on VDD at both lane counts: 69.1 and 71.9 mA, against 42.7
+and 58.3 mA at the stress workload. At one lane BIST also draws more in all
+(98.8 against 80.5 mW). Scan shift draws the least of the three, since the
+clocks run at 25 MHz and the memories are held disabled.
+
+Scripts on bad inputs
+---------------------
+
+Each new script was seen failing once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the BIST window read from the scan shift's dump (no such scope)
+     - ``STA-0800 ... the file has no scope tb_gate_bist/dut``, exit 1
+   * - the stress workload's window applied to the BIST dump, which ends
+       first
+     - ``FLW-0856 The run gives activity to 0.0% of the pins, under 95%``
+   * - sign-off's instance powers with the internal, switching and leakage
+       columns taken out
+     - ``FLW-0770 Unexpected header``
+   * - the activity report with a tool message inside it, in the first
+       version of the parser
+     - ``FLW-0854 Unparsed line``; tool messages are now skipped, and any
+       other line still fails
+
+Not checked
+-----------
+
+The activity comes from runs without cell delays, so glitch power is left out
+in every mode. Capture cycles were not measured, because no scan patterns
+exist. IOVDD and IOVSS were not analysed for IR drop. The power of the tests
+at the fast corner, where the tester may also run them, was not measured.
