@@ -448,7 +448,7 @@ workload, the steady stream of profiles in the bench's workload run
 ``clk`` at 140 MHz; and scan shift at 25 MHz with random data on all 16
 chains. The core cells and memories draw from VDD, and the I/O cells' power,
 almost all of it the output link's switching into the board load, from
-IOVDD. The figures come from the release 1.2 run (Releases, in the README).
+IOVDD. The figures come from the release 1.2 run (README, Releases).
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +607,9 @@ transmitter's data, as in ``cru_chip``.
 Power
 ~~~~~
 
+The loads and their sources are those of ``cru_chip`` (Power), and the
+figures come from the same release 1.2 run.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -693,11 +696,10 @@ the part's build folder, and ``make handoff-check PART=cru_chip_dual`` read all
 Not signed off and not checked
 ------------------------------
 
-``make signoff`` on a clean checkout of commit 2cd8722 ended with SIGNOFF OPEN,
-27 checks passed and one item open, a fault of the sign-off tool, and every
-own check passed. ``make signoff PART=cru_chip_dual`` on commit 4a9a661 ended
-the same way for the two-lane part, SIGNOFF OPEN with 28 checks passed and the
-same item open. Neither part is therefore signed off. These items are open or
+``make signoff`` and ``make signoff PART=cru_chip_dual`` on one clean checkout
+of commit 2c99a8c (release 1.2) each ended with SIGNOFF OPEN, 27 checks passed
+and one item open, a fault of the sign-off tool, and every own check passed.
+Neither part is therefore signed off. These items are open or
 were not checked, for both parts unless a row says otherwise:
 
 .. list-table::

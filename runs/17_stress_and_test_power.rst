@@ -254,3 +254,26 @@ The activity comes from runs without cell delays, so glitch power is left out
 in every mode. Capture cycles were not measured, because no scan patterns
 exist. IOVDD and IOVSS were not analysed for IR drop. The power of the tests
 at the fast corner, where the tester may also run them, was not measured.
+
+Release 1.2
+-----------
+
+On one clean checkout of commit 2c99a8c, with an empty home folder and 8
+threads, ``make signoff SIGNOFF_ARGS=--record`` took 42 minutes and ``make
+signoff PART=cru_chip_dual SIGNOFF_ARGS=--record`` 47. Both ended SIGNOFF OPEN
+with 27 checks passed, the routing item open as a tool fault (tried again with
+sign-off 1.6d) and the lock check not applicable, and both exited 0 with every
+own check passing, ``final-test-power`` included. Every figure in the tables
+above is that run's. The routed databases of both parts have the same content
+hashes as release 1.1's, and the recorded figures equal releases 1.0 and 1.1
+but for the power and the two new window figures::
+
+  cru_chip,power_mw,80.4682          (55.2354 in release 1.0)
+  cru_chip_dual,power_mw,116.437     (56.6851 in release 1.1)
+  cru_chip,bench_stress_start_ns,1.912e+06
+  cru_chip_dual,bench_stress_start_ns,1.90129e+06
+
+``make equiv-release`` on the same checkout proved the one-lane placed netlist
+EQUIVALENT to release 1.0's RTL. The sign-off power and IR checks of the
+working tree (``signoff run --only power,ir`` on the layouts before the rebuild,
+with the stress window) had given the same figures.

@@ -289,3 +289,23 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 641,871 um2 of cells, 54.7%
      - Two-lane closure
+   * - power and IR drop over the stress window, both parts
+     - c6623ab
+     - sign-off power and ir checks on the release 1.1 layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 80.5 and 116.4 mW
+     - Stress and test-mode power
+   * - release 1.2, both parts, from a clean checkout
+     - 2c99a8c
+     - whole sign-off of each part, SIGNOFF OPEN (one tool item)
+     - +0.735 and +0.832
+     - 0
+     - +0.083 and +0.086
+     - 0
+     - 0
+     - 641,871 and 801,798 um2 of cells
+     - Stress and test-mode power

@@ -1,5 +1,7 @@
 name,figure,value
 cru_chip,bench_profile_cycles,2067
+cru_chip,bench_stress_end_ns,2.01229e+06
+cru_chip,bench_stress_start_ns,1.912e+06
 cru_chip,cell_area_um2,641871
 cru_chip,core_area_um2,2.81877e+06
 cru_chip,die_area_um2,5.7121e+06
@@ -8,12 +10,14 @@ cru_chip,exceptions,30
 cru_chip,hold_slack_ns,0.083009
 cru_chip,max_delays_ns,77.142
 cru_chip,period_ns,7.142
-cru_chip,power_mw,55.2354
+cru_chip,power_mw,80.4682
 cru_chip,setup_slack_ns,0.734772
 cru_chip,synth_cells,31841
 cru_chip,timed_endpoints,46911
 cru_chip,wire_length_um,2.17921e+06
 cru_chip_dual,bench_profile_cycles,1495
+cru_chip_dual,bench_stress_end_ns,1.96507e+06
+cru_chip_dual,bench_stress_start_ns,1.90129e+06
 cru_chip_dual,cell_area_um2,801798
 cru_chip_dual,core_area_um2,3.21478e+06
 cru_chip_dual,die_area_um2,6.27502e+06
@@ -22,7 +26,7 @@ cru_chip_dual,exceptions,30
 cru_chip_dual,hold_slack_ns,0.085763
 cru_chip_dual,max_delays_ns,77.142
 cru_chip_dual,period_ns,7.142
-cru_chip_dual,power_mw,56.6851
+cru_chip_dual,power_mw,116.437
 cru_chip_dual,setup_slack_ns,0.831566
 cru_chip_dual,synth_cells,43567
 cru_chip_dual,timed_endpoints,53063
