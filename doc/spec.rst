@@ -436,6 +436,10 @@ supplies. This overstates the core grid's load by that share.
 Loads
 ~~~~~
 
+The figures come from the release 1.2 run of commit 2c99a8c, by sign-off's
+power check for the stress workload and ``make final-test-power`` for the test
+modes.
+
 .. list-table::
    :header-rows: 1
 

@@ -13,7 +13,7 @@ The stress window
 Sign-off's power took its activity from the bench's whole ``workload`` run,
 2.10 ms at one lane and 2.05 ms at two. Almost all of it is the grid load over
 SPI and the configuration, with the clocks running and the data path idle; the
-profiles stream for about 100 us and 64 us of it. The recorded power was
+profiles stream for about 122 us and 75 us of it. The recorded power was
 therefore mostly the clock trees, the flops' clock pins and the forwarded
 ``lout_clk`` into 10 pF, and the pads' share barely differed between the parts
 although the link is busy twice as often at two lanes.
