@@ -5,3 +5,11 @@ design = "designs/cru_chip_dual.json"
 synth = "build/cru_chip_dual/synth/cru_chip_dual.v"
 def = "build/cru_chip_dual/results/ihp-sg13g2/cru_chip_dual/base/6_final.def"
 gds = "build/cru_chip_dual/results/ihp-sg13g2/cru_chip_dual/base/6_final.gds"
+
+# power at the sustained stress workload: the span of back-to-back profiles in the workload run, from
+# the first beat of the second profile to the last beat sent, in ns of the run; make stress-window
+# runs the bench under tests/stress_window.sv and fails unless it prints these two times
+[power]
+workload = "test=workload"
+from_ns = 1901290.3
+to_ns = 1965070.3

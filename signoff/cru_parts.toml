@@ -170,9 +170,5 @@ reason = "scan chain outputs on lout_z[15:0], which the tester strobes only in s
 registers = ["u_core.u_resampler.order_end*", "u_core.u_resampler.word_end"]
 reason = "synthesis simplifies the resampler's word-order queue with facts that hold from reset on; the sequential equivalence check proves these registers"
 
-# power at the sustained stress workload: the window of back-to-back profiles that the workload run
-# prints, since the rest of the run is mostly the grid load and configuration over SPI
-[power]
-workload = "test=workload"
-from_ns = "stress_start_ns"
-to_ns = "stress_end_ns"
+# power at the sustained stress workload: each part's configuration gives the window of back-to-back
+# profiles in its workload run (make stress-window checks it against the run)

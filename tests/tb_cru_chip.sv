@@ -581,11 +581,6 @@ module tb_cru_chip;
   int unsigned sent_beats = 0;
   bit pace_link = 1'b1;
 
-  // stress window, from the first beat of the second profile to the last beat sent
-  int unsigned sent_frames = 0;
-  realtime stress_start_time = 0;
-  realtime stress_end_time = 0;
-
   // While pace_link is set, a beat waits until it would be at most the PACE_BEATS-th valid beat in
   // ten lin_clk cycles. With one lane that is the seventh, the rate one lane drains. With two lanes no
   // beat waits and lin_valid is high throughout a profile, which two lanes drain while few of its
@@ -604,12 +599,7 @@ module tb_cru_chip;
         lin_valid_drive = beat[31];
         lin_frame_drive = beat[30];
         lin_data_drive = beat[29:0];
-        if (beat[31]) begin
-          sent_beats++;
-          stress_end_time = $realtime;
-          if (beat[30]) sent_frames++;
-          if (beat[30] && sent_frames == 2) stress_start_time = $realtime;
-        end
+        if (beat[31]) sent_beats++;
       end else begin
         lin_valid_drive = 1'b0;
         lin_frame_drive = 1'b0;
@@ -1252,12 +1242,7 @@ module tb_cru_chip;
         model_max = case_cycles[i][15:0];
     spi_read(PROFILE_CYCLES_MAX, value);
     note($sformatf("PROFILE_CYCLES_MAX %0d, model issue cycles %0d", value, model_max));
-    if (test_name == "workload") begin
-      $display("FIGURE profile_cycles %0d", value);
-      if (sent_frames < 3) fail($sformatf("%0d profiles sent, the stress window needs three", sent_frames));
-      $display("FIGURE stress_start_ns %0.1f", stress_start_time);
-      $display("FIGURE stress_end_ns %0.1f", stress_end_time);
-    end
+    if (test_name == "workload") $display("FIGURE profile_cycles %0d", value);
     if (test_name == "workload" || test_name == "backlog") begin
       if (case_info[12][15:0] == 16'hFFFF) fail("info.hex gives no profile cycle limit on line 12");
       if (value > case_info[12][15:0])
