@@ -409,10 +409,13 @@ Stress workload
 The bench's workload run loads the calibration grid over SPI, configures the
 chip and then sends its profiles back to back, six at one lane and seven at
 two. The loading takes almost all of the run while the data path idles, so
-the power is taken over a window of it: from the first beat of the second
-profile (``stress_start_ns``) to the last beat sent (``stress_end_ns``), which
-the run prints. By the window's start the first profile has filled the
-pipeline, and to its end the input link, the data path and the output link
+the power is taken over a window of it: from the time the bench drives the
+first beat of the second profile (``stress_start_ns``) to the time it drives
+the last beat (``stress_end_ns``). Each part's sign-off configuration gives the
+window in ns of the run; ``make stress-window`` runs the bench unchanged under a
+top that watches the link input, prints the window and fails unless the
+configuration gives the same times. By the window's start the first profile
+has filled the pipeline, and to its end the input link, the data path and the output link
 are all busy. This is the steady state of a stream of profiles at either lane
 count: 100.29 us at one lane and 63.78 us at two.
 

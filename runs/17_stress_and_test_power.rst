@@ -18,10 +18,11 @@ therefore mostly the clock trees, the flops' clock pins and the forwarded
 ``lout_clk`` into 10 pF, and the pads' share barely differed between the parts
 although the link is busy twice as often at two lanes.
 
-The bench's workload run now prints the window of back-to-back profiles, from
-the first beat of the second profile (``stress_start_ns``) to the last beat
-sent (``stress_end_ns``), and ``[power]`` in ``signoff/cru_parts.toml`` names
-those figures. No check of the bench changed. The window gave activity to
+The window runs from the time the bench drives the first beat of the second
+profile (``stress_start_ns``) to the time it drives the last beat
+(``stress_end_ns``). It was first printed by two lines added to the bench's
+workload run (c6623ab), with ``[power]`` naming those figures; see below for
+why it is now given in each part's configuration. The window gave activity to
 every pin in sign-off's power check (none unannotated at either part).
 
 .. list-table::
@@ -40,11 +41,31 @@ every pin in sign-off's power check (none unannotated at either part).
      - 63.78 us
      - 2 to 7 of 7
 
-The bench is one of the locked files, so in the working tree sign-off's lock
-check now fails on it until the lock is copied again. Sign-off refuses a
-pending row for the lock (``the lock can't be left open``), so no row stands
-for it; a clean checkout, which has no locked originals beside it, reads the
-lock check as not applicable.
+The bench is one of the locked files. With those two lines in it, sign-off's
+lock check failed on it, in the working tree and in the checks that CI runs,
+and sign-off refuses a pending row for the lock (``the lock can't be left
+open``). The bench is therefore back to its locked text (0070328), and the
+window is given in ns in ``[power]`` of ``signoff/cru_chip.toml`` and
+``signoff/cru_chip_dual.toml``. ``make stress-window``, which CI runs for both
+parts, runs the bench unchanged as one instance under ``tb_stress_window``
+(``tests/stress_window.sv``), which watches the link input at each rising
+``lin_clk`` edge and prints the two figures at the end of a passing workload
+run with at least three profiles; ``tests/stress_window.py`` then fails unless
+the part's configuration gives the same two times to 0.05 ns. Both parts print
+the times above exactly. A window bound into the bench was tried first and
+dropped, since sign-off's design check counts a bind as reaching inside the
+design.
+
+Sign-off's power and IR checks with the window in ns, in the working tree at
+0070328 (``--only lock,design,bench,power,ir``): lock passed, 80.468 mW at one
+lane and 116.44 mW at two, the same as with the printed figures. The two
+``bench_stress_*`` figures are no longer sign-off figures.
+
+The comparison was seen to fail on bad inputs: a configuration with
+``from_ns`` 8 ns late (``FAIL from_ns: ... gives 1912008.3 ns, the workload run
+1912000.3 ns``), a log without ``stress_end_ns`` (``not printed``), and a
+configuration that names a figure instead of a time (``not a time in ns``);
+each exited 1.
 
 Power by group
 --------------
