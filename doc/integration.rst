@@ -697,7 +697,7 @@ Not signed off and not checked
 ------------------------------
 
 ``make signoff`` and ``make signoff PART=cru_chip_dual`` on one clean checkout
-of commit 2c99a8c (release 1.2) each ended with SIGNOFF OPEN, 27 checks passed
+of commit 25ecddb (release 1.3) each ended with SIGNOFF OPEN, 28 checks passed
 and one item open, a fault of the sign-off tool, and every own check passed.
 Neither part is therefore signed off. These items are open or
 were not checked, for both parts unless a row says otherwise:

@@ -298,3 +298,28 @@ but for the power and the two new window figures::
 EQUIVALENT to release 1.0's RTL. The sign-off power and IR checks of the
 working tree (``signoff run --only power,ir`` on the layouts before the rebuild,
 with the stress window) had given the same figures.
+
+Release 1.3
+-----------
+
+With the bench back at its locked text and the window in each part's
+configuration, both parts were built again from one clean checkout of commit
+25ecddb, this time with the locked originals beside it so that sign-off's lock
+check runs, with an empty home folder and 8 threads. ``make signoff
+SIGNOFF_ARGS=--record`` took 37 minutes and ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` 46. Both ended SIGNOFF OPEN with 28 checks passed, the
+lock check among them (3 of 3 items), the routing item open as the same tool
+fault (65 ports named, sign-off 1.6d), and both exited 0 with every own check
+passing, ``final-test-power`` included::
+
+  SIGNOFF OPEN cru_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN cru_chip_dual (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The routed databases of both parts have release 1.2's content hashes. Every
+sign-off figure equals release 1.2's (power 80.4682 and 116.437 mW, IR drop
+0.2722% and 0.3166%, setup +0.7348 and +0.8316 ns, hold +0.083 and +0.0858
+ns), and so do the figures of ``final-ir``, ``final-em`` and
+``final-test-power`` in the tables above. ``runs/signoff.csv`` lost the
+``bench_stress_start_ns`` and ``bench_stress_end_ns`` rows, since the bench no
+longer prints them; no other row changed. ``make equiv-release`` on the same
+checkout: EQUIVALENT.

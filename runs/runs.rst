@@ -309,3 +309,14 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 641,871 and 801,798 um2 of cells
      - Stress and test-mode power
+   * - release 1.3, both parts, from a clean checkout beside the locked
+       originals
+     - 25ecddb
+     - whole sign-off of each part, SIGNOFF OPEN (one tool item), lock passed
+     - +0.735 and +0.832
+     - 0
+     - +0.083 and +0.086
+     - 0
+     - 0
+     - 641,871 and 801,798 um2 of cells
+     - Stress and test-mode power

@@ -1,7 +1,5 @@
 name,figure,value
 cru_chip,bench_profile_cycles,2067
-cru_chip,bench_stress_end_ns,2.01229e+06
-cru_chip,bench_stress_start_ns,1.912e+06
 cru_chip,cell_area_um2,641871
 cru_chip,core_area_um2,2.81877e+06
 cru_chip,die_area_um2,5.7121e+06
@@ -16,8 +14,6 @@ cru_chip,synth_cells,31841
 cru_chip,timed_endpoints,46911
 cru_chip,wire_length_um,2.17921e+06
 cru_chip_dual,bench_profile_cycles,1495
-cru_chip_dual,bench_stress_end_ns,1.96507e+06
-cru_chip_dual,bench_stress_start_ns,1.90129e+06
 cru_chip_dual,cell_area_um2,801798
 cru_chip_dual,core_area_um2,3.21478e+06
 cru_chip_dual,die_area_um2,6.27502e+06
