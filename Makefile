@@ -64,10 +64,10 @@ ci: ci-model
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-cru_chip ci-cru_chip_dual
 
 ci-cru_chip:
-	$(MAKE) --no-print-directory PART=cru_chip bench stress-window ci-function ci-flow ci-equiv ci-early
+	$(MAKE) --no-print-directory PART=cru_chip bench stress-window ci-function ci-flow ci-equiv ci-early area-table-early
 
 ci-cru_chip_dual:
-	$(MAKE) --no-print-directory PART=cru_chip_dual bench stress-window ci-function ci-flow ci-equiv ci-early
+	$(MAKE) --no-print-directory PART=cru_chip_dual bench stress-window ci-function ci-flow ci-equiv ci-early area-table-early
 
 # the model's own checks, and the committed cases equal to what the generator writes now
 ci-model:
@@ -307,4 +307,5 @@ include tools/gate.mk
 include flow/clock.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/area.mk
 include flow/tester.mk
