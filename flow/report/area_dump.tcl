@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   set output_net NULL
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[$iterm isInputSignal]} {
