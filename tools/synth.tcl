@@ -30,7 +30,8 @@ read_sdc $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
 
-synthesize -stages $synth_dir/stages
+# the part's effort (flow/parts.mk, PART_SYNTH_EFFORT)
+synthesize -stages $synth_dir/stages -effort $::env(PART_SYNTH_EFFORT)
 report_results
 report_results > $synth_dir/results.txt
 report_cell_usage -flat > $synth_dir/cells.txt
