@@ -134,14 +134,14 @@ endef
 $(STAMPS)/synth.inputs: FORCE
 	@test -f "$(SDC)" || { echo "No constraints at $(SDC): give SDC=file"; exit 1; }
 	@test -n "$(SYNTH_EXE)" || { echo "The synthesis tool is not installed."; exit 1; }
-	$(call hash_inputs,synth,"$$($(SYNTH_EXE) --version)" "defines $(PART_DEFINES)",$(RTL_FILES) $(SDC_SOURCES) flow/layout.sdc $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk,$(RESULTS)/1_synth.odb)
+	$(call hash_inputs,synth,"$$($(SYNTH_EXE) --version)" "defines $(PART_DEFINES) effort $(PART_SYNTH_EFFORT) view $(PART_LAYOUT_VIEW) slew $(PART_LAYOUT_SLEW) $(PART_SLEW_MARGIN)",$(RTL_FILES) $(SDC_SOURCES) flow/layout.sdc $(SYNTH_SCRIPT) tools/tools.mk flow/config.mk,$(RESULTS)/1_synth.odb)
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
 	@test -n "$(PLACE_ROUTE_EXE)" || { echo "The place and route tool is not installed."; exit 1; }
 	$(call hash_inputs,floorplan,"$$($(PLACE_ROUTE_EXE) -version)" "die $(PART_DIE_SIDE)",$(STAMPS)/synth.done flow/config.mk $(FLOORPLAN_SCRIPTS),$(RESULTS)/2_floorplan.def)
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call hash_inputs,place,,$(STAMPS)/floorplan.done flow/config.mk $(PLACE_SCRIPTS),$(REPORTS)/3_place_timing_func.rpt)
+	$(call hash_inputs,place,"slew margin $(PART_SLEW_MARGIN)",$(STAMPS)/floorplan.done flow/config.mk $(PLACE_SCRIPTS),$(REPORTS)/3_place_timing_func.rpt)
 
 # synthesis runs inside the flow's make, so that its script reads the flow's libraries and cell lists
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
@@ -244,10 +244,10 @@ define tree_timing
 endef
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
-	$(call hash_inputs,cts,"$(PART_CTS_SETTINGS)",$(STAMPS)/place.done flow/config.mk $(CTS_SCRIPTS),$(REPORTS)/4_cts_timing_func_slow.rpt)
+	$(call hash_inputs,cts,"$(PART_CTS_SETTINGS) spend $(PART_SPEND_SLACK)",$(STAMPS)/place.done flow/config.mk $(CTS_SCRIPTS),$(REPORTS)/4_cts_timing_func_slow.rpt)
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	$(call hash_inputs,route,"metal2 $(PART_METAL2_ADJUSTMENT)",$(STAMPS)/cts.done flow/config.mk $(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.def)
+	$(call hash_inputs,route,"metal2 $(PART_METAL2_ADJUSTMENT) metal4 $(PART_METAL4_ADJUSTMENT) spend $(PART_SPEND_SLACK)",$(STAMPS)/cts.done flow/config.mk $(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.def)
 
 # global routing alone, with its timing, to judge a layout before the detailed route
 global-route: $(STAMPS)/cts.done

@@ -52,6 +52,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/floorplan/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/floorplan/pad_straps.tcl
 export DONT_BUFFER_PORTS = 1
+# design repair's margin on each slew limit, in percent (flow/parts.mk, flow/layout.sdc)
+export SLEW_MARGIN = $(PART_SLEW_MARGIN)
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 0 0
 

@@ -44,6 +44,31 @@ PART_DIE_SIDE := 2390.0
 endif
 export PART_DIE_SIDE
 
+# Area recovery (run record Area recovery). Release 1.3's one-lane layout used 54.7% of the core less
+# the keep-out against the specification's 53%; the two-lane part used 52.8% in its own outline and
+# keeps release 1.3's flow, since the first rebuild under these settings left its receiver's clock
+# registers 0.164 ns apart in the final layout against their 0.15 ns target. For the one-lane part:
+# - synthesis at high effort (tools/synth.tcl): 5,500 um2 less at the same clock;
+# - the layout's view of timing is "full" (flow/layout.sdc): the memory test's paths are timed
+#   beside the functional ones, and the scan-out crossing from clk_core to clk_link_out, which
+#   exists only in shift and capture, is not timed for setup. Release 1.3's repairs saw it miss by
+#   7.6 to 8.5 ns, sized the whole design for it and could give no slack back;
+# - the layout repairs slew to the specification's 2.0 ns with 10% in hand, not to 1.2 ns;
+# - setup repair gives the slack beyond its target back for area and power (spend_slack).
+ifeq ($(PART),cru_chip_dual)
+export PART_SYNTH_EFFORT := medium
+export PART_LAYOUT_VIEW := release
+export PART_LAYOUT_SLEW := 1.2
+export PART_SLEW_MARGIN :=
+export PART_SPEND_SLACK := 0
+else
+export PART_SYNTH_EFFORT := high
+export PART_LAYOUT_VIEW := full
+export PART_LAYOUT_SLEW :=
+export PART_SLEW_MARGIN := 10
+export PART_SPEND_SLACK := 1
+endif
+
 # Settings that the two-lane trial kept shared, with the figures that decided them
 # (run record "Two-lane trial"):
 # - Placement density 0.65 for both parts (flow/config.mk). At two lanes (commit cf36ee5), 0.60
@@ -52,7 +77,15 @@ export PART_DIE_SIDE
 # - 16 scan chains for both parts (flow/scan/scan_stitch.tcl); the chain length follows the flop
 #   count by itself: 324-325 flops a chain at one lane, 371-374 at two (commit 203f6e0).
 
-# Clock trees (flow/route.mk). Release 1.0 keeps its trees as built by the tree builder alone.
+# Clock trees (flow/route.mk). Up to release 1.3 the one-lane part kept its trees as built by the
+# tree builder alone, with its memories 0.5 ns early. Under the area recovery's view of timing the
+# builder spent skew on the data paths that it now saw (clk_core registers 0.26 to 0.31 ns apart
+# against 0.25, clk_link 0.23 to 0.36 against 0.20, in four trials), so the one-lane trees are built
+# without looking at the data paths (-no_timing), and the memories' early clock then took the
+# two-lane part's figures: clk_core's memories 0.6 ns early, since at 0.5 the latest came 0.158 ns
+# before the registers against at least 0.20, and the input FIFO's write clock 0.2 ns early,
+# since without it the FIFO came 0.136 ns after the first clk_link registers against at most 0.05
+# (run record Area recovery).
 # The two-lane part's clk_link tree missed its targets in the trial under the tree builder alone
 # (1.702 to 2.115 ns at the slow corner, skew 0.412 ns), so its top is built by script
 # (flow/cts/link_trunk.tcl): a trunk of sg13g2_buf_16 at most 700 um apart from the lin_clk pad to
@@ -73,21 +106,29 @@ export LINK_TRUNK_SPACING := 700
 export LINK_FIFO_EARLY := 0.2
 export LINK_MATCH_TOLERANCE := 0.05
 else
-PART_CTS_ARGS :=
-PART_SRAM_CLOCK_EARLY := 0.5
+PART_CTS_ARGS := -no_timing
+PART_SRAM_CLOCK_EARLY := 0.6
 export LINK_TRUNK := 0
+export LINK_FIFO_EARLY := 0.2
 endif
 PART_CTS_SETTINGS = $(PART_CTS_ARGS) $(PART_SRAM_CLOCK_EARLY) $(LINK_TRUNK) $(LINK_TRUNK_CELL) $(LINK_CHAIN_CELL) \
   $(LINK_TRUNK_SPACING) $(LINK_FIFO_EARLY) $(LINK_MATCH_TOLERANCE)
 
-# Global routing (flow/route/layers.tcl). Metal2 keeps 0.40 of its tracks back for pin access at
-# one lane. In its own outline the two-lane part left one Metal2 edge one track over at 0.40, in
+# Global routing (flow/route/layers.tcl). Metal2 kept 0.40 of its tracks back for pin access at
+# one lane up to release 1.3, and Metal4 0.05. After the area recovery the one-lane part left 1 to 3
+# tracks over against those shares in every trial, in the columns of the TopMetal1 straps' vias and
+# beside the upper profile buffer's west edge (x 1,116 to 1,174 um, y 597 to 727 um), where the
+# resampler's writes into the buffers run north and south, while the router found free tracks at
+# each; with 0.25 on Metal2 and none on Metal4 it ends with no overflow (run record Area recovery).
+# In its own outline the two-lane part left one Metal2 edge one track over at 0.40, in
 # the gather column where interp_0's results cross the upper channel (capacity 11, usage 12, at
 # 972, 1346 um; usage 11.6% of Metal2), so it keeps 0.35 back.
 ifeq ($(PART),cru_chip_dual)
 export PART_METAL2_ADJUSTMENT := 0.35
+export PART_METAL4_ADJUSTMENT := 0.05
 else
-export PART_METAL2_ADJUSTMENT := 0.40
+export PART_METAL2_ADJUSTMENT := 0.25
+export PART_METAL4_ADJUSTMENT := 0.0
 endif
 
 # Metal fill (flow/finish/fill.py). In the two-lane part's first sign-off the 800 x 800 um window
