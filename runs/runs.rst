@@ -320,3 +320,64 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 641,871 and 801,798 um2 of cells
      - Stress and test-mode power
+   * - area recovery, attempt 1: layout view corrected, slew to 2.0 ns, one lane
+     - trial on 724ca51
+     - clock trees
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 633,280 um2 after the trees (639,055 before); ``clk_link`` skew 0.311 ns, missed
+     - Area recovery
+   * - area recovery, attempt 2: and synthesis at high effort
+     - trial on 724ca51
+     - clock trees
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 626,861 um2 after the trees; memory clock window missed
+     - Area recovery
+   * - area recovery, attempt 3: and spare slack given back for area
+     - trial on 724ca51
+     - global route
+     - +0.21 (placement parasitics)
+     - 
+     - 
+     - 1 to 3 tracks over at strap columns
+     - 
+     - 624,021 um2 after the trees
+     - Area recovery
+   * - area recovery, two lanes, the same flow
+     - trial on 8a71b52
+     - GDS, clock tree check
+     - +0.202 (flow, extracted)
+     - 
+     - +0.096
+     - 0
+     - 
+     - 783,599 um2, 52.3%; receiver registers 0.164 ns apart against 0.15, missed
+     - Area recovery
+   * - area recovery, one lane: trees without timing, Metal2 0.25, Metal4 0
+     - 0a86c1d
+     - GDS, sign-off slack and electrical
+     - +0.080
+     - 0
+     - +0.085
+     - 0
+     - 
+     - 628,552 um2 of cells, 54.2% (53.6% placed)
+     - Area recovery
+   * - release 1.4, both parts, from a clean checkout beside the locked
+       originals
+     - 0a86c1d
+     - whole sign-off of each part, SIGNOFF OPEN (one tool item), lock passed
+     - +0.080 and +0.832
+     - 0
+     - +0.085 and +0.086
+     - 0
+     - 0
+     - 628,552 and 801,798 um2 of cells, 54.2% and 52.8%
+     - Area recovery; Releases
