@@ -448,7 +448,8 @@ workload, the steady stream of profiles in the bench's workload run
 ``clk`` at 140 MHz; and scan shift at 25 MHz with random data on all 16
 chains. The core cells and memories draw from VDD, and the I/O cells' power,
 almost all of it the output link's switching into the board load, from
-IOVDD. The figures come from the release 1.2 run (README, Releases).
+IOVDD. The figures come from the release 1.4 run of commit 0a86c1d (run
+record Releases); release 1.3's are superseded.
 
 .. list-table::
    :header-rows: 1
@@ -460,14 +461,14 @@ IOVDD. The figures come from the release 1.2 run (README, Releases).
      - scan shift
      - run
    * - total power
-     - 80.5 mW
-     - 98.8 mW
-     - 27.6 mW
+     - 79.7 mW
+     - 98.3 mW
+     - 27.8 mW
      - sign-off power check; ``make final-test-power``
    * - memories
      - 6.3 mW
      - 53.5 mW
-     - 1.2 mW
+     - 1.3 mW
      - the same
    * - I/O cells
      - 29.2 mW
@@ -475,9 +476,9 @@ IOVDD. The figures come from the release 1.2 run (README, Releases).
      - 14.8 mW
      - the same
    * - VDD current at 1.2 V
-     - 42.7 mA
-     - 69.1 mA
-     - 10.7 mA
+     - 42.1 mA
+     - 68.7 mA
+     - 10.9 mA
      - the same
    * - IOVDD current at 3.3 V
      - 8.8 mA
@@ -485,23 +486,24 @@ IOVDD. The figures come from the release 1.2 run (README, Releases).
      - 4.5 mA
      - the same
    * - static IR drop at 1.25 times, limit 2%
-     - VDD 0.715%, VSS 0.721%
-     - VDD 0.717%, VSS 0.631%
-     - VDD 0.235%, VSS 0.289%
+     - VDD 0.695%, VSS 0.698%
+     - VDD 0.787%, VSS 0.633%
+     - VDD 0.238%, VSS 0.224%
      - ``make final-ir``; ``make final-test-power``
    * - current on the supply at 1.25 times, worst share of a limit
-     - 38.7%
-     - 51.6%
-     - 13.1%
+     - 38.2%
+     - 51.3%
+     - 13.2%
      - ``make final-em``; ``make final-test-power``
 
-Sign-off's IR check reads 0.272% (3.27 mV) at 1.0 times the stress
+Sign-off's IR check reads 0.280% (3.35 mV) at 1.0 times the stress
 workload's power against its limit of 1.6%. BIST draws the most from VDD.
 The 1.25 times analyses put the I/O cells' power on the core grid as well, as
 a bound. Neither IR analysis looks at IOVDD and IOVSS, and no dynamic drop was
 analysed. The figures of release 1.0 (55.2 mW, IR drop 0.447% and 0.410% at
 1.25 times) took the activity of the whole workload run, most of which is the
-grid load over SPI, and are superseded.
+grid load over SPI, and are superseded, as are release 1.2's and 1.3's
+(80.5 mW; IR drop 0.715% and 0.721%), whose layout release 1.4 replaced.
 
 Hand-off views
 --------------
@@ -550,7 +552,7 @@ Two-lane part
 81 pads, signals, sides and order as ``cru_chip``. Everything above holds for
 it, but for the items below. Its figures come from ``make signoff
 PART=cru_chip_dual`` on commit 4a9a661 (run records, Two-lane closure), the
-layout that the release run rebuilt (README, Release 1.1).
+layout that the release run rebuilt (run record Releases, Release 1.1).
 
 Die and pad ring
 ~~~~~~~~~~~~~~~~
@@ -697,7 +699,7 @@ Not signed off and not checked
 ------------------------------
 
 ``make signoff`` and ``make signoff PART=cru_chip_dual`` on one clean checkout
-of commit 25ecddb (release 1.3) each ended with SIGNOFF OPEN, 28 checks passed
+of commit 0a86c1d (release 1.4) each ended with SIGNOFF OPEN, 28 checks passed
 and one item open, a fault of the sign-off tool, and every own check passed.
 Neither part is therefore signed off. These items are open or
 were not checked, for both parts unless a row says otherwise:
@@ -768,3 +770,35 @@ were not checked, for both parts unless a row says otherwise:
      - not analysed
      - The link, JTAG and SPI timing was checked only at the chip's pins
        against the constraints, not with a host's receiver or board traces.
+   * - extraction corners
+     - one rule set
+     - Extraction has one rule set, so the slow and fast corners scale its
+       capacitance.
+   * - the flow's timing models
+     - partial
+     - The Liberty models of the hand-off leave out timing exceptions with
+       ``-through`` or ``-to``.
+   * - VSS straps in ``make final-ir``
+     - fed at the core ring
+     - ``make final-ir`` feeds the VSS straps of the south and north pads at
+       the core ring, which leaves out their own drop (fed at the bond pads,
+       release 1.0's layout of commit 3c8af87 read 0.328% on VSS against
+       0.321%).
+   * - power
+     - partly measured
+     - Power leaves out glitches. The test modes were measured at the typical
+       corner only, and without capture cycles.
+   * - two-lane resampler fixes
+     - bench only
+     - A proof by the equivalence checker of the two-lane RTL before and after
+       the trial's resampler fixes ended undecided, both without and with a
+       named reset, so those fixes rest on the bench.
+   * - scan patterns
+     - none
+     - No scan test patterns exist yet; scan is checked by shifting through
+       every chain of the final netlist (``make final-scan-sim``).
+   * - utilization, one lane
+     - over target
+     - Release 1.4's one-lane layout uses 54.2% of the core less the keep-out
+       against the specification's 53% (``signoff/pending``; Specification,
+       Floorplan; run record Area recovery).

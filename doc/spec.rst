@@ -331,9 +331,25 @@ layout, close to the 589,000 um2 planned above, so the planned outline stands:
    * - keep-out
      - the north-east 300 x 300 um of the core
    * - utilization of the core less the keep-out
-     - 53.9% after placement (``make check``) and 54.7% in the routed layout
-       (``make final-check``), on release 1.0's layout (run records, Release
-       1.0 and Two-lane closure)
+     - 53.6% after placement (``make check``) and 54.2% in the routed layout
+       (``make final-check``), 628,552 um2 of standard cells, on release
+       1.4's layout (run record Area recovery); over the 53% target
+   * - superseded: release 1.0's layout, unchanged through release 1.3
+     - 53.9% after placement and 54.7% routed, 641,871 um2 of standard cells
+       (run records Release 1.0 and Two-lane closure)
+
+Release 1.4 builds the one-lane part with less area at the same outline (run
+record Area recovery): synthesis at high effort gives 31,019 standard cells of
+496,589 um2, and the layout gives spare setup slack back for area. The routed
+layout still needs 54.2%, since the flops, synchronizers, latches and clock gates (336,373 um2), the buffers that the libraries' fan-out limit of
+8 asks for (at least 20,500 um2), the tie cells (13,615 um2) and the clock
+trees (15,170 um2) stay. At 53%, that routed area would need a core less
+keep-out of (628,552 + 849,427) / 0.53 = 2,788,640 um2, a core of 2,878,640
+um2 with the keep-out, about 1,696.7 um square, and a die of about 2,408 x
+2,408 um (5,798,000 um2) with the same 355 um a side of ring, I/O cells, bond
+pads and seal ring. The one-lane part's locked die-area limit of 5,712,100
+um2 (2,390 um square) rules that outline out, so the frozen outline stands
+and the part stays over its utilization target.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and CI runs coverage.
@@ -439,9 +455,10 @@ supplies. This overstates the core grid's load by that share.
 Loads
 ~~~~~
 
-The figures come from the release 1.2 run of commit 2c99a8c, by sign-off's
-power check for the stress workload and ``make final-test-power`` for the test
-modes.
+The figures come from the release 1.4 run of commit 0a86c1d for ``cru_chip``
+and the release 1.2 run of commit 2c99a8c for ``cru_chip_dual``, whose layout
+has not changed since, by sign-off's power check for the stress workload and
+``make final-test-power`` for the test modes.
 
 .. list-table::
    :header-rows: 1
@@ -450,19 +467,19 @@ modes.
      - ``cru_chip``
      - ``cru_chip_dual``
    * - stress workload, ``func``
-     - 80.5 mW (I/O cells 29.2)
+     - 79.7 mW (I/O cells 29.2)
      - 116.4 mW (I/O cells 46.5)
    * - BIST at 140 MHz, ``bist``
-     - 98.8 mW (memories 53.5, I/O cells 15.9)
+     - 98.3 mW (memories 53.5, I/O cells 15.9)
      - 102.2 mW (memories 53.5, I/O cells 15.9)
    * - scan shift at 25 MHz, ``shift``
-     - 27.6 mW (I/O cells 14.8)
+     - 27.8 mW (I/O cells 14.8)
      - 30.7 mW (I/O cells 15.6)
    * - VDD current, stress workload
-     - 42.7 mA
+     - 42.1 mA
      - 58.3 mA
    * - VDD current, BIST
-     - 69.1 mA
+     - 68.7 mA
      - 71.9 mA
 
 The requirements take the stress workload as the chip's highest-power
@@ -533,7 +550,8 @@ are those of the IR drop analysis. The grid is fed at the bond pads of the
 supply pads, and a pad's current is the current that leaves its cell. A
 strap's current is measured across its middle. The rest of a pad's current
 runs along the pad ring rails to the other pad cells, which join the ring.
-The figures come from the release 1.2 run; release 1.0's figures (26% of a
+The figures come from the release 1.4 run for ``cru_chip`` and the release
+1.2 run for ``cru_chip_dual``; release 1.0's figures (26% of a
 Via4 cut's limit at 70.7 mW on the grid, run records, Metal fill timing and
 current density) took the whole workload run's activity and are superseded.
 
@@ -547,17 +565,17 @@ current density) took the whole workload run's activity and are superseded.
      - worst cut
      - worst wire
    * - ``cru_chip``, stress workload
-     - 100.6 mW
-     - 22.1 mA (``vss_1``)
+     - 99.7 mW
+     - 21.6 mA (``vss_1``)
      - 3.4%
-     - 38.7%, TopVia2
-     - 8.0%, Metal1
+     - 38.2%, TopVia2
+     - 8.4%, Metal5
    * - ``cru_chip``, BIST
-     - 123.5 mW
-     - 27.6 mA (``vss_1``)
-     - 3.9%
-     - 51.6%, TopVia2
-     - 10.6%, Metal1
+     - 122.9 mW
+     - 27.3 mA (``vss_1``)
+     - 3.8%
+     - 51.3%, TopVia2
+     - 10.5%, Metal1
    * - ``cru_chip_dual``, stress workload
      - 145.6 mW
      - 35.4 mA (``vdd_1``)
@@ -789,11 +807,15 @@ about 0.7 ns of the 7.142 ns period once uncertainty, setup and the flops'
 input logic are counted. The address and write data paths into the memories
 have more than 5 ns to spare and their hold is the hardest in the design (up to
 1.08 ns at the slow corner). The tree therefore clocks the 23 memory pins of
-``clk_core`` 0.5 ns ahead of their registers as asked, which the tree builds as
-0.3 to 0.4 ns at the slow corner, and both the read path and the hold into the
-memories gain that much. The input FIFO's write clock on ``clk_link`` is not
-balanced, because its data arrive from link registers with the 10 ns link
-period.
+``clk_core`` 0.5 ns ahead of their registers as asked (0.6 ns from release
+1.4 on, and in the two-lane part), which the tree builds as 0.3 to 0.4 ns at
+the slow corner, and both the read path and the hold into the memories gain
+that much. The input FIFO's write clock on ``clk_link`` is not balanced,
+because its data arrive from link registers with the 10 ns link period; from
+release 1.4 on it is asked 0.2 ns early in both parts, so that it stays inside
+its window. From release 1.4 the one-lane trees are built without looking at
+the data paths, since the tree builder otherwise spends skew on them beyond
+the targets below (run record Area recovery).
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +927,7 @@ What differs
      - 93,400 (one every 1,071 link cycles)
      - the bench's workload
    * - cells and registers after synthesis
-     - 31,868 and 5,316
+     - 31,111 and 5,316 at high effort (release 1.4; 31,868 before)
      - 43,594 and 6,080 (40,000 cells planned)
      - synthesis
    * - die
@@ -913,31 +935,39 @@ What differs
      - 2,505 x 2,505 um
      - below, Outline
    * - scan chains
-     - 16 of 324 to 325 flops
+     - 16 of 322 to 327 flops, 13 lockup latches (release 1.4)
      - 16 of 372 to 373 flops, 11 lockup latches
      - ``doc/scan_chains_dual.txt``
    * - top of the ``clk_link`` tree
-     - the tree builder's
+     - the tree builder's, built without timing (release 1.4)
      - a scripted trunk and two roots
      - below, Link clock tree
    * - memories of ``clk_core`` asked early by
-     - 0.5 ns
+     - 0.6 ns (0.5 ns up to release 1.3)
      - 0.6 ns
      - ``flow/parts.mk``
-   * - Metal2 kept back in global routing
-     - 0.40
-     - 0.35
+   * - input FIFO's write clock asked early by
+     - 0.2 ns (release 1.4)
+     - 0.2 ns
+     - ``flow/parts.mk``
+   * - Metal2 and Metal4 kept back in global routing
+     - 0.25 and 0 (0.40 and 0.05 up to release 1.3)
+     - 0.35 and 0.05
+     - ``flow/parts.mk``
+   * - area recovery: synthesis effort, layout view, layout slew, spare slack
+     - high, full, 2.0 ns with 10% in hand, given back (release 1.4)
+     - default, as release 1.3, 1.2 ns, kept
      - ``flow/parts.mk``
    * - small Metal1 and Metal2 fill squares
      - one pass
      - a second pass on a grid shifted by half a pitch
      - ``flow/parts.mk``
    * - utilization of the core less the keep-out, routed
-     - 54.7%
+     - 54.2% (release 1.4; 54.7% up to release 1.3)
      - 52.8%
      - ``make final-check``
    * - power, stress workload
-     - 80.5 mW
+     - 79.7 mW (release 1.4)
      - 116.4 mW
      - sign-off power check over the stress window (Power)
 

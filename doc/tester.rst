@@ -355,9 +355,10 @@ half, which with the address bit tied low reads back the word just written at
 Scan
 ----
 
-Sixteen chains run from ``lin_data[n]`` to ``lout_z[n]``. They hold 324 or
-325 flops each and 9 lockup latches in all, so a full load or unload takes 325
-shift cycles. The scan chain definition gives the order of every chain,
+Sixteen chains run from ``lin_data[n]`` to ``lout_z[n]``. In release 1.4's
+layout they hold 322 to 327 flops each and 13 lockup latches in all, so a full
+load or unload takes 327 shift cycles (release 1.3: 324 or 325 flops, 9
+lockup latches, 325 cycles). The scan chain definition gives the order of every chain,
 position 1 next to its scan input, and the clock of every element. The bit
 shifted in first leaves first. Lockup latches add no shift cycle.
 
@@ -425,8 +426,9 @@ Supply current
 
 Both test modes were run on each part's final netlist with the activity of a
 gate-level run and the layout's extracted parasitics, at the typical corner
-(1.2 V core, 3.3 V I/O, 25 °C), by ``make final-test-power`` in the release
-1.2 run. The memory test is the SVF file above with ``clk`` at 140 MHz, over
+(1.2 V core, 3.3 V I/O, 25 °C), by ``make final-test-power``, in the release
+1.4 run for ``cru_chip`` and the release 1.2 run for ``cru_chip_dual``, whose
+layout has not changed since. The memory test is the SVF file above with ``clk`` at 140 MHz, over
 its 2,594 core cycles. Scan shift is a full load and unload of random data on
 all 16 chains at 25 MHz with ``clk`` and ``lin_clk`` in phase. The core cells
 and memories draw from VDD, and the I/O cells from IOVDD.
@@ -440,13 +442,13 @@ and memories draw from VDD, and the I/O cells from IOVDD.
      - ``cru_chip_dual`` memory test
      - ``cru_chip_dual`` shift
    * - power
-     - 98.8 mW
-     - 27.6 mW
+     - 98.3 mW
+     - 27.8 mW
      - 102.2 mW
      - 30.7 mW
    * - VDD current
-     - 69.1 mA
-     - 10.7 mA
+     - 68.7 mA
+     - 10.9 mA
      - 71.9 mA
      - 12.6 mA
    * - IOVDD current
@@ -455,13 +457,13 @@ and memories draw from VDD, and the I/O cells from IOVDD.
      - 4.8 mA
      - 4.7 mA
    * - static IR drop at 1.25 times, VDD and VSS, limit 2%
-     - 0.717% and 0.631%
-     - 0.235% and 0.289%
+     - 0.787% and 0.633%
+     - 0.238% and 0.224%
      - 1.076% and 0.603%
      - 0.375% and 0.240%
 
 The memory test draws more from VDD than any other condition of the chip,
-the stress workload included (42.7 mA at one lane and 58.3 mA at two), because
+the stress workload included (42.1 mA at one lane and 58.3 mA at two), because
 it accesses all 11 memories in every core cycle. A tester's VDD supply and its
 current limit must allow for it. The IOVDD currents assume the board's 10 pF
 on every output, and the shift's figure follows the random data on
