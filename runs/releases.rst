@@ -1,0 +1,190 @@
+Releases
+========
+
+Each release is built by ``make signoff`` from a clean checkout, and only
+SIGNOFF PASS would sign a part off. No release so far is signed off: each
+ended SIGNOFF OPEN with one item open, sign-off's routing check counting the
+65 signal ports, each drawn as its bond pad on TopMetal2, as nets above
+Metal5 (``signoff/pending``, reason "tool:"; ``make final-check`` stands in).
+The figures of the newest release stand in the README; the older ones are
+superseded where a later release says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 62
+
+   * - release
+     - parts
+     - commit
+     - result
+   * - 1.0
+     - ``cru_chip``
+     - 2cd8722
+     - SIGNOFF OPEN, 27 passed, routing open (tool)
+   * - 1.1
+     - ``cru_chip_dual`` (and ``cru_chip`` rebuilt)
+     - cfaf29b
+     - both SIGNOFF OPEN, 27 passed, routing open (tool)
+   * - 1.2
+     - both
+     - 2c99a8c
+     - both SIGNOFF OPEN, 27 passed, routing open (tool); power over the
+       stress window, test-mode power
+   * - 1.3
+     - both
+     - 25ecddb
+     - both SIGNOFF OPEN, 28 passed with the lock check, routing open (tool)
+   * - 1.4
+     - both
+     - 0a86c1d
+     - both SIGNOFF OPEN, 28 passed with the lock check, routing open (tool);
+       the one-lane part's new layout at 54.2%
+
+Release 1.0
+-----------
+
+``cru_chip`` as built by ``make signoff`` from a clean checkout of commit
+2cd8722 (run record Release 1.0): SIGNOFF OPEN, 27 checks passed, and one item
+open, the sign-off tool's count of the bond pads as wires above Metal5. Every
+own check of the final layout passed. Utilization of the core less the
+keep-out: 53.9% placed and 54.7% routed, over the specification's 53%.
+
+Release 1.1
+-----------
+
+``cru_chip_dual`` as built by ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` from a clean checkout of commit cfaf29b with an empty
+home folder, followed by ``make signoff`` for ``cru_chip`` on the same
+checkout. The two-lane run took 49 minutes at 8 threads and ended SIGNOFF
+OPEN: 27 checks passed and the same tool item open as release 1.0's (the lock
+check, which the working tree passed then, has no locked originals to compare
+on such a checkout and is not applicable there). ``make signoff`` exited 0
+with every own check of the final layout passing, and its 14 recorded figures
+equal those of the closing run on commit 4a9a661. The one-lane run on the same
+checkout (36 minutes) ended as release 1.0's did, SIGNOFF OPEN with the same
+item open and every own check passing, and recorded the same setup and hold
+slack, cells, cell area, die and core area, endpoints and wire length
+(2,179,210 um) as release 1.0; only the power read 55.22 mW against 55.24 mW,
+as in the earlier rebuild of c3ba530. Power takes its activity from the
+bench's workload run, and the bench had changed since 2cd8722 for the two lane
+counts; the cause of the 0.03% was not traced further. ``make equiv-release``
+proved the one-lane placed netlist of this checkout equivalent to 2cd8722's
+RTL.
+
+What changed: the two-lane part, from the same RTL with ``LANES = 2``, in its
+own 2,505 um outline, with the scripted top of its ``clk_link`` tree and a
+second pass of small Metal1 and Metal2 fill squares (run records Two-lane trial
+and Two-lane closure).
+
+Release 1.2
+-----------
+
+Both parts as built from one clean checkout of commit 2c99a8c with an empty
+home folder and 8 threads, by ``make signoff SIGNOFF_ARGS=--record`` (42
+minutes) and then ``make signoff PART=cru_chip_dual SIGNOFF_ARGS=--record`` (47
+minutes). It measures power over the stress workload's steady stream of
+profiles instead of the whole workload run, and adds the power, IR drop and
+current density of BIST and scan shift (run record Stress and test-mode
+power). No layout changed: each part's routed database rebuilt to release
+1.1's content, and both runs ended SIGNOFF OPEN with 27 checks passed, only the
+tool item open and the lock check not applicable, every own check passing and
+every recorded figure but the power equal to releases 1.0 and 1.1. The power,
+IR drop and current density of releases 1.0 and 1.1 are superseded. ``make
+equiv-release`` on the same checkout proved the one-lane placed netlist
+EQUIVALENT to 2cd8722's RTL.
+
+Release 1.3
+-----------
+
+Both parts as built the same way from one clean checkout of commit 25ecddb,
+with the locked originals beside it so that the lock check runs: ``make signoff
+SIGNOFF_ARGS=--record`` (37 minutes) and ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` (46 minutes). The testbench is back to its locked text
+and the stress window stands in each part's sign-off configuration (run record
+Stress and test-mode power). Both runs ended SIGNOFF OPEN with 28 checks
+passed, the lock check among them, and only the tool item open; both exited 0
+with every own check passing. The routed databases have release 1.2's content
+hashes, and every figure equals release 1.2's; the two window figures that the
+bench printed are no longer sign-off figures, so ``runs/signoff.csv`` lost
+those two rows. ``make equiv-release`` on the same checkout: EQUIVALENT.
+
+Release 1.3's figures of ``cru_chip``, superseded by release 1.4's new
+layout (the two-lane part's figures stand in the README):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cru_chip``, release 1.3
+   * - cells in synthesis (sign-off size check)
+     - 31,841
+   * - utilization of the core less the keep-out (``make final-check``)
+     - 54.7% routed, 641,871 um2 of standard cells (53.9% placed); sign-off
+       reads 52.9% of the whole core
+   * - setup / hold, worst over every mode and corner
+     - +0.735 / +0.083 ns
+   * - clock trees, slow corner
+     - ``clk_core`` 1.47 to 1.69 ns, memories 0.30 to 0.39 ns early;
+       ``clk_link`` 1.36 to 1.48 ns; ``clk_tck`` 1.16 to 1.20 ns
+   * - hold buffers
+     - 278, 0.46%
+   * - scan chains
+     - 16 of 324 to 325 flops, 9 lockup latches
+   * - static IR drop at 1.25 times, stress workload
+     - VDD 0.715%, VSS 0.721% (100.6 mW on the core grid); sign-off 0.272% at
+       1.0 times
+   * - static IR drop at 1.25 times, BIST and scan shift
+     - BIST VDD 0.717%, VSS 0.631%; shift 0.235%, 0.289%
+   * - current density, worst share of a limit
+     - 51.6% (a TopVia2 cut, BIST); stress workload 38.7%
+   * - setup and hold with the metal fill extracted
+     - +0.887 ns, +0.102 ns
+   * - power, stress window
+     - 80.468 mW (I/O cells 29.19, memories 6.3), VDD 42.7 mA
+   * - power in the test modes
+     - BIST 98.84 mW, VDD 69.1 mA; scan shift 27.57 mW
+
+Since 2cd8722 the RTL has gained the part selection and the two-lane part's
+``LANES = 2`` branches; without the two-lane define it elaborates as before.
+The two-lane RTL is frozen with its outline.
+
+Release 1.4
+-----------
+
+Both parts as built from one clean checkout of commit 0a86c1d with the locked
+originals beside it, an empty home folder and 8 threads: ``make signoff
+SIGNOFF_ARGS=--record`` (41 minutes) and ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` (48 minutes), then ``make equiv-release``.
+
+What changed: the one-lane part's area recovery (run record Area recovery).
+Synthesis at high effort, the layout's corrected view of timing, slew repaired
+to the specification's 2.0 ns, spare setup slack given back for area, trees
+built without timing with the two-lane part's early clocks for the memories,
+and less of Metal2 and Metal4 held back in global routing. The RTL, outline,
+pad ring, power grid and fill are those of release 1.0. The two-lane part keeps
+release 1.3's flow; every setting of the recovery stands for the one-lane part
+alone in ``flow/parts.mk``.
+
+Results:
+
+* ``cru_chip``: SIGNOFF OPEN, 28 checks passed (the lock among them), only the
+  routing tool item open; ``make signoff`` exited 0 with every own check
+  passing. Routed utilization 54.2% (628,552 um2 of standard cells, against
+  641,871), placed 53.6%; setup +0.080 ns and hold +0.085 ns worst over every
+  mode and corner; power 79.748 mW at the stress window (80.468); sign-off IR
+  drop 0.280%, ``make final-ir`` VDD 0.695% and VSS 0.698%; BIST 98.3 mW,
+  scan shift 27.8 mW; current density at most 51.3% of a limit; 273 hold
+  buffers, 0.51%; 16 chains of 322 to 327 flops with 13 lockup latches.
+  ``runs/signoff.csv`` holds the new figures.
+* ``cru_chip_dual``: SIGNOFF OPEN, 28 checks passed, only the routing tool
+  item open; exit 0 with every own check passing. Its databases from
+  synthesis to the routed layout have release 1.3's content hashes under the
+  new scripts, and every recorded figure equals release 1.3's (52.8%, setup
+  +0.832 ns, hold +0.086 ns, 116.44 mW).
+* ``make equiv-release``: EQUIVALENT; the one-lane placed netlist, now
+  synthesized at high effort, against release 1.0's RTL.
+
+The one-lane part stays over its 53% utilization target
+(``signoff/pending``); the outline that 53% would need is over the locked die
+area (Specification, Floorplan). Only SIGNOFF PASS is signed off, so neither
+part is signed off.
