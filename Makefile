@@ -48,7 +48,7 @@ all: place
 # The whole sign-off of the routed layout, then the project's own checks of it. Every own check
 # runs even when sign-off or another check fails, and any failure fails the target.
 FINAL_CHECKS := final-check final-keepout final-pinout final-scan-check final-scan-sim final-gate final-ir final-hold-area \
-  final-pad-slew final-clock-tree final-em final-test-power final-fill-timing handoff-check
+  final-pad-slew final-clock-tree final-em final-test-power final-fill-timing handoff-check final-timed
 
 SIGNOFF_ARGS ?=
 
@@ -309,3 +309,4 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/area.mk
 include flow/tester.mk
+include tools/timed.mk

@@ -2,7 +2,6 @@
 
 module tb_gate_bist;
 
-  localparam real CLK_PERIOD = 7.142;
   localparam real LIN_PERIOD = 10.0;
   localparam real SPI_HALF_PERIOD = 50.0;
   localparam real SPI_FRAME_GAP = 100.0;
@@ -91,19 +90,30 @@ module tb_gate_bist;
     .irq        (irq)
   );
 
+  // A timed run starts the clocks late, once the netlist has settled from time zero, because edges
+  // into logic that is still settling give setup violations that no tester would see.
+  function automatic real real_plusarg(input string format, input real default_value);
+    real value = default_value;
+    void'($value$plusargs(format, value));
+    return value;
+  endfunction
+
+  real clock_start = real_plusarg("clock_start_ns=%f", 0.0);
+  real clk_period = real_plusarg("clk_period_ns=%f", 7.142);
+
   // clocks, mutually asynchronous
   initial begin
-    #0.9;
+    #(clock_start + 0.9);
     forever begin
       clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
       clk = 1'b0;
-      #(CLK_PERIOD / 2.0);
+      #(clk_period / 2.0);
     end
   end
 
   initial begin
-    #3.3;
+    #(clock_start + 3.3);
     forever #(LIN_PERIOD / 2.0) lin_clk = ~lin_clk;
   end
 
@@ -116,7 +126,7 @@ module tb_gate_bist;
     if (!$value$plusargs("tck_period_ns=%f", tck_period)) $fatal(1, "no +tck_period_ns given");
     if (!$value$plusargs("svf_vectors=%s", vector_file)) $fatal(1, "no +svf_vectors given");
     $readmemh(vector_file, vectors);
-    #27.9;
+    #(clock_start + 27.9);
     forever #(tck_period / 2.0) jtag_tck = ~jtag_tck;
   end
 
@@ -300,7 +310,7 @@ module tb_gate_bist;
     else if (irq_rise == 0) begin
       problems.push_back("no BIST_DONE interrupt during the SVF file");
     end else begin
-      cycles = (irq_rise - start) / CLK_PERIOD;
+      cycles = (irq_rise - start) / clk_period;
       $display("BIST_DONE interrupt %0.1f core cycles after Update-IR", cycles);
       $display("POWER WINDOW %0.3f %0.3f ns", start, irq_rise);
       if (cycles < TEST_CYCLES_MIN || cycles > TEST_CYCLES_MAX)
