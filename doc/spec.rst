@@ -347,9 +347,10 @@ trees (15,170 um2) stay. At 53%, that routed area would need a core less
 keep-out of (628,552 + 849,427) / 0.53 = 2,788,640 um2, a core of 2,878,640
 um2 with the keep-out, about 1,696.7 um square, and a die of about 2,408 x
 2,408 um (5,798,000 um2) with the same 355 um a side of ring, I/O cells, bond
-pads and seal ring. The one-lane part's locked die-area limit of 5,712,100
-um2 (2,390 um square) rules that outline out, so the frozen outline stands
-and the part stays over its utilization target.
+pads and seal ring. The outline was fixed at RTL freeze, which rules that
+die out, so the frozen outline stands and the part stays over its utilization
+target. The one-lane part's locked die-area limit of 5,712,100 um2 (2,390 um
+square) records the frozen outline and is not the cause.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and CI runs coverage.

@@ -90,8 +90,11 @@ endif
 # (1.702 to 2.115 ns at the slow corner, skew 0.412 ns), so its top is built by script
 # (flow/cts/link_trunk.tcl): a trunk of sg13g2_buf_16 at most 700 um apart from the lin_clk pad to
 # the transmitter's root, a chain of the same cells to the receiver's root, and the tree builder
-# below the two roots, with its skew bounded, since unbounded it spent 0.44 ns of skew on the
-# receiver's input flops (run record "Two-lane closure"). The chain is matched after the trees
+# below the two roots. -max_skew 0.15 is read as 150 ps, which the builder's routing reserve takes
+# up, so it bounds nothing (run record Area recovery); the skew below the roots is held by the
+# layout's own tree check (make cts, make final-clock-tree), which measures it against its
+# targets. Without the trunk the builder spent 0.44 ns of skew on the receiver's input flops
+# (run record "Two-lane closure"). The chain is matched after the trees
 # are built (flow/cts/link_match.tcl). The input FIFO's write clock is asked 0.2 ns early, since
 # the builder left it 0.10 ns after the receiver's first registers, against a window of 0.05 ns.
 # The memories of clk_core are asked 0.6 ns early in place of 0.5, since at 0.5 the latest of them

@@ -288,7 +288,8 @@ The synthesized logic (about 218,700 um2 with its buffers and inverters) is
 built for the clock at high effort; the goal ``area`` gained 823 um2 more in
 synthesis and was not taken further. The specification's Floorplan derives
 the outline that 53% would need from the routed area: a die of about 2,408 um
-square, which the locked die-area limit of 5,712,100 um2 rules out. The row
+square, which the outline fixed at RTL freeze rules out (the locked die-area
+limit of 5,712,100 um2 records that outline). The row
 ``cru_chip_routed_utilization`` in ``signoff/pending`` stays with the figure of
 release 1.4.
 

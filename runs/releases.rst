@@ -185,6 +185,7 @@ Results:
   synthesized at high effort, against release 1.0's RTL.
 
 The one-lane part stays over its 53% utilization target
-(``signoff/pending``); the outline that 53% would need is over the locked die
-area (Specification, Floorplan). Only SIGNOFF PASS is signed off, so neither
+(``signoff/pending``); the outline that 53% would need is ruled out because
+the outline was fixed at RTL freeze, which the locked die-area limit records
+(Specification, Floorplan). Only SIGNOFF PASS is signed off, so neither
 part is signed off.
