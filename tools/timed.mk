@@ -110,7 +110,7 @@ $(foreach run,$(TIMED_RUNS),$(foreach corner,slow fast,$(eval $(call timed_targe
 # Bad inputs, each of which a run must refuse: a shift clock faster than the chains' paths, capture
 # cycles faster than the paths between captures, a core clock faster than the memories' read, and
 # a power-up with the core clock faster than the core's paths.
-TIMED_BAD_shift := +shift_period_ns=1.0
+TIMED_BAD_shift := +shift_period_ns=1.0 +input_delay_ns=0.2
 TIMED_BAD_capture := +capture_period_ns=1.0
 TIMED_BAD_bist := +clk_period_ns=3.0
 TIMED_BAD_powerup := +clk_period_ns=2.0
