@@ -3,8 +3,8 @@
 module tb_scan_shift;
 
   localparam int         CHAINS       = 16;
-  localparam real        SHIFT_PERIOD = 40.0;
   localparam real        TCK_PERIOD   = 100.0;
+  localparam real        STROBE_DELAY = 5.0;
   localparam int         EXTRA_BITS   = 32;
   localparam logic [3:0] IR_SCAN_MODE = 4'b0010;
   localparam int         REPORTED     = 5;
@@ -65,9 +65,50 @@ module tb_scan_shift;
   logic [CHAINS-1:0] pattern [];
   int               checked [CHAINS];
   int               errors [CHAINS];
+  int               hold_errors [CHAINS];
+  int               missed_strobes;
   int               failed;
   string            vcd_file;
   realtime          window_start;
+  real              shift_period;
+  real              input_delay;
+  real              clock_start;
+
+  // strobe and hold of lout_z
+  logic              strobe_due;
+  logic              strobe_taken;
+  logic [CHAINS-1:0] strobed;
+  logic              holding;
+  realtime           strobe_time;
+  logic [CHAINS-1:0] last_z;
+  logic [CHAINS-1:0] moved;
+  realtime           moved_at [CHAINS];
+
+  function automatic int int_plusarg(input string name, input int fallback);
+    string text;
+    string rest;
+    int    value;
+    if (!$value$plusargs({name, "=%s"}, text)) begin
+      return fallback;
+    end
+    if ($sscanf(text, "%d%s", value, rest) != 1) begin
+      $fatal(1, "+%s=%s is not a whole number", name, text);
+    end
+    return value;
+  endfunction
+
+  function automatic real real_plusarg(input string name, input real fallback);
+    string text;
+    string rest;
+    real   value;
+    if (!$value$plusargs({name, "=%s"}, text)) begin
+      return fallback;
+    end
+    if ($sscanf(text, "%f%s", value, rest) != 1) begin
+      $fatal(1, "+%s=%s is not a number", name, text);
+    end
+    return value;
+  endfunction
 
   task automatic tck_cycle(input logic tms, input logic tdi);
     jtag_tms = tms;
@@ -116,25 +157,75 @@ module tb_scan_shift;
     repeat (2) tck_cycle(1'b0, 1'b0);
   endtask
 
+  // A bit of lout_z that moves between its strobe and the next rising edge of lout_clk fails. A
+  // move at the time of that edge belongs to the edge.
+  task automatic end_hold();
+    if (holding) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (moved[chain] && moved_at[chain] < $realtime) begin
+          hold_errors[chain]++;
+          if (hold_errors[chain] <= REPORTED) begin
+            $display("chain %0d: lout_z strobed %b at %0.3f ns moved at %0.3f ns", chain, strobed[chain],
+                     strobe_time, moved_at[chain]);
+          end
+        end
+      end
+    end
+    holding = 1'b0;
+  endtask
+
+  always @(lout_z) begin
+    if (holding) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (lout_z[chain] !== last_z[chain] && !moved[chain]) begin
+          moved[chain]    = 1'b1;
+          moved_at[chain] = $realtime;
+        end
+      end
+    end
+    last_z = lout_z;
+  end
+
+  always @(posedge lout_clk) begin
+    end_hold();
+    if (strobe_due) begin
+      strobe_due = 1'b0;
+      #(STROBE_DELAY);
+      strobed      = lout_z;
+      strobe_time  = $realtime;
+      strobe_taken = 1'b1;
+      moved        = '0;
+      holding      = 1'b1;
+    end
+  end
+
   initial begin
     int seed;
-    clk         = 1'b0;
-    lin_clk     = 1'b0;
-    lin_data    = '0;
-    lin_valid   = 1'b0;
-    lin_frame   = 1'b0;
-    rst_n       = 1'b1;
-    spi_sclk    = 1'b0;
-    spi_cs_n    = 1'b1;
-    spi_mosi    = 1'b0;
-    jtag_tck    = 1'b0;
-    jtag_tms    = 1'b1;
-    jtag_tdi    = 1'b0;
-    jtag_trst_n = 1'b0;
-    test_mode   = 1'b1;
+    clk          = 1'b0;
+    lin_clk      = 1'b0;
+    lin_data     = '0;
+    lin_valid    = 1'b0;
+    lin_frame    = 1'b0;
+    rst_n        = 1'b1;
+    spi_sclk     = 1'b0;
+    spi_cs_n     = 1'b1;
+    spi_mosi     = 1'b0;
+    jtag_tck     = 1'b0;
+    jtag_tms     = 1'b1;
+    jtag_tdi     = 1'b0;
+    jtag_trst_n  = 1'b0;
+    test_mode    = 1'b1;
+    strobe_due   = 1'b0;
+    strobe_taken = 1'b0;
+    holding      = 1'b0;
 
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    seed         = int_plusarg("seed", 1);
+    shift_period = real_plusarg("shift_period_ns", 40.0);
+    input_delay  = real_plusarg("input_delay_ns", 1.0);
+    clock_start  = real_plusarg("clock_start_ns", 50.0);
+    if (shift_period <= 0.0 || input_delay < 0.0 || input_delay >= shift_period / 2 || clock_start < 0.0) begin
+      $fatal(1, "+shift_period_ns=%0.3f, +input_delay_ns=%0.3f or +clock_start_ns=%0.3f out of range",
+             shift_period, input_delay, clock_start);
     end
     void'($urandom(seed));
     read_lengths();
@@ -144,6 +235,7 @@ module tb_scan_shift;
       pattern[cycle] = CHAINS'($urandom());
     end
 
+    #(clock_start);
     load_scan_mode();
 
     // activity for the test-mode power, over the whole shift
@@ -153,44 +245,59 @@ module tb_scan_shift;
     end
     window_start = $realtime;
 
-    // Inputs change and outputs are read while both clocks are low. Before rising edge n the last
-    // flop of a chain of length L holds the bit applied before edge n - L.
+    // The bit applied in cycle n reaches the last flop of a chain of length L at the rising edge
+    // that starts cycle n + L, and is strobed in that cycle.
     for (int cycle = 0; cycle < shifted + longest; cycle++) begin
+      strobe_due   = 1'b1;
+      strobe_taken = 1'b0;
+      clk          = 1'b1;
+      lin_clk      = 1'b1;
+      #(input_delay);
       lin_data[CHAINS-1:0] = cycle < shifted ? pattern[cycle] : CHAINS'($urandom());
-      #(SHIFT_PERIOD / 2);
+      #(shift_period / 2 - input_delay);
+      clk     = 1'b0;
+      lin_clk = 1'b0;
+      #(shift_period / 2);
+
+      if (!strobe_taken) begin
+        missed_strobes++;
+        if (missed_strobes <= REPORTED) begin
+          $display("cycle %0d: lout_z not strobed within the cycle", cycle);
+        end
+        continue;
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         int applied;
         applied = cycle - lengths[chain];
         if (applied >= 0 && applied < shifted) begin
           checked[chain]++;
-          if (lout_z[chain] !== pattern[applied][chain]) begin
+          if (strobed[chain] !== pattern[applied][chain]) begin
             errors[chain]++;
             if (errors[chain] <= REPORTED) begin
-              $display("chain %0d: bit %0d read %b at cycle %0d, shifted in %b", chain, applied,
-                       lout_z[chain], cycle, pattern[applied][chain]);
+              $display("chain %0d: bit %0d read %b in cycle %0d, shifted in %b", chain, applied, strobed[chain],
+                       cycle, pattern[applied][chain]);
             end
           end
         end
       end
-      clk     = 1'b1;
-      lin_clk = 1'b1;
-      #(SHIFT_PERIOD / 2);
-      clk     = 1'b0;
-      lin_clk = 1'b0;
     end
+    end_hold();
 
     $display("POWER WINDOW %0.3f %0.3f ns", window_start, $realtime);
     if (vcd_file != "") $dumpoff;
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: length %0d, %0d bits checked, %0d wrong", chain, lengths[chain], checked[chain],
-               errors[chain]);
-      if (errors[chain] > 0 || checked[chain] != shifted) begin
+      $display("chain %0d: length %0d, %0d bits checked, %0d wrong, %0d not held", chain, lengths[chain],
+               checked[chain], errors[chain], hold_errors[chain]);
+      if (errors[chain] > 0 || hold_errors[chain] > 0 || checked[chain] != shifted) begin
         failed++;
       end
     end
-    if (failed > 0) begin
+    if (missed_strobes > 0) begin
+      $display("%0d shift cycles without a strobe of lout_z", missed_strobes);
+    end
+    if (failed > 0 || missed_strobes > 0) begin
       $error("%0d of %0d chains failed to shift", failed, CHAINS);
       $display("SCAN FAIL");
     end else begin
