@@ -28,8 +28,11 @@ Not on a chain:
 - the TAP's own flops, which select scan mode and must keep it while the chains
   shift,
 - the 11 SRAMs, whose enables the wrappers hold low in scan mode. Their read-data
-  flops and BIST comparators are scan flops, so a memory read captures nothing
-  and the memory outputs need no model in the patterns.
+  flops and BIST comparators are scan flops. A pattern that loads a wrapper's
+  ``read_pending`` flop high makes a ``clk`` capture load the read-data flops
+  (``dout_q``) from the memory's output, which still holds its last read word
+  and is unknown to a pattern generator, so those flops must be masked. In the
+  capture simulation's four patterns they were 3.5% of the captured bits.
 
 Entering scan mode
 ------------------
