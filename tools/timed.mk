@@ -88,10 +88,11 @@ define timed_run
 	rm -rf $(3)
 	mkdir -p $(3)
 	$(call timed_files,$(TIMED_BENCH_$(1))) | sed 's#^$(abspath $(TIMED_NETLIST))$$#$(abspath $(4))#' > $(3)/files.f
-	cd $(3) && timeout $(TIMED_TIMEOUT) $(SIMULATOR_EXE) sim -f files.f --top $(basename $(notdir $(TIMED_BENCH_$(1)))) \
+	cd $(3) && start=$$(date +%s.%N) && timeout $(TIMED_TIMEOUT) $(SIMULATOR_EXE) sim -f files.f --top $(basename $(notdir $(TIMED_BENCH_$(1)))) \
 	  $(TIMED_OPTIONS) -sdf max:$(basename $(notdir $(TIMED_BENCH_$(1)))).dut=$(abspath $(TIMED_DIR))/sdf/$(2).sdf \
 	  -tchk_report violations.txt +clock_start_ns=$(TIMED_CLOCK_START_NS) $(TIMED_ARGS_$(1)) $(5) > run.log 2>&1; \
-	echo $$? > status
+	echo $$? > status; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {print end - start}' > seconds
 endef
 
 define timed_target
@@ -103,6 +104,7 @@ timed-$(1)-$(2): $(TIMED_CHAINS) $(if $(filter bist,$(1)),$(TIMED_DIR)/svf_vecto
 	python3 $(TOOLS_DIR)/timed_log.py --status $(TIMED_DIR)/$(1)_$(2)/status --log $(TIMED_DIR)/$(1)_$(2)/run.log \
 	  --violations $(TIMED_DIR)/$(1)_$(2)/violations.txt --pass-line "$(TIMED_PASS_$(1))" --name "$(PART) $(1) $(2)" \
 	  | tee $(REPORTS)/6_final_timed_$(1)_$(2).txt
+	printf 'run time %.1f s\n' $$$$(cat $(TIMED_DIR)/$(1)_$(2)/seconds) | tee -a $(REPORTS)/6_final_timed_$(1)_$(2).txt
 endef
 
 $(foreach run,$(TIMED_RUNS),$(foreach corner,slow fast,$(eval $(call timed_target,$(run),$(corner)))))
