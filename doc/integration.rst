@@ -763,9 +763,15 @@ were not checked, for both parts unless a row says otherwise:
        cells, whose LEF lacks their gate area, and the kit's antenna deck in
        its stricter form was not run.
    * - gate-level timing
-     - not run
-     - The gate-level runs of the final netlist (BIST through the TAP and
-       power-up with ``rst_n`` alone) have no timing.
+     - partly
+     - Scan shift, scan capture, BIST through the TAP and power-up pass on
+       both parts' final netlists with the layout's SDF at the slow and fast
+       corners (``make final-timed``, run record Timed test simulation). The
+       runs have no on-chip variation, crosstalk or supply drop. The memory
+       test's read timing rests on the functional clock's read arc, copied to
+       the memories' BIST clocks, which the Liberty leaves without one. The
+       synchronizers' first stages and the reset synchronizers run without
+       their data and release checks.
    * - board timing
      - not analysed
      - The link, JTAG and SPI timing was checked only at the chip's pins
@@ -795,8 +801,10 @@ were not checked, for both parts unless a row says otherwise:
        named reset, so those fixes rest on the bench.
    * - scan patterns
      - none
-     - No scan test patterns exist yet; scan is checked by shifting through
-       every chain of the final netlist (``make final-scan-sim``).
+     - No generated scan test patterns exist yet. Scan is checked by shifting
+       through every chain of the final netlist (``make final-scan-sim``) and,
+       with the layout's delays, by four seeded capture patterns compared with
+       the untimed netlist (``make final-timed``).
    * - utilization, one lane
      - over target
      - Release 1.4's one-lane layout uses 54.2% of the core less the keep-out

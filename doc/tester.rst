@@ -412,6 +412,14 @@ Setup
      - may stop
      - stopped
 
+After a capture, the last element of each chain is already on ``lout_z``, so
+the tester strobes it once ``test_mode`` is high again and before the first
+unload edge; the other bits follow at the strobes of the shift cycles. The
+strobe refers to ``lout_clk``, which lags ``lin_clk`` by 2.4 ns at the fast
+corner and 6.1 ns at the slow one. In the timed simulation at the slow corner
+``lout_z`` settled 1.2 to 2.6 ns after the rising edge at ``lout_clk`` (run
+record Timed test simulation).
+
 Both timing modes of the layout take ``test_mode`` as a constant, so its
 change from shift to capture and back is not timed. The tester changes it only
 while ``clk`` and ``lin_clk`` are low and stopped. ``spi_sclk``, ``spi_cs_n``
@@ -474,11 +482,15 @@ Not covered
 
 * No scan patterns come with this manual, since no pattern generator has been
   run on the netlist. The scan shift of the placed and final netlists is
-  simulated (``make scan-sim``, ``make final-scan-sim``), but not capture.
+  simulated (``make scan-sim``, ``make final-scan-sim``), and shift and four
+  seeded capture patterns run on the final netlists with the layout's delays
+  (``make final-timed``).
 * The SCAN_MODE load of the setup table is not part of the SVF file and is not
   replayed from it. The scan shift bench loads the same instruction with its
   own TAP driver.
-* The gate-level runs have no timing. The TAP and scan timing at the pins
-  rests on the layout's constraints alone.
+* The timed runs of the final netlists (run record Timed test simulation)
+  use the waveforms of this manual at the slow and fast corners, without
+  on-chip variation. Beyond them, the TAP and scan timing at the pins rests on
+  the layout's constraints.
 * The supply currents were measured at the typical corner only, and without
   glitches. Capture cycles were not measured, since no patterns exist.

@@ -381,3 +381,14 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 628,552 and 801,798 um2 of cells, 54.2% and 52.8%
      - Area recovery; Releases
+   * - timed tests of release 1.4's final netlists, both parts, slow and
+       fast: shift, capture, BIST, power-up, and their bad inputs
+     - e4ec00d
+     - 16 timed runs pass with 0 timing-check violations; 8 bad inputs fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layouts unchanged
+     - Timed test simulation
