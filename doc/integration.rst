@@ -649,7 +649,7 @@ figures come from the same release 1.2 run.
    * - static IR drop at 1.25 times, limit 2%
      - VDD 1.462%, VSS 0.812%
      - VDD 1.076%, VSS 0.603%
-     - VDD 0.375%, VSS 0.240%
+     - VDD 0.375%, VSS 0.241%
      - ``make final-ir``; ``make final-test-power``
    * - current on the supply at 1.25 times, worst share of a limit
      - 56.2%

@@ -435,8 +435,9 @@ Supply current
 Both test modes were run on each part's final netlist with the activity of a
 gate-level run and the layout's extracted parasitics, at the typical corner
 (1.2 V core, 3.3 V I/O, 25 °C), by ``make final-test-power``, in the release
-1.4 run for ``cru_chip`` and the release 1.2 run for ``cru_chip_dual``, whose
-layout has not changed since. The memory test is the SVF file above with ``clk`` at 140 MHz, over
+1.5 run for both parts. Release 1.5's shift bench applies the scan inputs 1.0
+ns after the rising edge, which moved the shift figures by less than 0.01 mW
+and the two-lane part's VSS drop from 0.240% to 0.241%. The memory test is the SVF file above with ``clk`` at 140 MHz, over
 its 2,594 core cycles. Scan shift is a full load and unload of random data on
 all 16 chains at 25 MHz with ``clk`` and ``lin_clk`` in phase. The core cells
 and memories draw from VDD, and the I/O cells from IOVDD.
@@ -468,7 +469,7 @@ and memories draw from VDD, and the I/O cells from IOVDD.
      - 0.787% and 0.633%
      - 0.238% and 0.224%
      - 1.076% and 0.603%
-     - 0.375% and 0.240%
+     - 0.375% and 0.241%
 
 The memory test draws more from VDD than any other condition of the chip,
 the stress workload included (42.1 mA at one lane and 58.3 mA at two), because

@@ -126,8 +126,8 @@ and 798 of 23,840 at two), the bit is masked. No race was found in the untimed r
 slow-corner run of ``cru_chip`` written out as a reference matched it bit for
 bit, unknown bits included.
 
-Results, ``make final-timed`` at commit e4ec00d on release 1.4's layouts, with
-run times:
+Results of release 1.5's ``make signoff`` runs (commit e4ec00d, one clean
+checkout), with run times:
 
 .. list-table::
    :header-rows: 1
@@ -138,33 +138,33 @@ run times:
      - lines of the log
    * - ``cru_chip`` shift
      - pass, 5.8 s
-     - pass, 4.9 s
+     - pass, 5.2 s
      - 16 chains, 359 bits each, 0 wrong, 0 not held
    * - ``cru_chip`` capture
-     - pass, 11.6 s
-     - pass, 11.9 s
+     - pass, 12.7 s
+     - pass, 11.4 s
      - ``compare: 0 mismatched, 736 masked``
    * - ``cru_chip`` BIST
-     - pass, 5.3 s
-     - pass, 3.9 s
+     - pass, 4.8 s
+     - pass, 4.2 s
      - 144 TDO bits, 0 mismatches; ``BIST_DONE interrupt 2594.9`` (slow) and
        ``2594.4`` (fast) ``core cycles after Update-IR``
    * - ``cru_chip`` power-up
      - pass, 2.1 s
-     - pass, 1.6 s
+     - pass, 1.7 s
      - ``lout_clk follows lin_clk within 6.075 ns`` (slow), ``2.443 ns``
        (fast)
    * - ``cru_chip_dual`` shift
-     - pass, 7.0 s
-     - pass, 6.9 s
+     - pass, 7.5 s
+     - pass, 6.1 s
      - 16 chains, 405 bits each, 0 wrong, 0 not held
    * - ``cru_chip_dual`` capture
-     - pass, 18.1 s
-     - pass, 17.1 s
+     - pass, 17.2 s
+     - pass, 18.3 s
      - ``compare: 0 mismatched, 798 masked``
    * - ``cru_chip_dual`` BIST
-     - pass, 5.0 s
-     - pass, 4.1 s
+     - pass, 5.5 s
+     - pass, 4.6 s
      - 144 TDO bits, 0 mismatches, IDCODE ``10c5b001``
    * - ``cru_chip_dual`` power-up
      - pass, 2.4 s
@@ -198,7 +198,7 @@ Bad inputs
 ----------
 
 Each run was seen to fail on a bad input (``make final-timed-bad``, part of
-``make final-timed``), on the slow SDF:
+``make final-timed``), on the slow SDF, in the same release runs:
 
 .. list-table::
    :header-rows: 1

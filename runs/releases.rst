@@ -189,3 +189,39 @@ The one-lane part stays over its 53% utilization target
 the outline was fixed at RTL freeze, which the locked die-area limit records
 (Specification, Floorplan). Only SIGNOFF PASS is signed off, so neither
 part is signed off.
+
+Release 1.5
+-----------
+
+Both parts as built from one clean checkout of commit e4ec00d with the locked
+originals beside it, an empty home folder and 8 threads: ``make signoff
+SIGNOFF_ARGS=--record`` (36 minutes) and ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` (44 minutes), then ``make equiv-release``.
+
+What changed: the production tests run on both parts' final netlists with the
+layout's delays at the slow and fast corners (``make final-timed``, now part
+of ``make signoff``; run record Timed test simulation): scan shift with the
+tester's waveforms, a new scan capture test at 50 MHz, BIST through the TAP
+from the SVF file, and power-up with ``rst_n`` alone, each seen to fail on a
+bad input. Three faults of the benches were fixed, none of the layout. The
+RTL, constraints and layout scripts are release 1.4's.
+
+Results:
+
+* ``cru_chip``: SIGNOFF OPEN, 28 checks passed (the lock among them), only the
+  routing tool item open; ``make signoff`` exited 0 with every own check
+  passing, the 8 timed runs and 4 bad inputs among them. Its databases from
+  synthesis to the final layout, netlist and extraction have release 1.4's
+  content hashes; the final GDS holds the same 1,579,161 elements in another
+  order, since the fill's threads write in their own order. ``runs/signoff.csv``
+  is unchanged. The scan shift's power reads 27.820 mW against 27.817 mW,
+  from the shift bench's new input timing.
+* ``cru_chip_dual``: SIGNOFF OPEN, 28 checks passed, only the routing tool
+  item open; exit 0 with every own check passing, the timed runs among them.
+  Its databases to the final layout have the content hashes of releases 1.1
+  to 1.4, and its GDS the same 1,845,459 elements in another order.
+  ``runs/signoff.csv`` is unchanged. Scan shift 30.676 mW against 30.673 mW,
+  its VSS drop 0.241% against 0.240%.
+* ``make equiv-release``: EQUIVALENT, as in release 1.4.
+
+Only SIGNOFF PASS is signed off, so neither part is signed off.

@@ -384,7 +384,7 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
    * - timed tests of release 1.4's final netlists, both parts, slow and
        fast: shift, capture, BIST, power-up, and their bad inputs
      - e4ec00d
-     - 16 timed runs pass with 0 timing-check violations; 8 bad inputs fail
+     - 16 timed runs pass with 0 timing-check violations; 8 bad inputs fail (before the release run)
      - 
      - 
      - 
@@ -392,3 +392,16 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 
      - layouts unchanged
      - Timed test simulation
+   * - release 1.5, both parts, from a clean checkout beside the locked
+       originals, the timed tests in make signoff
+     - e4ec00d
+     - whole sign-off of each part, SIGNOFF OPEN (one tool item), lock passed;
+       every own check and timed run passes
+     - +0.080 and +0.832
+     - 0
+     - +0.085 and +0.086
+     - 0
+     - 0
+     - 628,552 and 801,798 um2 of cells, 54.2% and 52.8%, layouts of
+       release 1.4
+     - Timed test simulation; Releases
