@@ -799,6 +799,12 @@ were not checked, for both parts unless a row says otherwise:
      - A proof by the equivalence checker of the two-lane RTL before and after
        the trial's resampler fixes ended undecided, both without and with a
        named reset, so those fixes rest on the bench.
+   * - repeatability of the GDS
+     - content only
+     - A rebuild gives the same databases, netlist and extraction, and a GDS
+       with the same elements in another order, because the fill's threads
+       write in their own order (release 1.5 against release 1.4). A byte
+       compare of two GDS files therefore fails.
    * - scan patterns
      - none
      - No generated scan test patterns exist yet. Scan is checked by shifting

@@ -231,8 +231,15 @@ shift bench on a chain length one too long, and a capture period of 4 ns gave
 Not covered
 -----------
 
-* Scan patterns are seeded random loads, not generated patterns; a
-  pattern's inputs stay constant through its capture cycles.
+* Scan patterns are seeded random loads, not generated patterns. A
+  pattern's inputs stay constant through its capture cycles, and the first
+  two patterns always capture with ``clk`` twice and ``lin_clk`` twice.
+* A masked bit is never compared, and the bound on unknown bits in the
+  reference (11%) is one fraction over all chains, so an unknown that spread to
+  a few flops beyond the memory read flops would pass it.
+* After each load only the last bits shifted in are checked at the scan
+  outputs, and the bit already on ``lout_z`` after a capture is read with the
+  clocks stopped, not at a strobe after ``lout_clk``.
 * The runs are at the two corners' nominal delays, without on-chip
   variation, crosstalk or supply drop.
 * The memory test's read timing rests on the copied BIST-clock arcs, and the
