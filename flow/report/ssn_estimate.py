@@ -2,7 +2,7 @@
 """Estimate of simultaneous-switching noise on the output link (make ssn-estimate).
 
 Reads the kit's I/O Liberty at the slow, typical and fast corners and the committed pinout, and
-prints, for the 30 mA output cell into the board load:
+prints, for an output cell (--cell, the 30 mA cell by default) into the board load:
   - the output edge (10-90 %) from the cell's rise and fall transition tables,
   - the current pulse and its edge (dI/dt) that charge or discharge the load,
   - the I/O supply pads that serve the east side,
@@ -20,14 +20,15 @@ it is an upper bound, and a figure far above the budget means only "too much". T
 supply pad (bond wire and package lead) is an assumption of the estimate, not a measured value.
 
 Every input must parse: a missing file, cell, table or corner, a load outside the table, or a
-pinout whose east side is not the expected one ends the run with an error.
+pinout whose east side is not the expected one ends the run with an error. The functions
+are imported by the simulation of the same link (ssn_sim.py).
 """
 import argparse
 import re
 import sys
 from pathlib import Path
 
-CELL = "sg13g2_IOPadOut30mA"
+DEFAULT_CELL = "sg13g2_IOPadOut30mA"
 CORNERS = (
     ("slow", "sg13g2_io_slow_1p08V_3p0V_125C.lib"),
     ("typ", "sg13g2_io_typ_1p2V_3p3V_25C.lib"),
@@ -83,7 +84,7 @@ def interpolate(axis, values, point):
     fail("interpolation fell through")
 
 
-def read_corner(path, load_pf):
+def read_corner(path, load_pf, cell_name=DEFAULT_CELL):
     if not path.is_file():
         fail(f"no Liberty file {path}")
     text = path.read_text()
@@ -99,17 +100,17 @@ def read_corner(path, load_pf):
     if not lower or not upper:
         fail(f"{path.name}: no slew thresholds")
     swing = (float(upper.group(1)) - float(lower.group(1))) / 100.0
-    cell = group_body(text, r"cell\s*\(\s*\"?" + CELL + r"\"?\s*\)")
+    cell = group_body(text, r"cell\s*\(\s*\"?" + re.escape(cell_name) + r"\"?\s*\)")
     if cell is None:
-        fail(f"{path.name}: no cell {CELL}")
+        fail(f"{path.name}: no cell {cell_name}")
     pin = group_body(cell, r"pin\s*\(\s*\"?pad\"?\s*\)")
     if pin is None:
-        fail(f"{path.name}: {CELL} has no pin pad")
+        fail(f"{path.name}: {cell_name} has no pin pad")
     edges = {}
     for edge in ("rise", "fall"):
         table = group_body(pin, edge + r"_transition\s*\(")
         if table is None:
-            fail(f"{path.name}: {CELL}/pad has no {edge}_transition")
+            fail(f"{path.name}: {cell_name}/pad has no {edge}_transition")
         slews = number_list(table, "index_1")
         loads = number_list(table, "index_2")
         values = number_list(table, "values")
@@ -120,7 +121,7 @@ def read_corner(path, load_pf):
     return float(voltage.group(1)), swing, edges
 
 
-def read_pinout(path):
+def read_pinout(path, cell_name=DEFAULT_CELL):
     if not path.is_file():
         fail(f"no pinout {path}")
     east, io_ground, io_power = [], [], []
@@ -136,8 +137,8 @@ def read_pinout(path):
         elif signal == "IOVDD":
             io_power.append((int(number), side, float(x_um), float(y_um)))
         if side == "east" and direction == "out":
-            if cell != CELL:
-                fail(f"east output {signal} uses {cell}, not {CELL}")
+            if cell != cell_name:
+                fail(f"east output {signal} uses {cell}, not {cell_name}")
             east.append(signal)
     switching = [signal for signal in east if SWITCHING.match(signal)]
     if len(switching) != 18 or len(east) != 19 or "lout_clk" not in east:
@@ -148,10 +149,30 @@ def read_pinout(path):
     return switching, io_power, io_ground
 
 
+def bounce_rows(liberty_dir, cell_name, load_pf, inductance_nh, count, budget_v):
+    rows = []
+    for corner, name in CORNERS:
+        voltage, swing, edges = read_corner(liberty_dir / name, load_pf, cell_name)
+        for edge in ("fall", "rise"):
+            full_swing_ns = edges[edge] / swing
+            charge_pc = load_pf * voltage
+            peak_ma = 2.0 * charge_pc / full_swing_ns
+            didt = 4.0 * charge_pc / full_swing_ns ** 2  # mA/ns, i.e. 1e6 A/s
+            total = count * didt * 1e-3  # A/ns
+            rows.append({
+                "corner": corner, "edge": edge, "voltage": voltage, "t10_90": edges[edge],
+                "peak_ma": peak_ma, "didt": didt,
+                "bounce": {pads: total * inductance_nh / pads for pads in (1, 3)},
+                "allowed": {pads: budget_v * pads / total for pads in (1, 3)},
+            })
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty-dir", required=True, type=Path)
     parser.add_argument("--pinout", required=True, type=Path)
+    parser.add_argument("--cell", default=DEFAULT_CELL, help="output cell of the east side")
     parser.add_argument("--load-pf", type=float, default=10.0)
     parser.add_argument("--inductance-nh", type=float, default=3.0,
                         help="assumed bond wire and package inductance per supply pad")
@@ -161,11 +182,11 @@ def main():
     if args.load_pf <= 0 or args.inductance_nh <= 0 or args.budget_v <= 0:
         fail("load, inductance and budget must be positive")
 
-    switching, io_power, io_ground = read_pinout(args.pinout)
+    switching, io_power, io_ground = read_pinout(args.pinout, args.cell)
     count = len(switching)
     print(f"# Simultaneous-switching estimate of the output link, generated by "
           f"flow/report/ssn_estimate.py (make ssn-estimate)")
-    print(f"# cell {CELL} into {args.load_pf:g} pF, {count} outputs switching together "
+    print(f"# cell {args.cell} into {args.load_pf:g} pF, {count} outputs switching together "
           f"({switching[0]} .. {switching[-1]})")
     print(f"# IOVDD pads: " + ", ".join(f"{n} {s} ({x:.0f}, {y:.0f})" for n, s, x, y in io_power))
     print(f"# IOVSS pads: " + ", ".join(f"{n} {s} ({x:.0f}, {y:.0f})" for n, s, x, y in io_ground))
@@ -177,22 +198,15 @@ def main():
               "bounce_1pad_V", "bounce_3pads_V", "Lmax_1pad_nH", "Lmax_3pads_nH")
     print(" ".join(f"{name:>14}" for name in header))
     worst = None
-    for corner, name in CORNERS:
-        voltage, swing, edges = read_corner(args.liberty_dir / name, args.load_pf)
-        for edge in ("fall", "rise"):
-            full_swing_ns = edges[edge] / swing
-            charge_pc = args.load_pf * voltage
-            peak_ma = 2.0 * charge_pc / full_swing_ns
-            didt = 4.0 * charge_pc / full_swing_ns ** 2  # mA/ns, i.e. 1e6 A/s
-            total = count * didt * 1e-3  # A/ns
-            bounce = {pads: total * args.inductance_nh / pads for pads in (1, 3)}
-            allowed = {pads: args.budget_v * pads / total for pads in (1, 3)}
-            row = (corner, edge, f"{voltage:.2f}", f"{edges[edge]:.3f}", f"{peak_ma:.1f}",
-                   f"{didt:.1f}", f"{bounce[1]:.2f}", f"{bounce[3]:.2f}",
-                   f"{allowed[1]:.2f}", f"{allowed[3]:.2f}")
-            print(" ".join(f"{value:>14}" for value in row))
-            if worst is None or bounce[3] > worst[0]:
-                worst = (bounce[3], corner, edge, allowed[3])
+    for entry in bounce_rows(args.liberty_dir, args.cell, args.load_pf, args.inductance_nh, count,
+                             args.budget_v):
+        bounce, allowed = entry["bounce"], entry["allowed"]
+        row = (entry["corner"], entry["edge"], f"{entry['voltage']:.2f}", f"{entry['t10_90']:.3f}",
+               f"{entry['peak_ma']:.1f}", f"{entry['didt']:.1f}", f"{bounce[1]:.2f}",
+               f"{bounce[3]:.2f}", f"{allowed[1]:.2f}", f"{allowed[3]:.2f}")
+        print(" ".join(f"{value:>14}" for value in row))
+        if worst is None or bounce[3] > worst[0]:
+            worst = (bounce[3], entry["corner"], entry["edge"], allowed[3])
     print(f"# worst: {worst[1]} {worst[2]}, {worst[0]:.2f} V with all three pads of the net at "
           f"{args.inductance_nh:g} nH each; within {args.budget_v:g} V needs at most "
           f"{worst[3]:.2f} nH per pad")
