@@ -2,8 +2,24 @@ include flow/parts.mk
 
 BUILD ?= build/$(PART)
 THREADS ?= 8
+
+# The release's layout is the flow variant base. The variant eco (flow/eco.mk) starts from its
+# routed database, with the flow's folders beside the release's and its own build files below them.
+FLOW_VARIANT ?= base
+ifeq ($(filter $(FLOW_VARIANT),base eco),)
+$(error FLOW_VARIANT=$(FLOW_VARIANT) is not base or eco)
+endif
+WORK_DIR := $(abspath $(BUILD))
+ifeq ($(FLOW_VARIANT),base)
+BUILD_DIR := $(WORK_DIR)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SDC ?= constraints/cru_chip_func.sdc
+CONSTRAINTS_PATH := $(abspath constraints)
+else
+BUILD_DIR := $(WORK_DIR)/$(FLOW_VARIANT)
+RTL_FILES ?= $(patsubst rtl/%,$(BUILD_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS_PATH := $(BUILD_DIR)/constraints
+endif
+SDC ?= $(patsubst $(CURDIR)/%,%,$(CONSTRAINTS_PATH))/cru_chip_func.sdc
 SDC_SOURCES = $(SDC) $(wildcard $(dir $(SDC))*.tcl)
 
 include tools/tools.mk
@@ -12,19 +28,20 @@ include tools/sim.mk
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD_DIR := $(abspath $(BUILD))
 FLOW_CONFIG := $(abspath flow/config.mk)
 LATE_CONFIG := $(abspath flow/route.mk)
-RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/$(PART)/base
-REPORTS := $(BUILD_DIR)/reports/ihp-sg13g2/$(PART)/base
-LOGS := $(BUILD_DIR)/logs/ihp-sg13g2/$(PART)/base
+RESULTS := $(WORK_DIR)/results/ihp-sg13g2/$(PART)/$(FLOW_VARIANT)
+REPORTS := $(WORK_DIR)/reports/ihp-sg13g2/$(PART)/$(FLOW_VARIANT)
+LOGS := $(WORK_DIR)/logs/ihp-sg13g2/$(PART)/$(FLOW_VARIANT)
+BASE_RESULTS := $(WORK_DIR)/results/ihp-sg13g2/$(PART)/base
+BASE_REPORTS := $(WORK_DIR)/reports/ihp-sg13g2/$(PART)/base
 STAMPS := $(BUILD_DIR)/stamps
 NETLIST := $(BUILD_DIR)/synth/$(PART).v
-SCAN_CHAINS := $(REPORTS)/3_place_scan_chains.txt
+SCAN_CHAINS := $(BASE_REPORTS)/3_place_scan_chains.txt
 
 # the flow's own synthesis is never rerun: its outputs come from ours
 FLOW_ARGUMENTS = --no-print-directory -f $(FLOW_HOME)/Makefile \
-  WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) \
+  WORK_HOME=$(WORK_DIR) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOW = $(MAKE) $(FLOW_ARGUMENTS) DESIGN_CONFIG=$(FLOW_CONFIG)
@@ -45,17 +62,19 @@ VIEWER_EXE := $(shell command -v openroad)
 
 all: place
 
-# The whole sign-off of the routed layout, then the project's own checks of it. Every own check
-# runs even when sign-off or another check fails, and any failure fails the target.
+# The released layout is the ECO of the release's routed database (flow/eco.mk): its sign-off, then
+# the project's own checks of it. Every own check runs even when sign-off or another check fails,
+# and any failure fails the target.
 FINAL_CHECKS := final-check final-keepout final-pinout final-scan-check final-scan-sim final-gate final-ir final-hold-area \
-  final-pad-slew final-clock-tree final-em final-test-power final-fill-timing handoff-check final-timed
+  final-pad-slew final-clock-tree final-em final-test-power final-fill-timing handoff-check final-timed final-ssn
 
 SIGNOFF_ARGS ?=
 
-signoff: finish
+signoff:
+	$(ECO_RUN) eco
 	status=0; \
-	signoff run signoff/$(PART).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) || status=1; \
+	signoff run signoff/$(PART)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(ECO_RUN) -k $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # Landing checks, run by the README's test command: every check of the one-lane part, and the
@@ -78,7 +97,9 @@ ci-model:
 	  > $(BUILD_DIR)/cases/summary.txt
 	diff -r -x summary.txt tests/cases $(BUILD_DIR)/cases
 	diff -r tests/cases_dual $(BUILD_DIR)/cases_dual
-	$(MAKE) --no-print-directory ssn-estimate-check pinout-order
+	$(MAKE) --no-print-directory ssn-estimate-check pinout-order ssn-sim-check
+	$(MAKE) --no-print-directory eco-pinout-check
+	$(MAKE) --no-print-directory eco-pinout-check PART=cru_chip_dual
 
 # simultaneous-switching estimate of the output link (Integration Notes), from the kit's I/O
 # Liberty and the pinout; the check compares it with the committed report and sees the script
@@ -118,7 +139,11 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+ifeq ($(FLOW_VARIANT),base)
 finish: $(STAMPS)/finish.done
+else
+finish: $(STAMPS)/eco.done
+endif
 
 # stages by content: an inputs stamp is rewritten only when the hash of the inputs changes, and a
 # done stamp holds the hash of the stage's database, so a stage whose result is gone is redone
@@ -162,7 +187,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/export.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_export
 	for mode in func bist shift capture; do \
 	  $(FLOW) run RUN_SCRIPT=$(abspath flow/report/timing.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_timing_$$mode \
-	    TIMING_MODE=$$mode CONSTRAINTS_DIR=$(abspath constraints) || exit 1; \
+	    TIMING_MODE=$$mode CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) || exit 1; \
 	done
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/checks.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_checks
 	cat $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc | sha256sum > $@
@@ -174,9 +199,13 @@ check: place
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/check_scan.py) RUN_LOG_NAME_STEM=3_place_scan_check
 
 # the scan chain definition, traced from the placed layout; PART_SCAN_CHAINS_DOC is its committed copy
+ifeq ($(FLOW_VARIANT),base)
 $(SCAN_CHAINS): $(STAMPS)/place.done flow/scan/scan_chains.py
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/scan/scan_chains.py) \
 	  RUN_LOG_NAME_STEM=3_place_scan_chains SCAN_CHAINS=$@
+else
+$(SCAN_CHAINS): $(STAMPS)/eco.done
+endif
 
 scan-chains: $(SCAN_CHAINS)
 	cp $(SCAN_CHAINS) $(PART_SCAN_CHAINS_DOC)
@@ -216,7 +245,7 @@ final-hold-area: finish
 final-pad-slew: finish
 	for corner in slow typ fast; do \
 	  $(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/check_pad_slew.tcl) STAGE_NAME=6_final \
-	    RUN_LOG_NAME_STEM=6_final_pad_slew_$$corner TIMING_CORNER=$$corner CONSTRAINTS_DIR=$(abspath constraints) \
+	    RUN_LOG_NAME_STEM=6_final_pad_slew_$$corner TIMING_CORNER=$$corner CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) \
 	    IO_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib || exit 1; \
 	done
 
@@ -238,7 +267,7 @@ define tree_timing
 	  for corner in slow fast; do \
 	    $(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/tree_timing.tcl) STAGE_NAME=$(1) \
 	      RUN_LOG_NAME_STEM=$(1)_timing_$${mode}_$${corner} TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-	      PARASITICS=$(2) CONSTRAINTS_DIR=$(abspath constraints) || exit 1; \
+	      PARASITICS=$(2) CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) || exit 1; \
 	  done; \
 	done
 endef
@@ -283,8 +312,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 # The kit's seal ring goes into the merge. The fill of Activ, poly and Metal1 to Metal5 is the
 # project's own: the kit's filler does not finish its Activ and poly step on this die, leaves the
 # sparse windows under their metal density, and fills the keep-out.
-$(STAMPS)/finish.done: $(STAMPS)/finish.inputs
-	$(LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+define finish_views
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/routed_checks.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_checks
 	$(call tree_timing,6_final,extracted)
 	set -- $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' \
@@ -293,6 +321,11 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 	$(LATE_FLOW) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged SEAL_GDS=$(RESULTS)/6_seal_ring.gds
 	$(KIT_KLAYOUT) -r $(abspath flow/finish/fill.py) -rd input=$(RESULTS)/6_1_merged.gds -rd def_path=$(RESULTS)/6_final.def \
 	  -rd threads=$(THREADS) $(PART_FILL_ARGS) -rd output=$(RESULTS)/6_final.gds 2>&1 | tee $(LOGS)/6_2_fill.log
+endef
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs
+	$(LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(finish_views)
 	cat $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds | sha256sum > $@
 
 clean:
@@ -310,3 +343,5 @@ include flow/handoff.mk
 include flow/area.mk
 include flow/tester.mk
 include tools/timed.mk
+include flow/eco.mk
+include flow/ssn.mk

@@ -15,7 +15,7 @@ handoff: finish
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,netlist lef lib spef sdc constraints) $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(PART).gds
-	cp constraints/* $(HANDOFF_DIR)/constraints/
+	cp $(CONSTRAINTS_PATH)/* $(HANDOFF_DIR)/constraints/
 	head -20 $(RESULTS)/6_final.spef | grep -qx '\*C_UNIT 1 PF' || \
 	  { echo "No '*C_UNIT 1 PF' in the header of $(RESULTS)/6_final.spef to scale"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
@@ -28,7 +28,7 @@ handoff: finish
 	for mode in $(HANDOFF_MODES); do \
 	  $(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/handoff/write_sdc.tcl) STAGE_NAME=6_final \
 	    RUN_LOG_NAME_STEM=6_final_handoff_sdc_$$mode TIMING_MODE=$$mode TIMING_CORNER=slow \
-	    CONSTRAINTS_DIR=$(abspath constraints) IO_LIB_DIR=$(HANDOFF_IO_LIBS) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) IO_LIB_DIR=$(HANDOFF_IO_LIBS) HANDOFF_DIR=$(HANDOFF_DIR) \
 	    || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \

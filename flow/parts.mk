@@ -22,13 +22,20 @@ export PART_DEFINES
 # Both parts run the sign-off tool's lock, design, bench, coverage and mutant checks, so that the
 # mutants of the lane branches are judged on the bench at two lanes too.
 PART_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# The ECO (flow/eco.mk) changes the link outputs' cell, so the final layout of the variant eco has a
+# pinout of its own.
 ifeq ($(PART),cru_chip_dual)
+PART_DESIGN := designs/cru_chip_dual.json
 PART_SCAN_CHAINS_DOC := doc/scan_chains_dual.txt
-PART_PINOUT_DOC := doc/pinout_dual.txt
+PART_BASE_PINOUT_DOC := doc/pinout_dual.txt
+PART_ECO_PINOUT_DOC := doc/pinout_dual_eco.txt
 else
+PART_DESIGN := design.json
 PART_SCAN_CHAINS_DOC := doc/scan_chains.txt
-PART_PINOUT_DOC := doc/pinout.txt
+PART_BASE_PINOUT_DOC := doc/pinout.txt
+PART_ECO_PINOUT_DOC := doc/pinout_eco.txt
 endif
+PART_PINOUT_DOC = $(if $(filter eco,$(FLOW_VARIANT)),$(PART_ECO_PINOUT_DOC),$(PART_BASE_PINOUT_DOC))
 
 # The die side in um, square, with the core 355 um inside each edge (flow/floorplan/padring.tcl).
 # Release 1.0: 2,390 um. The two-lane part: 2,505 um, the ceiling of its die-area limit. Sized from

@@ -16,7 +16,7 @@ final-fill-timing: finish
 	  for corner in slow fast; do \
 	    $(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/fill_timing.tcl) STAGE_NAME=6_final \
 	      RUN_LOG_NAME_STEM=6_final_fill_timing_$${mode}_$${corner} TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-	      CONSTRAINTS_DIR=$(abspath constraints) || status=1; \
+	      CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) || status=1; \
 	  done; \
 	done; \
 	summary=$(REPORTS)/6_final_fill_timing.rpt; \
@@ -33,9 +33,9 @@ final-fill-timing: finish
 # its strap against the technology LEF's limits, at 1.25 times the stress workload's power and fed
 # from the supply pads alone. The power and its spread over the cells are sign-off's, from the
 # workload's stress window, so sign-off runs first.
-SIGNOFF_DIR := $(abspath build)/signoff/$(PART)
+SIGNOFF_DIR := $(abspath build)/signoff/$(PART)$(if $(filter eco,$(FLOW_VARIANT)),-eco)
 SIGNOFF_REPORT := $(SIGNOFF_DIR)/report.json
-GRID_LOAD = POWER_SCALE=1.25 SUPPLY_VOLTAGE=1.2 IR_DROP_LIMIT_PCT=2.0 CONSTRAINTS_DIR=$(abspath constraints)
+GRID_LOAD = POWER_SCALE=1.25 SUPPLY_VOLTAGE=1.2 IR_DROP_LIMIT_PCT=2.0 CONSTRAINTS_DIR=$(CONSTRAINTS_PATH)
 
 final-ir final-em: final-%: finish
 	@test -f $(SIGNOFF_REPORT) || { echo "No sign-off report at $(SIGNOFF_REPORT): its power figure sets the load"; exit 1; }
@@ -68,7 +68,7 @@ define test_power
 	set -- $$window; \
 	activity="ACTIVITY_VCD=$(BUILD_DIR)/power/$(1).vcd ACTIVITY_SCOPE=$(3) ACTIVITY_FROM_NS=$$1 ACTIVITY_TO_NS=$$2"; \
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/mode_power.tcl) STAGE_NAME=6_final \
-	  RUN_LOG_NAME_STEM=6_final_power_$(1) CONSTRAINTS_DIR=$(abspath constraints) TIMING_MODE=$(1) \
+	  RUN_LOG_NAME_STEM=6_final_power_$(1) CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) TIMING_MODE=$(1) \
 	  SUPPLY_VOLTAGE=1.2 IO_SUPPLY_VOLTAGE=3.3 $$activity && \
 	power=$$(cat $(REPORTS)/6_final_power_$(1).mw) && \
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/em.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_em_$(1) \

@@ -25,7 +25,8 @@ pinout-order:
 # pads are fixed from the floorplan on, so the final layout must give the committed pinout
 final-pinout: finish
 	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(abspath flow/report/pinout.py) \
-	  RUN_LOG_NAME_STEM=6_final_pinout CHECK_DEF=$(RESULTS)/6_final.def PINOUT=$(REPORTS)/6_final_pinout.txt
+	  RUN_LOG_NAME_STEM=6_final_pinout CHECK_DEF=$(RESULTS)/6_final.def PINOUT=$(REPORTS)/6_final_pinout.txt \
+	  $(if $(filter eco,$(FLOW_VARIANT)),PINOUT_ORIGIN="$(ECO_PINOUT_ORIGIN)")
 	$(call compare_pinout,$(REPORTS)/6_final_pinout.txt)
 
 # ci-flow compares the committed pinout with the placed layout's

@@ -6,6 +6,23 @@ synth = "build/cru_chip_dual/synth/cru_chip_dual.v"
 def = "build/cru_chip_dual/results/ihp-sg13g2/cru_chip_dual/base/6_final.def"
 gds = "build/cru_chip_dual/results/ihp-sg13g2/cru_chip_dual/base/6_final.gds"
 
+# modes, func first as the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/cru_chip_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cru_chip_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cru_chip_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cru_chip_capture.sdc"]
+
 # power at the sustained stress workload: the span of back-to-back profiles in the workload run, from
 # the first beat of the second profile to the last beat sent, in ns of the run; make stress-window
 # runs the bench under tests/stress_window.sv and fails unless it prints these two times

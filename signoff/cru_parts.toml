@@ -27,23 +27,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# modes, func first as the main one
-[[mode]]
-name = "func"
-sdc = ["constraints/cru_chip_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/cru_chip_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cru_chip_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/cru_chip_capture.sdc"]
-
 # The locked limits have no entry for the forwarded clock, the board driver or the link ports in
 # the scan modes; without these the sdc check fails on the SDC's uncertainty on clk_link_out, its
 # set_driving_cell and the scan modes' port delays. Each only adds a bar that the SDC meets.

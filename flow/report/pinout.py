@@ -125,7 +125,8 @@ def write_pinout(block, pads, path):
     counts = {side: sum(1 for pad in pads if pad["side"] == side) for side in SIDES}
     supplies = {net: sum(1 for pad in pads if pad["signal"] == net) for net in ("VDD", "VSS", "IOVDD", "IOVSS")}
     signals = len(pads) - sum(supplies.values())
-    lines = [f"# {os.environ['DESIGN_NAME']} pinout, generated from the placed layout by make pinout",
+    origin = os.environ.get("PINOUT_ORIGIN", "the placed layout by make pinout")
+    lines = [f"# {os.environ['DESIGN_NAME']} pinout, generated from {origin}",
              "# Pads are numbered counter-clockwise from the south-west corner: the south side west to east,",
              "# the east side south to north, the north side east to west, the west side north to south.",
              f"# Bond pad centres are in um from the south-west corner of the die "
