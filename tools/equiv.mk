@@ -3,10 +3,17 @@
 EQUIV_DIR := $(shell realpath -m $(BUILD_DIR)/equiv)
 PLACED_NETLIST := $(RESULTS)/3_place.v
 
+# the variant eco writes its own placed netlist and synthesis (flow/eco.mk)
+ifeq ($(FLOW_VARIANT),base)
+EQUIV_SYNTH := $(STAMPS)/synth.done
+
 $(PLACED_NETLIST): $(STAMPS)/place.done flow/report/netlist.tcl
 	rm -f $@
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/report/netlist.tcl) STAGE_NAME=3_place RUN_LOG_NAME_STEM=3_place_netlist
 	test -s $@
+else
+EQUIV_SYNTH := $(STAMPS)/eco_synth.done
+endif
 
 # The RTL against the placed netlist, with the synthesis stages as hints. The canned recipe takes
 # the job's folder, the reference RTL and its defines.
@@ -54,7 +61,7 @@ define equivalence
 	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml
 endef
 
-ci-equiv: $(STAMPS)/synth.done $(PLACED_NETLIST)
+ci-equiv: $(EQUIV_SYNTH) $(PLACED_NETLIST)
 	$(call equivalence,$(EQUIV_DIR),$(abspath $(RTL_FILES)),$(PART_DEFINES))
 
 # The one-lane part's placed netlist against release 1.0's RTL, read from that commit, to show that
@@ -65,9 +72,10 @@ EQUIV_RELEASE_DIR := $(shell realpath -m $(BUILD_DIR)/equiv_release)
 
 .PHONY: equiv-release
 
-equiv-release: $(STAMPS)/synth.done $(PLACED_NETLIST)
+equiv-release: $(EQUIV_SYNTH) $(PLACED_NETLIST)
 	@test "$(PART)" = cru_chip || { echo "Release 1.0 is the one-lane part: give PART=cru_chip"; exit 1; }
 	rm -rf $(RELEASE_RTL_DIR)
 	mkdir -p $(RELEASE_RTL_DIR)
 	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	$(if $(filter eco,$(FLOW_VARIANT)),cd $(RELEASE_RTL_DIR) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_RTL_PATCH)))
 	$(call equivalence,$(EQUIV_RELEASE_DIR),$(RELEASE_RTL_DIR)/rtl/*.sv,)

@@ -119,8 +119,8 @@ TIMED_BAD_powerup := +clk_period_ns=2.0
 
 final-timed-bad: $(TIMED_CHAINS) $(TIMED_DIR)/svf_vectors.hex
 	@test -f $(TIMED_DIR)/sdf/slow.sdf || { echo "No SDF at $(TIMED_DIR)/sdf/slow.sdf: run make timed-sdf"; exit 1; }
-	for run in $(TIMED_RUNS); do \
-	  $(MAKE) --no-print-directory timed-bad-$$run || exit 1; \
+	for target in $(addprefix timed-bad-,$(TIMED_RUNS)) $(TIMED_BAD_HOLD); do \
+	  $(MAKE) --no-print-directory $$target || exit 1; \
 	done
 
 define timed_bad_target
@@ -134,6 +134,98 @@ timed-bad-$(1):
 endef
 
 $(foreach run,$(TIMED_RUNS),$(eval $(call timed_bad_target,$(run))))
+
+# Hold at the scan chains' crossings between the core and link trees, at the fast corner. Static
+# timing in shift mode finds the lockup latch whose flops have the least hold slack when it is
+# bypassed. The timed shift of the netlist with that latch bypassed is recorded, and it passes
+# where the simulator's margin is above static timing's (uncertainty, port delays). The bad input
+# is the same netlist with the capturing flop's clock later by the bypassed slack and
+# TIMED_HOLD_MARGIN, so that static timing fails there by the margin.
+TIMED_HOLD_DIR = $(TIMED_DIR)/hold
+TIMED_HOLD_REPORT = $(REPORTS)/6_final_timing_lockup_fast.rpt
+TIMED_HOLD_MARGIN := 0.2
+TIMED_HOLD_SCALE = $(lastword $(subst :, ,$(filter fast:%,$(TIMED_CORNERS))))
+TIMED_BAD_HOLD := timed-hold-timing timed-hold-bypass timed-bad-hold-skew
+
+.PHONY: timed-hold-timing timed-hold-bypass timed-bad-hold-skew
+
+# the latches are found by their cell in the netlist
+timed-hold-timing:
+	rm -rf $(TIMED_HOLD_DIR)
+	mkdir -p $(TIMED_HOLD_DIR)
+	sed "1,20 s/^\*C_UNIT 1 PF$$/*C_UNIT $(TIMED_HOLD_SCALE) PF/" $(RESULTS)/6_final.spef > $(TIMED_HOLD_DIR)/fast.spef
+	grep -qx '\*C_UNIT $(TIMED_HOLD_SCALE) PF' <(head -20 $(TIMED_HOLD_DIR)/fast.spef)
+	python3 tests/timed/lockup_bypass.py netlist --netlist $(TIMED_NETLIST) --top $(PART) \
+	  $$(awk '$$1 == "sg13g2_dllrq_1" {print "--latch", $$2}' $(TIMED_NETLIST)) $(TIMED_HOLD_DIR)/all_bypassed.v
+	for stage in latched bypassed; do \
+	  $(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/lockup_hold.tcl) STAGE_NAME=6_final \
+	    RUN_LOG_NAME_STEM=6_final_lockup_hold_$$stage TIMING_CORNER=fast CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) \
+	    LOCKUP_SPEF=$(TIMED_HOLD_DIR)/fast.spef LOCKUP_TABLE=$(TIMED_HOLD_DIR)/latched.txt LOCKUP_REPORT=$(TIMED_HOLD_REPORT) \
+	    $$(test $$stage = bypassed && echo LOCKUP_NETLIST=$(TIMED_HOLD_DIR)/all_bypassed.v) || exit 1; \
+	done
+	test "$$(wc -l < $(TIMED_HOLD_DIR)/latched.txt)" = "$$(grep -c '^ *sg13g2_dllrq_1 ' $(TIMED_NETLIST))"
+	rm $(TIMED_HOLD_DIR)/fast.spef
+	grep -A4 '^least ' $(TIMED_HOLD_REPORT)
+
+# the netlist with the chosen latch bypassed, and the SDF fitted to it: $(1) SDF name, $(2) more arguments
+define timed_hold_bypass
+	@test -f $(TIMED_DIR)/sdf/fast.sdf || { echo "No SDF at $(TIMED_DIR)/sdf/fast.sdf: run make timed-sdf"; exit 1; }
+	@test -f $(TIMED_HOLD_REPORT) || { echo "No report at $(TIMED_HOLD_REPORT): run make timed-hold-timing"; exit 1; }
+	@test -f $(TIMED_CHAINS) || { echo "No chain lengths at $(TIMED_CHAINS): run make final-timed-bad"; exit 1; }
+	latch=$$(awk '$$1 == "least" {print $$2}' $(TIMED_HOLD_REPORT)); \
+	python3 tests/timed/lockup_bypass.py netlist --netlist $(TIMED_NETLIST) --top $(PART) --latch $$latch \
+	  $(TIMED_HOLD_DIR)/bypassed.v && \
+	python3 tests/timed/lockup_bypass.py sdf --latch $$latch $(2) $(TIMED_DIR)/sdf/fast.sdf $(TIMED_DIR)/sdf/$(1).sdf
+endef
+
+# A run of the shift and its verdict, with the evidence of a hold failure at the crossing: timing-check
+# rows at the capturing flop, or wrong data on its chain alone. The scan input's hold limit is
+# negative, so data that comes too early is flagged by the setup check only while it falls within
+# the window before the clock edge, and earlier data is simply taken a cycle early. $(1) name,
+# $(2) SDF name. A run that failed for any other reason fails the target, and so does one that
+# could not run.
+define timed_hold_run
+	$(call timed_run,shift,$(2),$(TIMED_DIR)/$(1),$(TIMED_HOLD_DIR)/bypassed.v)
+	python3 $(TOOLS_DIR)/timed_log.py --status $(TIMED_DIR)/$(1)/status --log $(TIMED_DIR)/$(1)/run.log \
+	  --violations $(TIMED_DIR)/$(1)/violations.txt --pass-line "$(TIMED_PASS_shift)" --name "$(PART) shift $(1)" \
+	  > $(TIMED_DIR)/$(1)/verdict.txt || true
+	flop=$$(awk '$$1 == "capture" {sub("/[^/]*$$", "", $$2); print $$2}' $(TIMED_HOLD_REPORT)); \
+	chain=$$(awk -v flop="$$flop" '$$1 == "chain" && NF == 2 {chain = $$2} $$4 == flop {print chain}' $(SCAN_CHAINS)); \
+	test -n "$$chain" || { echo "$$flop is in no chain of $(SCAN_CHAINS)"; exit 1; }; \
+	awk -F '\t' -v flop="tb_scan_shift.dut.$$flop" '$$2 == flop {count++; if (count == 1) first = $$0} \
+	  END {if (count) printf "  %d timing-check rows at the capturing flop, first: %s\n", count, first}' \
+	  $(TIMED_DIR)/$(1)/violations.txt >> $(TIMED_DIR)/$(1)/verdict.txt; \
+	failed=$$(grep '^chain [0-9]*: length ' $(TIMED_DIR)/$(1)/run.log | grep -v ' bits checked, 0 wrong, 0 not held$$'); \
+	if test "$$(echo "$$failed" | grep -c .)" = 1 && grep -q "^chain $$chain: .* [1-9][0-9]* wrong" <<< "$$failed"; then \
+	  echo "  hold race on the crossing's chain: $$failed" >> $(TIMED_DIR)/$(1)/verdict.txt; \
+	fi
+	printf 'run time %.1f s\n' $$(cat $(TIMED_DIR)/$(1)/seconds) >> $(TIMED_DIR)/$(1)/verdict.txt
+	cat $(TIMED_DIR)/$(1)/verdict.txt
+	@! grep '^  problem: ' $(TIMED_DIR)/$(1)/verdict.txt | grep -Ev "^  problem: (the simulator exited 1|[0-9]+ \
+	  timing-check violations on [0-9]+ instances|[0-9]+ rows in .*|last line 'SCAN FAIL', expected 'SCAN PASS')$$" || \
+	  { echo "$(1): the run failed for another reason"; exit 1; }
+	@! grep -q 'without a strobe\| read [xz] ' $(TIMED_DIR)/$(1)/run.log || \
+	  { echo "$(1): the run failed for another reason"; exit 1; }
+endef
+
+# recorded: hold met or a violation at the capturing flop
+timed-hold-bypass:
+	$(call timed_hold_bypass,fast_bypassed)
+	$(call timed_hold_run,hold_bypass,fast_bypassed)
+	@if grep -q ' timing-check rows at the capturing flop, \|^  hold race ' $(TIMED_DIR)/hold_bypass/verdict.txt; then \
+	  echo "hold_bypass: hold failed at the crossing without the latch"; \
+	else \
+	  echo "hold_bypass: hold met without the latch"; \
+	fi
+
+timed-bad-hold-skew:
+	awk -v margin=$(TIMED_HOLD_MARGIN) '$$1 == "capture" {sub("/[^/]*$$", "", $$2); flop = $$2} $$1 == "least" {slack = $$3} \
+	  END {printf "%s %.4f\n", flop, (slack + margin > 0) ? slack + margin : 0}' $(TIMED_HOLD_REPORT) > $(TIMED_HOLD_DIR)/skew.txt
+	$(call timed_hold_bypass,fast_skewed,--clock-delay $$(cat $(TIMED_HOLD_DIR)/skew.txt))
+	$(call timed_hold_run,bad_hold_skew,fast_skewed)
+	! grep -q 'PASS$$' $(TIMED_DIR)/bad_hold_skew/verdict.txt
+	@grep -q ' timing-check rows at the capturing flop, \|^  hold race ' $(TIMED_DIR)/bad_hold_skew/verdict.txt || \
+	  { echo "bad_hold_skew: no hold failure at the crossing, so the run failed for another reason"; exit 1; }
 
 # every timed run at both corners, then the bad inputs; every run goes on when one fails
 final-timed: finish
