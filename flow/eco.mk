@@ -55,7 +55,8 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.inputs
 eco-synth: $(STAMPS)/eco_synth.done
 
 # The swap, then the release's finish from its report stage on. The release's final constraints
-# go with the database, since the swap changes no clock or port.
+# go with the database, since the swap changes no clock or port, and the final layout's check
+# holds the macros to the release's floorplan.
 $(STAMPS)/eco.inputs: eco-base $(STAMPS)/eco_synth.done FORCE
 	$(call hash_inputs,eco,"$(ECO_FROM_CELL) $(ECO_TO_CELL) $(ECO_PAD_COUNT) $(PART_FILL_ARGS)",$(WORK_DIR)/stamps/finish.done $(STAMPS)/eco_rtl.done $(STAMPS)/eco_synth.done $(ECO_SCRIPT) flow/config.mk $(FINISH_SCRIPTS),$(RESULTS)/6_final.gds)
 
@@ -67,7 +68,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	  ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_FROM_CELL=$(ECO_FROM_CELL) ECO_TO_CELL=$(ECO_TO_CELL) \
 	  ECO_PAD_COUNT=$(ECO_PAD_COUNT)
 	$(LATE_FLOW) do-6_report
-	cd $(RESULTS) && for file in ../base/[1-5]_*; do ln -sfn $$file .; done
+	ln -sfn ../base/2_floorplan.def $(RESULTS)/2_floorplan.def
 	$(finish_views)
 	cat $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds | sha256sum > $@
 
