@@ -76,6 +76,7 @@ eco: $(STAMPS)/eco.done
 
 # the ECO's netlist for the equivalence of release 1.0: the placed netlist with the same pads swapped
 $(PLACED_NETLIST): $(STAMPS)/eco.done
+	$(MAKE) --no-print-directory FLOW_VARIANT=base $(BASE_RESULTS)/3_place.v
 	perl -pe 's/^(\s*)$(ECO_FROM_CELL)(\s+\\u_pad_lout_\S+\.u_pad\s)/$${1}$(ECO_TO_CELL)$$2/' \
 	  $(BASE_RESULTS)/3_place.v > $@
 	test "$$(grep -c '^ *$(ECO_TO_CELL) ' $@)" = $(ECO_PAD_COUNT)
