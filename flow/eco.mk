@@ -78,8 +78,9 @@ eco: $(STAMPS)/eco.done
 $(PLACED_NETLIST): $(STAMPS)/eco.done
 	$(MAKE) --no-print-directory FLOW_VARIANT=base $(BASE_RESULTS)/3_place.v
 	perl -pe 's/^(\s*)$(ECO_FROM_CELL)(\s+\\u_pad_lout_\S+\.u_pad\s)/$${1}$(ECO_TO_CELL)$$2/' \
-	  $(BASE_RESULTS)/3_place.v > $@
-	test "$$(grep -c '^ *$(ECO_TO_CELL) ' $@)" = $(ECO_PAD_COUNT)
+	  $(BASE_RESULTS)/3_place.v > $@.new
+	test "$$(grep -c '^ *$(ECO_TO_CELL) ' $@.new)" = $(ECO_PAD_COUNT)
+	mv $@.new $@
 
 # the final layout's pinout, committed as PART_PINOUT_DOC
 eco-pinout: finish
