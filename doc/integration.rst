@@ -14,7 +14,10 @@ part gives where it differs.
 Figures measured on the layout change with every sign-off run, so each one
 below names its run. Most come from ``make signoff`` on a clean checkout of
 commit 2cd8722, the build of release 1.0, which is called the release run
-below.
+below. Since release 1.6 the released layout of each part is an ECO of its
+routed layout that changes the link outputs' cell and nothing else
+(Simultaneous switching on the output link); the figures of the link's
+outputs name release 1.6's runs.
 
 Die and pad ring
 ----------------
@@ -56,7 +59,10 @@ TopMetal2 supply straps cross it (Specification, Macro placement).
 
 The pads of a side are spread evenly over the 1,750 um between its two corner
 cells, so the pitch follows the number of pads on the side. The order of the
-pads and the centre of every bond pad are listed in the Pinout.
+pads, the centre of every bond pad and each pad's cell are listed in the
+Pinout, ``doc/pinout_eco.txt`` for the released layout (the output link drive
+ECO of release 1.6). ``doc/pinout.txt`` is release 1.5's layout, whose link
+outputs used the 30 mA cell, and differs from it in that column alone.
 
 .. list-table::
    :header-rows: 1
@@ -164,16 +170,22 @@ Board requirements
 Loads and inputs
 ~~~~~~~~~~~~~~~~
 
-All 22 outputs, ``lout_clk``, ``jtag_tdo``, ``spi_miso`` and ``irq``
-included, use the kit's 30 mA output cell and are timed into 10 pF each. That
-load is above the cell's Liberty limit of 2.6 pF but inside its delay tables
-(Specification, Timing), and a larger board load was not timed. Into 10 pF the
-edge at the bond pad takes 1.909 ns at the slow corner (release run), within the
-board-facing slew limit of 2.0 ns that the constraints set. The timer measures
-that edge between 20% and 80% of the swing, the standard cells' thresholds;
-between 10% and 90%, as the I/O cell's own tables give it, the same edge takes
-2.54 ns (falling) and 2.44 ns (rising) at the slow corner, and 1.22 ns and
-1.18 ns at the fast corner (Simultaneous switching on the output link, below).
+The 19 outputs of the output link, ``lout_clk`` included, use the kit's
+16 mA output cell since release 1.6, and ``jtag_tdo``, ``spi_miso`` and
+``irq`` the 30 mA cell (Simultaneous switching on the output link, below;
+the Pinout names each pad's cell). Every output is timed into 10 pF. That
+load is above the cells' Liberty limits of 2.1 pF (16 mA) and 2.6 pF (30 mA)
+but inside their delay tables (Specification, Timing), and a larger board load
+was not timed. Into 10 pF the link's edge at the bond pad takes 2.812 ns at
+the slow corner and the 30 mA cells' 1.909 ns (release 1.6 runs), within the
+board-facing slew limit of 3.0 ns that the constraints set, which lets an edge
+of the link end within half the link period with a fifth in hand. The timer
+measures that edge between 20% and 80% of the swing, the standard cells'
+thresholds. Between 10% and 90%, as the I/O cells' own tables give it, the
+link's edge takes 3.55 ns (falling) and 3.75 ns (rising) at the slow corner
+and 1.62 ns and 1.73 ns at the fast corner; the circuit simulation gives
+3.38 to 3.66 ns and 1.49 to 1.57 ns (Simultaneous switching on the output
+link, below).
 
 Inputs are timed as driven by the kit's ``sg13g2_buf_4`` at each pin, so a
 slow board edge adds delay that was not analysed. The input cells have no pull
@@ -269,10 +281,14 @@ rising edge of ``lout_clk`` at the pins. A host register clocked directly by
 that edge has no hold guaranteed. The board or the host's input path must
 delay the link outputs against ``lout_clk`` by at least 1.0 ns plus the host's
 hold time, and by at most 5.0 ns less its setup time, trace skew included. In
-the release run the link outputs changed up to about 0.3 ns before the rising
-edge of ``lout_clk`` at the pins (output hold slack +0.697 ns against the
-1.0 ns bound, fast corner), and ``lout_clk`` followed ``lin_clk`` at the pins
-by the clock tree and the output pad's delay into 10 pF. The
+release 1.6's run of ``cru_chip`` the link outputs changed up to about 0.24 ns
+before the rising edge of ``lout_clk`` at the pins (output hold slack
++0.757 ns against the 1.0 ns bound, fast corner) and settled with 2.693 ns to
+spare against the 5.0 ns bound at the slow corner, against +0.728 ns and
+2.708 ns with release 1.5's 30 mA cells. Data and ``lout_clk`` pass through the
+same cell, so the change of cell moved the window by 0.03 ns at most.
+``lout_clk`` follows ``lin_clk`` at the pins by the clock tree and the output
+pad's delay into 10 pF, 4.061 ns of it at the slow corner. The
 host must therefore clock the link outputs with ``lout_clk``, not with
 ``lin_clk``.
 
@@ -282,16 +298,72 @@ Simultaneous switching on the output link
 The 16 ``lout_z`` outputs, ``lout_valid`` and ``lout_frame`` change together
 after a rising edge of the link clock, at most once every 10 ns, while
 ``lout_clk`` rises. In the worst case all 18 switch the same way at once. Each
-drives 10 pF through the kit's 30 mA output cell on the east side, and their
-current returns through the I/O supply pads. The east side has one pair, IOVDD
-and IOVSS at its north end (pads 39 and 40, Pinout). The I/O rails run
-unbroken round the pad ring, so the other two pairs serve the east side as
-well: the north pair (pads 44 and 43) lies next to the north-east corner and
-the south pair (pads 16 and 17) about 560 um in from the die's east edge. The
-east side's 19 outputs sit between them.
+drives 10 pF through the kit's 16 mA output cell on the east side (the 30 mA
+cell up to release 1.5), and their current returns through the I/O supply
+pads. The east side has one pair, IOVDD and IOVSS at its north end (pads 39
+and 40, Pinout). The I/O rails run unbroken round the pad ring, so the other
+two pairs serve the east side as well: the north pair (pads 44 and 43) lies
+next to the north-east corner and the south pair (pads 16 and 17) about 560 um
+in from the die's east edge. The east side's 19 outputs sit between them.
 
-``make ssn-estimate`` writes the estimate below from the kit's I/O Liberty at
-the three corners and the Pinout (``flow/report/ssn_estimate.py``; the
+``make ssn-sim`` simulates the link at transistor level with the kit's I/O
+netlist and device models at the three corners of the I/O Liberty
+(``flow/report/ssn_sim.py``; the reports are committed as
+``doc/ssn_sim.txt`` and ``doc/ssn_sim_dual.txt``, ``make ci`` compares them
+with a new run, and ``make signoff`` runs the part's again). The decks hold
+the 19 link output cells and the six I/O supply pad cells on the pad ring's
+rails, each supply pad behind a package inductance and 0.1 ohm, and 10 pF on
+every output. In each case 17 data outputs switch together with ``lout_clk``
+rising while the 18th stays low or high. The budget is 0.4 V on the quiet
+output, half of the 0.8 V input low level of a 3.3 V host. The decks and what
+they leave out are described in the run record Output switching noise.
+
+.. list-table:: Largest quiet-output peak at 3 nH per supply pad (release 1.6)
+   :header-rows: 1
+
+   * - corner
+     - 16 mA cell
+     - 30 mA cell
+     - first-order bound, 30 mA
+   * - slow, 3.0 V
+     - 0.097 V
+     - 0.178 V
+     - 0.23 V
+   * - typical, 3.3 V
+     - 0.230 V
+     - 0.415 V
+     - 0.58 V
+   * - fast, 3.6 V
+     - 0.411 V
+     - 0.737 V
+     - 1.19 V
+
+The worst case is the fast corner with the data falling and the quiet output
+held low. ``lout_clk`` crosses the host's 0.8 V and 2.0 V exactly once on
+each edge in every case. The 16 mA cell's 10-90% edge into 10 pF is 3.6 ns
+at the slow corner and 1.5 to 1.6 ns at the fast corner, and switching
+together delays the outputs by up to 0.16 ns against one output alone.
+
+The package and board need:
+
+* all three IOVDD and all three IOVSS pads bonded, with at most 2.5 nH of
+  bond wire and package per pad, at which the fast corner gives 0.367 V. At
+  3 nH the fast corner gives 0.411 V, 11 mV over the budget. The 30 mA cell
+  would need 1.0 nH;
+* low-inductance decoupling between IOVDD and IOVSS at each pair's package
+  pins, and unbroken IOVDD and IOVSS planes under the east side of the
+  package;
+* a host input on ``lout_clk`` with hysteresis, and a host sampling point
+  well away from the data edge, as the output window above already asks.
+
+The on-die IOVSS rail swings by about 1.1 V at the fast corner when the data
+fall. The input pads share that rail, and their thresholds were not simulated
+with the swing, so a board should not rely on clean input edges in the cycle
+after a link transfer beyond what the input timing gives.
+
+``make ssn-estimate`` writes a first-order estimate from the kit's I/O Liberty
+at the three corners and the Pinout, for the 30 mA cell that the link used up to
+release 1.5 (``flow/report/ssn_estimate.py``; the
 generated report is committed as ``doc/ssn_estimate.txt`` and ``make ci``
 compares it with a new run). The model is a first-order one:
 
@@ -370,38 +442,15 @@ The budget is 0.4 V, half of the 0.8 V input low level of a 3.3 V host.
      - 1.19 V
      - 1.01 nH
 
-An output that stays low while the others fall shows the IOVSS bounce as its
-output low level, since its 10 pF load draws no DC current: up to 0.21 V at
-the slow corner and, by this bound, up to 1.12 V at the fast corner with all
-three pairs at 3 nH, which is above the 0.8 V input low level of a 3.3 V
-host. Rising outputs pull IOVDD down by the same figures, and an output that
-stays high shows that droop. ``lout_clk`` rises during the same interval, so
-the bounce also lands on the clock edge that the host uses, where it can make
-that edge non-monotonic.
-
-What the package and board need, from this estimate:
-
-* all three IOVDD and all three IOVSS pads bonded, with at most about 1.0 nH
-  of bond wire and package per pad at the fast corner (two bond wires on each
-  I/O supply pad, short wires, and a package with power and ground planes or
-  down-bonds to an exposed pad, for example), or 0.36 nH if the east pair
-  carried the current alone;
-* low-inductance decoupling between IOVDD and IOVSS at each pair's package
-  pins, and unbroken IOVDD and IOVSS planes under the east side of the
-  package;
-* a host input on ``lout_clk`` with hysteresis, and a host sampling point
-  well away from the data edge, as the output window above already asks.
-
-A smaller board load does not help much: the edges get faster as the load
-falls, and ``ssn_estimate.py --load-pf 5`` gives 0.99 V falling and 1.41 V
-rising at the fast corner with three pairs at 3 nH. Both parts have the same
-pad order, so more I/O supply pads on the east side would need a new pinout.
-
-The estimate was not checked by a circuit simulation of the output cell with a
-package model, which the kit's I/O netlists would allow. The two-lane part
-drives the bus through the same pads and logic at the same link rate: each
-transfer switches the same outputs in the same way, so the figures above hold
-for it (Two-lane part, below).
+The estimate is an upper bound on the simulation in every case, since the
+bounce slows the edges and the 10 pF load filters the quiet output. A smaller
+board load does not help much: the edges get faster as the load falls, and
+``ssn_estimate.py --load-pf 5`` gives 0.99 V falling and 1.41 V rising at the
+fast corner with three pairs at 3 nH. Both parts have the same pad order, so
+more I/O supply pads on the east side would need a new pinout. The two-lane
+part drives the bus through the same pads and logic at the same link rate:
+each transfer switches the same outputs in the same way, so the figures above
+hold for it (Two-lane part, below).
 
 Pacing of the sender
 ~~~~~~~~~~~~~~~~~~~~
@@ -448,8 +497,12 @@ workload, the steady stream of profiles in the bench's workload run
 ``clk`` at 140 MHz; and scan shift at 25 MHz with random data on all 16
 chains. The core cells and memories draw from VDD, and the I/O cells' power,
 almost all of it the output link's switching into the board load, from
-IOVDD. The figures come from the release 1.4 run of commit 0a86c1d (run
-record Releases); release 1.3's are superseded.
+IOVDD. The figures come from the release 1.6 run of commit d6c61e1, on the
+output link drive ECO (run record Releases). The 16 mA cells draw less
+internal power than release 1.4's 30 mA cells (0.14 mW against 0.47 mW a
+link pad at the stress workload) for the same power into the board load, so
+the I/O cells' share fell from 29.2 mW to 22.8 mW and the core's is
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +514,9 @@ record Releases); release 1.3's are superseded.
      - scan shift
      - run
    * - total power
-     - 79.7 mW
-     - 98.3 mW
-     - 27.8 mW
+     - 73.4 mW
+     - 94.9 mW
+     - 24.9 mW
      - sign-off power check; ``make final-test-power``
    * - memories
      - 6.3 mW
@@ -471,9 +524,9 @@ record Releases); release 1.3's are superseded.
      - 1.3 mW
      - the same
    * - I/O cells
-     - 29.2 mW
-     - 15.9 mW
-     - 14.8 mW
+     - 22.8 mW
+     - 12.4 mW
+     - 11.9 mW
      - the same
    * - VDD current at 1.2 V
      - 42.1 mA
@@ -481,36 +534,43 @@ record Releases); release 1.3's are superseded.
      - 10.9 mA
      - the same
    * - IOVDD current at 3.3 V
-     - 8.8 mA
-     - 4.8 mA
-     - 4.5 mA
+     - 6.9 mA
+     - 3.8 mA
+     - 3.6 mA
      - the same
    * - static IR drop at 1.25 times, limit 2%
-     - VDD 0.695%, VSS 0.698%
-     - VDD 0.787%, VSS 0.633%
-     - VDD 0.238%, VSS 0.224%
+     - VDD 0.639%, VSS 0.642%
+     - VDD 0.760%, VSS 0.611%
+     - VDD 0.213%, VSS 0.201%
      - ``make final-ir``; ``make final-test-power``
    * - current on the supply at 1.25 times, worst share of a limit
-     - 38.2%
-     - 51.3%
-     - 13.2%
+     - 35.2%
+     - 49.5%
+     - 11.8%
      - ``make final-em``; ``make final-test-power``
 
 Sign-off's IR check reads 0.280% (3.35 mV) at 1.0 times the stress
-workload's power against its limit of 1.6%. BIST draws the most from VDD.
+workload's power against its limit of 1.6%, since it leaves the pads' own
+current out. BIST draws the most from VDD.
 The 1.25 times analyses put the I/O cells' power on the core grid as well, as
 a bound. Neither IR analysis looks at IOVDD and IOVSS, and no dynamic drop was
 analysed. The figures of release 1.0 (55.2 mW, IR drop 0.447% and 0.410% at
 1.25 times) took the activity of the whole workload run, most of which is the
 grid load over SPI, and are superseded, as are release 1.2's and 1.3's
-(80.5 mW; IR drop 0.715% and 0.721%), whose layout release 1.4 replaced.
+(80.5 mW; IR drop 0.715% and 0.721%), whose layout release 1.4 replaced,
+and release 1.4's and 1.5's with the 30 mA link cells (79.7 mW, BIST 98.3 mW,
+scan shift 27.8 mW; IR drop 0.695% and 0.698% at the workload).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views for the package and the board into the
 build folder (``BUILD``), from the final layout. ``make handoff-check`` reads
-every view back.
+every view back. The released layout is the output link drive ECO, whose views
+``make FLOW_VARIANT=eco handoff`` writes into ``eco/handoff`` of the part's
+build folder (``make signoff`` does it). Its netlist and LEF name each pad's
+cell, ``sg13g2_IOPadOut16mA`` for the 19 link outputs and
+``sg13g2_IOPadOut30mA`` for the three host outputs, as the Pinout does.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +670,7 @@ Power
 ~~~~~
 
 The loads and their sources are those of ``cru_chip`` (Power), and the
-figures come from the same release 1.2 run.
+figures come from the same release 1.6 run, on the output link drive ECO.
 
 .. list-table::
    :header-rows: 1
@@ -622,9 +682,9 @@ figures come from the same release 1.2 run.
      - scan shift
      - run
    * - total power
-     - 116.4 mW
-     - 102.2 mW
-     - 30.7 mW
+     - 106.3 mW
+     - 98.8 mW
+     - 27.7 mW
      - sign-off power check; ``make final-test-power``
    * - memories
      - 13.2 mW
@@ -632,9 +692,9 @@ figures come from the same release 1.2 run.
      - 1.1 mW
      - the same
    * - I/O cells
-     - 46.5 mW
-     - 15.9 mW
-     - 15.6 mW
+     - 36.3 mW
+     - 12.4 mW
+     - 12.6 mW
      - the same
    * - VDD current at 1.2 V
      - 58.3 mA
@@ -642,43 +702,45 @@ figures come from the same release 1.2 run.
      - 12.6 mA
      - the same
    * - IOVDD current at 3.3 V
-     - 14.1 mA
-     - 4.8 mA
-     - 4.7 mA
+     - 11.0 mA
+     - 3.8 mA
+     - 3.8 mA
      - the same
    * - static IR drop at 1.25 times, limit 2%
-     - VDD 1.462%, VSS 0.812%
-     - VDD 1.076%, VSS 0.603%
-     - VDD 0.375%, VSS 0.241%
+     - VDD 1.335%, VSS 0.741%
+     - VDD 1.039%, VSS 0.583%
+     - VDD 0.339%, VSS 0.217%
      - ``make final-ir``; ``make final-test-power``
    * - current on the supply at 1.25 times, worst share of a limit
-     - 56.2%
-     - 52.9%
-     - 14.0%
+     - 51.3%
+     - 51.1%
+     - 12.6%
      - ``make final-em``; ``make final-test-power``
 
 Sign-off's IR check reads 0.317% (3.80 mV) at 1.0 times the stress
 workload's power. At two lanes the output link is busy about twice as often
-as at one, and the I/O cells draw 46.5 mW against 29.2 mW. With that share on
+as at one, and the I/O cells draw 36.3 mW against 22.8 mW. With that share on
 the core grid, the stress workload is the largest load of the 1.25 times
-analyses (145.6 mW), while BIST still draws the most from VDD. VDD's drop at
-the workload, 1.462%, is the larger die's: its worst pin, at (1523.5, 1477.6)
+analyses (132.9 mW), while BIST still draws the most from VDD. VDD's drop at
+the workload, 1.335%, is the larger die's: its worst pin, at (1523.5, 1477.6)
 um near the middle of the core, lies about 1,180 um from the nearest VDD pad's
 strap (``vdd_1`` on the west side). The worst current is in the TopVia2 cuts
 where that strap meets the core ring. The release 1.1 figures (56.7 mW, VDD
-0.756% and VSS 0.337% at 1.25 times) took the whole workload run's activity
-and are superseded.
+0.756% and VSS 0.337% at 1.25 times) took the whole workload run's activity,
+those of releases 1.2 to 1.5 (116.4 mW, VDD 1.462% and VSS 0.812%) had the
+30 mA link cells, and both are superseded.
 
 Simultaneous switching
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``doc/ssn_estimate_dual.txt`` is the estimate of Board requirements,
-Simultaneous switching on the output link, from the part's own pinout. Each
-transfer switches the same 18 outputs into the same 10 pF through the same
-cells and I/O supply pads, so the figures are ``cru_chip``'s: up to 0.21 V at
-the slow corner and, as an upper bound, 1.19 V at the fast corner with the
-three I/O supply pairs at an assumed 3 nH each, within 0.4 V only at about 1
-nH per pad. At twice the link duty (on the stress workload the link is busy
+``doc/ssn_sim_dual.txt`` is the circuit simulation of Board requirements,
+Simultaneous switching on the output link, from the part's own pinout, and
+``doc/ssn_estimate_dual.txt`` the first-order estimate. Each transfer switches
+the same 18 outputs into the same 10 pF through the same cells and I/O supply
+pads, and the two-lane pad ring is 115 um longer on each side, so the figures
+are ``cru_chip``'s within 2 mV: with the 16 mA cell 0.411 V at the fast corner
+at 3 nH per supply pad and 0.367 V at 2.5 nH, which the package hand-off asks
+for. At twice the link duty (on the stress workload the link is busy
 about 96% of its cycles against 48% at one lane: 1,024 bins a profile, one
 profile every 1,071 link cycles against every 2,142), the bounce of one
 transfer is the same and comes twice as often, so the package requirement
@@ -699,9 +761,10 @@ Not signed off and not checked
 ------------------------------
 
 ``make signoff`` and ``make signoff PART=cru_chip_dual`` on one clean checkout
-of commit 0a86c1d (release 1.4) each ended with SIGNOFF OPEN, 28 checks passed
-and one item open, a fault of the sign-off tool, and every own check passed.
-Neither part is therefore signed off. These items are open or
+of commit d6c61e1 (release 1.6, the output link drive ECO of each part) each
+ended with SIGNOFF OPEN, 28 checks passed and one item open, a fault of the
+sign-off tool, and every own check passed. Neither part is therefore signed
+off. These items are open or
 were not checked, for both parts unless a row says otherwise:
 
 .. list-table::
@@ -729,13 +792,26 @@ were not checked, for both parts unless a row says otherwise:
        extracts again. Sign-off's own timing and the SPEF view do not see the
        fill.
    * - I/O supplies
-     - estimate only
+     - not analysed for drop
      - IOVDD and IOVSS are not analysed for IR drop. The I/O cells' power is
-       put on the core grid instead, as a bound. The ground bounce of the link outputs is a first-order
-       estimate with an assumed package inductance (Board requirements,
-       Simultaneous switching on the output link), not a circuit simulation,
-       and by that bound it exceeds 0.4 V at the typical and fast corners
-       unless the package stays near 1 nH per I/O supply pad.
+       put on the core grid instead, as a bound.
+   * - ground bounce of the output link
+     - over the budget at 3 nH
+     - The circuit simulation gives 0.411 V on a quiet link output at the fast
+       corner with 3 nH per I/O supply pad against 0.4 V, and 0.367 V at the
+       2.5 nH that the hand-off asks for (``signoff/pending``; Board
+       requirements, Simultaneous switching on the output link). The package
+       is modelled as an inductance and a resistance per supply pad, without
+       mutual inductance, board, on-die decoupling or the other pad cells of
+       the ring. The on-die IOVSS rail swings by about 1.1 V at the fast corner,
+       and the input pads on the same rails were not simulated with it.
+   * - shift hold at the crossings
+     - bad input by wrong data
+     - The bad input that breaks shift hold at the weakest crossing fails the
+       timed shift by wrong data on that chain, not by a hold row, since the
+       scan input's hold limit is negative. With the latch alone bypassed the
+       timed shift passes, where static timing gives -0.023 ns (run record
+       Timed test simulation, Shift hold at the crossings).
    * - fill density
      - passed, thin margin
      - Sign-off's density check read Activ at 36.84% and Metal2 at 38.60%
@@ -813,6 +889,6 @@ were not checked, for both parts unless a row says otherwise:
        the untimed netlist (``make final-timed``).
    * - utilization, one lane
      - over target
-     - Release 1.4's one-lane layout uses 54.2% of the core less the keep-out
+     - Release 1.4's one-lane layout, which the ECO keeps, uses 54.2% of the core less the keep-out
        against the specification's 53% (``signoff/pending``; Specification,
        Floorplan; run record Area recovery).

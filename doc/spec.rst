@@ -378,9 +378,15 @@ Pads by side
      - 2 VDD, 2 VSS, IOVDD, IOVSS
 
 The east side carries an I/O supply pair among the 19 link outputs, because
-sixteen 30 mA drivers switching into 10 pF together draw up to about 480 mA,
-which must not come round the die corners through the pad ring. Its core
-supply pair sits on the south side instead.
+eighteen drivers switching into 10 pF together draw several hundred mA, which
+must not come round the die corners through the pad ring. Its core supply
+pair sits on the south side instead. The link outputs use the kit's 16 mA
+output cell (``sg13g2_IOPadOut16mA``) since release 1.6, because the 30 mA
+cell's ground bounce on a quiet output reaches 0.737 V at the fast corner with
+3 nH per I/O supply pad against a budget of 0.4 V, where the 16 mA cell's
+reaches 0.411 V and meets the budget at 2.5 nH (Integration Notes,
+Simultaneous switching on the output link). The host outputs (``jtag_tdo``,
+``spi_miso``, ``irq``) keep the 30 mA cell.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -758,9 +764,14 @@ Timing
 
 The output delay window closes because data and ``lout_clk`` leave through
 matching pads from the same clock branch. A 10 pF board load is above the
-output pads' Liberty maximum capacitance of 2.6 pF for the 30 mA cell, but
-inside their delay tables, so the pads' board-facing pins are held to the
-tables' range instead.
+output pads' Liberty maximum capacitance (2.1 pF for the 16 mA cell, 2.6 pF
+for the 30 mA cell), but inside their delay tables, so the pads' board-facing
+pins are held to the tables' range instead. The board-facing slew limit is
+3.0 ns between 20% and 80% (4.0 ns from 10% to 90%), so that an edge of the
+link ends within half the 10 ns link period with a fifth in hand; the 16 mA
+cell's edge into 10 pF takes 2.81 ns at the slow corner. Up to release 1.5 the
+limit was 2.0 ns, a fifth of the link period, which the 30 mA cell met with
+1.91 ns.
 
 Clock trees
 ~~~~~~~~~~~

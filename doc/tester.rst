@@ -415,10 +415,15 @@ Setup
 After a capture, the last element of each chain is already on ``lout_z``, so
 the tester strobes it once ``test_mode`` is high again and before the first
 unload edge; the other bits follow at the strobes of the shift cycles. The
-strobe refers to ``lout_clk``, which lags ``lin_clk`` by 2.4 ns at the fast
-corner and 6.1 ns at the slow one. In the timed simulation at the slow corner
-``lout_z`` settled 1.2 to 2.6 ns after the rising edge at ``lout_clk`` (run
-record Timed test simulation).
+strobe refers to ``lout_clk``, which lags ``lin_clk`` by 2.5 ns at the fast
+corner and 6.2 ns at the slow one with the link's 16 mA output cells of
+release 1.6 (2.4 ns and 6.1 ns with release 1.5's 30 mA cells). In release
+1.5's timed simulation at the slow corner ``lout_z`` settled 1.2 to 2.6 ns
+after the rising edge at ``lout_clk`` (run record Timed test simulation).
+``lout_z`` and ``lout_clk`` leave through the same cell, so the change of cell
+moved that window by 0.03 ns at most by static timing, and the timed shift with
+the strobe 5.0 ns after ``lout_clk`` passes on release 1.6's netlists at both
+corners (run record Output switching noise).
 
 Both timing modes of the layout take ``test_mode`` as a constant, so its
 change from shift to capture and back is not timed. The tester changes it only

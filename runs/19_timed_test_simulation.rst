@@ -228,6 +228,68 @@ The capture bench also failed on a reference with one bit flipped and the
 shift bench on a chain length one too long, and a capture period of 4 ns gave
 40 mismatches and 35 violations where 6 and 10 ns passed.
 
+Shift hold at the crossings
+---------------------------
+
+Release 1.6 adds bad inputs for shift hold between the core and link clock
+trees at the fast corner (``make final-timed-bad``). Static timing in shift
+mode at the fast corner (``flow/report/lockup_hold.tcl``, on the 0.88-scaled
+extraction) times each lockup latch's crossing twice: on the final netlist, and
+on a copy with every latch bypassed, its D net driving its former loads. The
+weakest crossings are those from ``clk_link`` to ``clk_core``, since the core
+tree arrives about 0.2 ns after the link tree:
+
+.. list-table:: Hold slack at the crossings, shift mode, fast corner, release 1.5's layouts
+   :header-rows: 1
+
+   * - part
+     - latch
+     - into the latch
+     - latch to capture
+     - bypassed
+     - next weakest, bypassed
+   * - ``cru_chip``
+     - ``scan_lockup_7_0``, chain 7
+     - +0.142 ns
+     - +20.193 ns
+     - -0.023 ns
+     - +0.030 ns (``scan_lockup_8_1``)
+   * - ``cru_chip_dual``
+     - ``scan_lockup_14_1``, chain 14
+     - +0.131 ns
+     - +20.201 ns
+     - -0.022 ns
+     - +0.034 ns (``scan_lockup_9_0``)
+
+The crossing with the least slack without its latch is chosen by that
+timing, not by name. The timed shift of the netlist with that latch alone
+bypassed, its SDF fitted (the latch's entries dropped, one interconnect from
+the driver to each former load with the sum of both wires' delays), passed at
+the fast corner on both parts: by the SDF the data reach the capturing flop's
+scan input 23 ps after its clock, against a hold limit of -0.094 ns, so the
+simulator has about 0.12 ns where static timing, with its 0.05 ns of hold
+uncertainty and the spread of the clock pins, has -0.023 ns. That run is
+recorded and may pass.
+
+The bad input then delays the capturing flop's clock interconnect by the
+bypassed slack and 0.2 ns (0.177 ns one lane, 0.178 ns two lanes), so that
+static timing fails there by 0.2 ns. It fails on both parts, by wrong data on
+the crossing's chain alone::
+
+    cru_chip shift bad_hold_skew: FAIL
+      problem: last line 'SCAN FAIL', expected 'SCAN PASS'
+      hold race on the crossing's chain: chain 7: length 327, 359 bits checked, 177 wrong, 0 not held
+
+The scan input's hold limit is negative, so data that come too early are
+flagged by the simulator's setup check only within about 30 ps before the
+edge, and earlier data are taken a cycle early. The target therefore accepts
+as the expected failure either timing-check rows at the capturing flop or
+wrong data on its chain and no other; a run that failed for any other reason
+or could not run fails it. A trial with a smaller delay (0.137 ns) gave 330
+setup rows at that flop, each 21 ps short. The bypassed copy keeps the
+extraction of the latch's D net and leaves its former output net without
+wire delay, which errs towards less hold slack.
+
 Not covered
 -----------
 
@@ -242,6 +304,8 @@ Not covered
   clocks stopped, not at a strobe after ``lout_clk``.
 * The runs are at the two corners' nominal delays, without on-chip
   variation, crosstalk or supply drop.
+* No bad input shows a hold violation as a timing-check row at a crossing:
+  the shift hold bad input fails by wrong data (above).
 * The memory test's read timing rests on the copied BIST-clock arcs, and the
   memories' internal timing on the kit's behavioral model.
 * The tester's input edges are ideal apart from the board driver that the

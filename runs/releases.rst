@@ -225,3 +225,53 @@ Results:
 * ``make equiv-release``: EQUIVALENT, as in release 1.4.
 
 Only SIGNOFF PASS is signed off, so neither part is signed off.
+
+Release 1.6
+-----------
+
+Both parts as built from one clean checkout of commit d6c61e1 with the locked
+originals beside it, an empty home folder and 8 threads: ``make signoff
+SIGNOFF_ARGS=--record`` (57 minutes) and ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` (64 minutes), then ``make FLOW_VARIANT=eco
+equiv-release``, which needed two fixes of its own rule (commits 37220a3 and
+0384654: the release's placed netlist is now written first, and a failed
+run leaves no empty netlist behind) and was run on the same checkout with
+them.
+
+What changed (run record Output switching noise): a circuit simulation of the
+output link's switching noise, from which the link's 19 output pads take the
+kit's 16 mA cell in place of the 30 mA cell, applied as an ECO on each part's
+routed database of release 1.5 (the flow variant ``eco``, ``make signoff``
+runs sign-off and every own check on it). The ECO's constraints raise the
+board-facing slew limit from 2.0 ns to 3.0 ns for the 16 mA cells' edge. The
+timed shift has bad inputs for hold at the weakest clock crossing (run record
+Timed test simulation). Release 1.5's RTL, constraints and scripts are
+unchanged.
+
+Results:
+
+* ``cru_chip``: SIGNOFF OPEN, 29 checks passed (lock and frozen among them),
+  only the routing tool item open; ``make signoff`` exited 0 with every own
+  check passing, the 8 timed runs, 5 bad inputs, the recorded run with a
+  lockup latch bypassed and the circuit simulation
+  among them. Frozen: 19 cells resized, none added, removed or moved, no net
+  rerouted. The layout under the ECO has release 1.5's databases, so timing,
+  area, clock trees, scan and fill repeat release 1.4's figures. Power at the
+  stress workload 73.389 mW against 79.748 mW (I/O cells 22.8 mW against
+  29.1 mW), BIST 94.9 mW, scan shift 24.9 mW; static IR drop at 1.25 times
+  VDD 0.639% and VSS 0.642% at the workload, worst current 49.5% of a limit
+  (a TopVia2 cut, BIST). The ECO's reference synthesis reads its constraints
+  and has 31,138 cells against 31,084. ``runs/signoff.csv`` has rows for
+  ``cru_chip-eco``.
+* ``cru_chip_dual``: SIGNOFF OPEN, 29 checks passed, only the routing tool
+  item open; exit 0 with every own check passing. Frozen: 19 cells resized,
+  nothing else. Power at the stress workload 106.3 mW against 116.4 mW (I/O
+  cells 36.3 mW against 46.5 mW), BIST 98.8 mW, scan shift 27.7 mW; static
+  IR drop at 1.25 times VDD 1.335% and VSS 0.741% at the workload, worst
+  current 51.3% of a limit (a TopVia2 cut, stress workload). Reference
+  synthesis 43,613 cells against 43,567. ``runs/signoff.csv`` has rows for
+  ``cru_chip_dual-eco``.
+* ``make FLOW_VARIANT=eco equiv-release``: EQUIVALENT, the placed netlist
+  with the 19 pads swapped against release 1.0's RTL with the ECO's patch.
+
+Only SIGNOFF PASS is signed off, so neither part is signed off.

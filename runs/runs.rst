@@ -405,3 +405,52 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 628,552 and 801,798 um2 of cells, 54.2% and 52.8%, layouts of
        release 1.4
      - Timed test simulation; Releases
+   * - circuit simulation of the output link, 30 mA and 16 mA cells, three
+       corners, both pinouts
+     - 485125b
+     - 0.737 V (30 mA) and 0.411 V (16 mA) on a quiet output at the fast
+       corner with 3 nH per I/O supply pad against 0.4 V; 1.0 and 2.5 nH
+       needed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the 16 mA cell chosen for the link
+     - Output switching noise
+   * - output link drive ECO on release 1.5's one-lane layout, sign-off with
+       release 1.5's constraints
+     - trial before 61c2a2f, without the constraint patch
+     - SIGNOFF FAIL: frozen and goals pass, the 19 link bond pads' slew
+       2.812 ns against 2.0 ns, routing tool item
+     - +0.080
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 628,552 um2 of cells, unchanged
+     - Output switching noise
+   * - shift hold at the crossings, both parts, fast corner
+     - 193132c
+     - weakest crossing -0.023 and -0.022 ns without its latch; bypassed run
+       passes, clock-skew bad input fails by wrong chain data
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layouts unchanged
+     - Timed test simulation
+   * - release 1.6, both parts, the output link drive ECO, from a clean
+       checkout beside the locked originals
+     - d6c61e1
+     - whole sign-off of each ECO, SIGNOFF OPEN (one tool item), lock and
+       frozen passed; every own check, timed run and the circuit simulation
+       pass
+     - +0.080 and +0.832
+     - 0
+     - +0.085 and +0.086
+     - 0
+     - 0
+     - 628,552 and 801,798 um2 of cells, 19 pad masters swapped in each
+     - Output switching noise; Releases

@@ -39,7 +39,8 @@ start = "build/cru_chip/results/ihp-sg13g2/cru_chip/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 reason = "output link drive ECO on release 1.5's routed database; only the link output pads' masters change"
 
-# the ECO's own targets: the 19 link output pads swapped and nothing else touched
+# The ECO's own targets: the 19 link output pads swapped and nothing else touched. Its bounce target,
+# 0.4 V on a quiet link output at 2.5 nH per I/O supply pad at every corner, is make final-ssn's.
 [[goal]]
 figure = "cells_resized"
 min = 19
