@@ -805,6 +805,13 @@ were not checked, for both parts unless a row says otherwise:
        mutual inductance, board, on-die decoupling or the other pad cells of
        the ring. The on-die IOVSS rail swings by about 1.1 V at the fast corner,
        and the input pads on the same rails were not simulated with it.
+   * - slew limit of the core pins
+     - loosened by the ECO
+     - The ECO's constraints raise the board-facing slew limit from 2.0 ns to
+       3.0 ns for the link's 16 mA cells, and the limit is the design's, so
+       sign-off now holds the standard cells to their Liberty's 2.5 ns instead
+       of 2.0 ns. The layout under the ECO is unchanged and passed 2.0 ns in
+       release 1.5, but a new layout would be held to the looser bar.
    * - shift hold at the crossings
      - bad input by wrong data
      - The bad input that breaks shift hold at the weakest crossing fails the
