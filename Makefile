@@ -16,7 +16,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS_PATH := $(abspath constraints)
 else
 BUILD_DIR := $(WORK_DIR)/$(FLOW_VARIANT)
-RTL_FILES ?= $(patsubst rtl/%,$(BUILD_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+# the ECO's RTL patch adds the link's pad module in a file of its own (flow/eco.mk)
+RTL_FILES ?= $(patsubst rtl/%,$(BUILD_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv) rtl/cru_pad_out_link.sv))
 CONSTRAINTS_PATH := $(BUILD_DIR)/constraints
 endif
 SDC ?= $(patsubst $(CURDIR)/%,%,$(CONSTRAINTS_PATH))/cru_chip_func.sdc

@@ -3,7 +3,7 @@ Output link drive, constraints: the board-facing slew limit follows the 16 mA ce
 
 --- a/constraints/cru_chip_common.tcl
 +++ b/constraints/cru_chip_common.tcl
-@@ -21,11 +21,13 @@
+@@ -21,11 +21,14 @@
  # slew
  # The timer holds each pin to the least of the design's limit, its port's and its Liberty's, so a
  # port cannot be given more than the design. The design's limit is therefore the board-facing one.
@@ -16,8 +16,9 @@ Output link drive, constraints: the board-facing slew limit follows the 16 mA ce
 +# the link's switching noise calls for (run record Output switching noise). An edge of the link
 +# must end within half the 10 ns link period with a fifth in hand, 4.0 ns from 10% to 90% and so
 +# 3.0 ns from 20% to 80%, the timer's thresholds. The 30 mA cells of the host outputs take 1.91 ns.
-+# The standard cells are held to their Liberty's 2.5 ns, and the layout repaired the core to 2.0 ns
-+# before this ECO.
++# The standard cells are held to their Liberty's 2.5 ns. Before this ECO the layout repaired the
++# core's slew to the design's 2.0 ns with 10% in hand in the one-lane part and to 1.2 ns in the
++# two-lane part (flow/parts.mk), where the release's constraints say 1.2 ns for both.
 +set_max_transition 3.0 [current_design]
  
  # link input

@@ -1,26 +1,7 @@
-Output link drive, RTL: the link's 19 output pads take sg13g2_IOPadOut16mA in place of
-sg13g2_IOPadOut30mA (run record Output switching noise). Applied by make to a copy of rtl/.
+Output link drive, RTL: the link's 19 output pads take cru_pad_out_link, a module of its own in
+rtl/cru_pad_out_link.sv with sg13g2_IOPadOut16mA in place of sg13g2_IOPadOut30mA (run record
+Output switching noise). Applied by make to a copy of rtl/, whose file list adds the new file.
 
---- a/rtl/cru_pad_out.sv
-+++ b/rtl/cru_pad_out.sv
-@@ -10,3 +10,17 @@
-   );
- 
- endmodule
-+
-+// the output link, at the drive that its switching noise allows
-+module cru_pad_out_link (
-+  inout  wire  pad,
-+  input  logic core
-+);
-+
-+  (* keep *)
-+  sg13g2_IOPadOut16mA u_pad (
-+    .pad(pad),
-+    .c2p(core)
-+  );
-+
-+endmodule
 --- a/rtl/cru_chip.sv
 +++ b/rtl/cru_chip.sv
 @@ -316,97 +316,97 @@
@@ -140,3 +121,19 @@ sg13g2_IOPadOut30mA (run record Output switching noise). Applied by make to a co
      .pad (lout_frame),
      .core(lout_frame_core)
    );
+--- /dev/null
++++ b/rtl/cru_pad_out_link.sv
+@@ -0,0 +1,13 @@
++// the output link's pad, at the drive that its switching noise allows
++module cru_pad_out_link (
++  inout  wire  pad,
++  input  logic core
++);
++
++  (* keep *)
++  sg13g2_IOPadOut16mA u_pad (
++    .pad(pad),
++    .c2p(core)
++  );
++
++endmodule

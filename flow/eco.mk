@@ -34,7 +34,9 @@ $(STAMPS)/eco_rtl.done: $(STAMPS)/eco_rtl.inputs
 	cd $(BUILD_DIR) && patch -p1 --fuzz=0 --no-backup-if-mismatch < $(abspath $(ECO_CONSTRAINTS_PATCH))
 	test "$$(cat $(BUILD_DIR)/rtl/*.sv | grep -c '^ *$(ECO_TO_CELL) ')" = 1
 	test "$$(grep -c '^ *cru_pad_out_link u_pad_lout_' $(BUILD_DIR)/rtl/cru_chip.sv)" = $(ECO_PAD_COUNT)
-	sed 's|"rtl/|"$(patsubst $(CURDIR)/%,%,$(BUILD_DIR))/rtl/|' $(PART_DESIGN) > $(BUILD_DIR)/design.json
+	test -f $(BUILD_DIR)/rtl/cru_pad_out_link.sv && cmp rtl/cru_pad_out.sv $(BUILD_DIR)/rtl/cru_pad_out.sv
+	sed -e 's|^\( *\)"rtl/cru_pad_out.sv",|&\n\1"rtl/cru_pad_out_link.sv",|' \
+	  -e 's|"rtl/|"$(patsubst $(CURDIR)/%,%,$(BUILD_DIR))/rtl/|g' $(PART_DESIGN) > $(BUILD_DIR)/design.json
 	test "$$(grep -c '"$(patsubst $(CURDIR)/%,%,$(BUILD_DIR))/rtl/' $(BUILD_DIR)/design.json)" = $(words $(RTL_FILES))
 	cat $(RTL_FILES) $(CONSTRAINTS_PATH)/* $(BUILD_DIR)/design.json | sha256sum > $@
 

@@ -65,7 +65,7 @@ output_ns = [1.0, 5.0]
 # output pads
 [[timing.macro_pin]]
 name = ["u_pad_lout_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_jtag_tdo.u_pad/pad", "u_pad_irq.u_pad/pad"]
-reason = "a board load of 10 pF is above the output pads' Liberty max_capacitance of 2.6 pF but within their delay tables"
+reason = "a board load of 10 pF is above the output pads' Liberty max_capacitance at the slow corner, 2.6 pF for the 30 mA cell and 2.1 pF for the 16 mA cell that the link uses after the drive ECO, but within their delay tables"
 
 # chip reset, constant in shift and capture where the tester holds it high
 [[crossing]]
