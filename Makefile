@@ -98,7 +98,7 @@ ci-model:
 	  > $(BUILD_DIR)/cases/summary.txt
 	diff -r -x summary.txt tests/cases $(BUILD_DIR)/cases
 	diff -r tests/cases_dual $(BUILD_DIR)/cases_dual
-	$(MAKE) --no-print-directory ssn-estimate-check pinout-order ssn-sim-check
+	$(MAKE) --no-print-directory ssn-estimate-check pinout-order ssn-sim-check ssn-inputs-check
 	$(MAKE) --no-print-directory eco-pinout-check
 	$(MAKE) --no-print-directory eco-pinout-check PART=cru_chip_dual
 
