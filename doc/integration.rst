@@ -17,7 +17,8 @@ commit 2cd8722, the build of release 1.0, which is called the release run
 below. Since release 1.6 the released layout of each part is an ECO of its
 routed layout that changes the link outputs' cell and nothing else
 (Simultaneous switching on the output link); the figures of the link's
-outputs name release 1.6's runs.
+outputs name release 1.6's runs, and the input pads' simulation under the
+link's bounce names release 1.7's.
 
 Die and pad ring
 ----------------
@@ -194,6 +195,21 @@ low except on a tester, since the functional and BIST modes are timed with it
 low. ``jtag_trst_n`` needs a pull-down, as described under Resets and
 power-up.
 
+A tied input must be tied through at most 22 kohm, to board ground or to the
+board's IOVDD, and a driven input needs a driver of 50 ohm or less, which is
+what was simulated. The I/O rails bounce while the link switches, and the
+input cells' protection diodes then lift a tied-low input's pad: at the fast
+corner with 2.5 nH per I/O supply pad and the data falling with the south
+outputs, a 10 kohm tie lets the pad rise to 0.439 V, and the level shifter's
+input comes within 0.177 V of the input's 0.614 V threshold, where the
+specification asks for 0.132 V (10% of VDD; Specification, Inputs under the
+link's bounce). With 22 kohm the margin is 0.138 V, with 47 kohm 0.117 V and
+with 100 kohm 0.108 V. A tied-high input keeps over 2.3 V above the threshold
+at any of these values, and a driven input moves by 17 mV at most. The core
+side of a quiet input (``p2c``) moves by 0.04% of VDD at most
+(``doc/ssn_inputs.txt``, ``make ssn-inputs``; Simultaneous switching on the
+output link, below).
+
 Clocks
 ~~~~~~
 
@@ -236,7 +252,14 @@ clocks are asynchronous to each other in operation.
      - only one clock is pulsed in each capture cycle (Scan Hand-off, Capture)
 
 The constraints carry 0.2 ns of setup and 0.05 ns of hold uncertainty on every
-clock. The jitter of the board's clock sources must fit inside it.
+clock. The board's clock sources may have up to 0.1 ns of cycle-to-cycle
+jitter, and the rest is held for the chip. The link's switching moves an edge
+of ``clk``, ``lin_clk`` or ``jtag_tck`` at the input cell's core side by at
+most 6 ps later or 4 ps earlier, and shortens a cycle by at most 8 ps, at the
+fast corner with 2.5 nH per I/O supply pad (9 ps at 3 nH), and every edge
+crosses the input's threshold once (Simultaneous switching on the output
+link, below). ``lin_clk``'s high and low times must each be 40% to 60%
+of its period.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -356,10 +379,28 @@ The package and board need:
 * a host input on ``lout_clk`` with hysteresis, and a host sampling point
   well away from the data edge, as the output window above already asks.
 
-The on-die IOVSS rail swings by about 1.1 V at the fast corner when the data
-fall. The input pads share that rail, and their thresholds were not simulated
-with the swing, so a board should not rely on clean input edges in the cycle
-after a link transfer beyond what the input timing gives.
+The on-die IOVSS rail swings by up to 1.16 V at the fast corner with
+2.5 nH when the data fall together with the south outputs (``jtag_tdo``,
+``spi_miso``, ``irq``). The input pads share the rails. ``make ssn-inputs``
+adds every input cell of the ring and the three south outputs to the decks,
+each input behind its own bond wire, and simulates quiet inputs held low and
+high by a 50 ohm driver or a 10 kohm tie, and edges of ``clk``, ``lin_clk``
+and ``jtag_tck`` at every 0.25 ns across the bounce, at 3 nH and 2.5 nH per
+I/O supply pad and the three corners (``flow/report/ssn_inputs.py``; reports
+``doc/ssn_inputs.txt`` and ``doc/ssn_inputs_dual.txt``, written by ``make
+ssn-inputs`` at commit a4f5c35 and repeated by release 1.7's ``make
+final-ssn`` on both parts' built layouts; run record Input pads under the
+link's bounce). At 2.5 nH every input meets the specification's
+bars (Specification, Inputs under the link's bounce): no quiet input's core
+side moves by more than 0.04% of VDD, the nearest comes within 0.177 V of its
+threshold against the 0.132 V asked for, and no clock edge crosses twice or
+moves by more than 6 ps. At 3 nH the tied-low inputs come within 0.130 V, 2 mV
+short of the margin. The board needs, besides the items above and under
+Loads and inputs and Clocks:
+
+* ties of at most 22 kohm and drivers of 50 ohm or less on every input;
+* at most 0.1 ns of cycle-to-cycle jitter on each clock source and
+  ``lin_clk`` high and low for 40% to 60% of its period.
 
 ``make ssn-estimate`` writes a first-order estimate from the kit's I/O Liberty
 at the three corners and the Pinout, for the 30 mA cell that the link used up to
@@ -745,7 +786,9 @@ about 96% of its cycles against 48% at one lane: 1,024 bins a profile, one
 profile every 1,071 link cycles against every 2,142), the bounce of one
 transfer is the same and comes twice as often, so the package requirement
 does not change, while the I/O supplies carry about twice the mean current of
-the output link.
+the output link. ``doc/ssn_inputs_dual.txt`` simulates the input pads under
+the bounce from the part's own pinout; its figures are ``cru_chip``'s within
+1 mV and 1 ps, and so are the board's requirements for the inputs.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -761,9 +804,10 @@ Not signed off and not checked
 ------------------------------
 
 ``make signoff`` and ``make signoff PART=cru_chip_dual`` on one clean checkout
-of commit d6c61e1 (release 1.6, the output link drive ECO of each part) each
-ended with SIGNOFF OPEN, 28 checks passed and one item open, a fault of the
-sign-off tool, and every own check passed. Neither part is therefore signed
+of commit a4f5c35 (release 1.7, the output link drive ECO of each part, with
+the input pads' simulation in ``make final-ssn``) each ended with SIGNOFF
+OPEN, 29 checks passed and one item open, a fault of the sign-off tool, and
+every own check passed. Neither part is therefore signed
 off. These items are open or
 were not checked, for both parts unless a row says otherwise:
 
@@ -803,8 +847,17 @@ were not checked, for both parts unless a row says otherwise:
        requirements, Simultaneous switching on the output link). The package
        is modelled as an inductance and a resistance per supply pad, without
        mutual inductance, board, on-die decoupling or the other pad cells of
-       the ring. The on-die IOVSS rail swings by about 1.1 V at the fast corner,
-       and the input pads on the same rails were not simulated with it.
+       the ring.
+   * - input pads under the link's bounce
+     - met at 2.5 nH, margin missed at 3 nH
+     - The circuit simulation of every input cell under the link's bounce
+       meets the specification's bars at 2.5 nH per I/O supply pad with
+       50 ohm drivers and ties of at most 22 kohm (``make final-ssn``). At
+       3 nH a tied-low input comes within 0.130 V of its threshold against
+       0.132 V. The core supply is ideal in the decks, the board has no
+       capacitance or trace, the kit's diode models are made for reverse bias,
+       and a driver weaker than 50 ohm was not simulated (run record Input
+       pads under the link's bounce).
    * - slew limit of the core pins
      - loosened by the ECO
      - The ECO's constraints raise the board-facing slew limit from 2.0 ns to

@@ -388,6 +388,38 @@ reaches 0.411 V and meets the budget at 2.5 nH (Integration Notes,
 Simultaneous switching on the output link). The host outputs (``jtag_tdo``,
 ``spi_miso``, ``irq``) keep the 30 mA cell.
 
+Inputs under the link's bounce
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input cells (``sg13g2_IOPadIn``) share the I/O rails with the link's
+outputs. Each takes its pad through diodes to IOVDD and IOVSS and a series
+resistor into a level shifter that runs on VDD and VSS, so a quiet input that
+the board holds through a resistor can be lifted by the diodes while the rail
+bounces, and a clock edge that meets the bounce can move. With every input
+driven by the board (50 ohm) or tied through at most 22 kohm, and at most
+2.5 nH per I/O supply pad, these bars hold for every input at every corner
+(run record Input pads under the link's bounce):
+
+* a quiet input's core-side output (``p2c``) moves by at most 10% of VDD and
+  never reaches VDD/2;
+* the level shifter's input of a quiet input stays at least 10% of VDD from
+  its switching threshold. The simulation holds the core supply ideal, and
+  the level shifter's threshold follows VDD and VSS one for one, so the core
+  supply's own noise (1.6% static drop at the stress workload, and the
+  dynamic drop beyond it) and the spread of the threshold between cells must
+  fit in that margin. The ``p2c`` bar alone gives no warning: the output moves
+  only once the level shifter's input has reached its threshold;
+* every edge of ``clk``, ``lin_clk`` and ``jtag_tck`` crosses VDD/2 at the
+  core side exactly once, and the bounce shortens a clock cycle by at most
+  0.1 ns, the 0.2 ns setup uncertainty of the constraints less the 0.1 ns of
+  cycle-to-cycle jitter that the board's clock sources may have. A cycle is
+  shortened by one edge made late and the next made early, so the bar is on
+  the sum of the largest delay increase and the largest decrease;
+* ``lin_clk``'s high and low times are each 40% to 60% of its period, which
+  puts its falling edge 1.21 to 5.14 ns after the link outputs' core-side edge
+  that the preceding rising edge launches (0.86 to 2.79 ns after ``lin_clk``
+  at the pins, static timing of release 1.6).
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

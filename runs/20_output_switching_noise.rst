@@ -309,8 +309,11 @@ Not covered
   the grid value at which the fast corner meets 0.4 V, with 33 mV in hand.
 * The IOVSS rail itself swings by about 1.1 V at the fast corner. Inputs on
   the same rails (the link input, ``clk``, ``rst_n``) see that swing, and
-  their thresholds were not simulated with it.
+  their thresholds were not simulated with it in release 1.6; release 1.7
+  does (run record Input pads under the link's bounce).
 * The simulated edges are those of a lumped 10 pF. A board trace, the host's
   input and its hysteresis are not modelled.
 * The decks run without the south outputs, which can switch in the same
-  cycle as the link but at most at 10 MHz.
+  cycle as the link but at most at 10 MHz. The decks of the input pads in
+  release 1.7 add them, switching in the same instant as the link (run record
+  Input pads under the link's bounce).

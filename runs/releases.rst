@@ -275,3 +275,43 @@ Results:
   with the 19 pads swapped against release 1.0's RTL with the ECO's patch.
 
 Only SIGNOFF PASS is signed off, so neither part is signed off.
+
+Release 1.7
+-----------
+
+Both parts as built from one clean checkout of commit a4f5c35 with the locked
+originals beside it, an empty home folder and 8 threads (the input pads'
+circuit simulation on 15 processes): ``make signoff SIGNOFF_ARGS=--record``
+(69 minutes) and ``make signoff PART=cru_chip_dual SIGNOFF_ARGS=--record``
+(90 minutes), then ``make FLOW_VARIANT=eco equiv-release``.
+
+What changed (run record Input pads under the link's bounce): a circuit
+simulation of every input pad under the output link's bounce, with the south
+outputs switching in the same instant, whose figures give the board its
+requirements (ties of at most 22 kohm, 50 ohm drivers, ``lin_clk``'s duty
+cycle, the clock sources' jitter) and the specification its bars; ``make
+final-ssn`` repeats it on each part's built layout. The ECO's RTL patch puts
+the link's pad module in a file of its own, and two statements are
+corrected (the output pads' exception reason and the ECO constraint patch's
+comment). No layout changes: the ECO is release 1.6's.
+
+Results:
+
+* ``cru_chip``: SIGNOFF OPEN, 29 checks passed (lock and frozen among them),
+  only the routing tool item open; ``make signoff`` exited 0 with every own
+  check passing, ``make final-ssn`` with both simulations among them (the
+  built layout's pinout equal to the committed one, and both committed
+  reports repeated). Every figure that sign-off records equals release 1.6's
+  (``runs/signoff.csv`` unchanged by ``--record``): setup +0.080 ns, hold
+  +0.085 ns, 73.389 mW at the stress workload, 31,138 cells in the ECO's
+  reference synthesis.
+* ``cru_chip_dual``: SIGNOFF OPEN, 29 checks passed, only the routing tool
+  item open; exit 0 with every own check passing, ``make final-ssn`` among
+  them. Every recorded figure equals release 1.6's: setup +0.832 ns, hold
+  +0.086 ns, 106.3 mW, 43,613 cells in the ECO's reference synthesis.
+* ``make FLOW_VARIANT=eco equiv-release``: EQUIVALENT, the placed netlist
+  with the 19 pads swapped against release 1.0's RTL with the ECO's patch,
+  which now adds ``rtl/cru_pad_out_link.sv``.
+
+Only SIGNOFF PASS is signed off, so neither part is signed off.
+

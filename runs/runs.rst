@@ -454,3 +454,30 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 628,552 and 801,798 um2 of cells, 19 pad masters swapped in each
      - Output switching noise; Releases
+   * - circuit simulation of the input pads under the link's bounce, both
+       pinouts, three corners, 3 and 2.5 nH
+     - a4f5c35
+     - PASS at 2.5 nH: quiet inputs' p2c within 0.04% of VDD, nearest
+       0.177 V from the threshold against 0.132 V (0.130 V at 3 nH); clock
+       edges cross once, a cycle shortened by 8 ps at most; ties up to 22 kohm
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layouts unchanged
+     - Input pads under the link's bounce
+   * - release 1.7, both parts, the output link drive ECO with the input
+       pads' simulation in ``make final-ssn``, from a clean checkout beside
+       the locked originals
+     - a4f5c35
+     - whole sign-off of each ECO, SIGNOFF OPEN (one tool item), lock and
+       frozen passed; every own check, timed run and both circuit
+       simulations pass; recorded figures equal release 1.6's
+     - +0.080 and +0.832
+     - 0
+     - +0.085 and +0.086
+     - 0
+     - 0
+     - 628,552 and 801,798 um2 of cells, layouts of release 1.6
+     - Input pads under the link's bounce; Releases
