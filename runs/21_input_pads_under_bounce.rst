@@ -329,8 +329,10 @@ Not covered
   only places the rows of ``lin_clk``'s falling edge that the report lists on
   their own, since every edge is swept across the whole window anyway.
 * CI compares the fast corner's rows of both reports, not the tie table, and
-  its run takes about 10 minutes of the whole CI run; ``make final-ssn``
-  repeats all three corners and the tie table in ``make signoff``.
+  its run takes about 10 minutes; ``make final-ssn`` repeats all three
+  corners and the tie table in ``make signoff``. ``.ci/run`` from a clean
+  clone of commit 8a91c8c took 27.5 minutes on 15 cores, over the 20-minute
+  aim.
 * The kit's diode models are made for reverse bias, and the forward
   injection that lifts a tied input rests on them as they are.
 
