@@ -67,7 +67,7 @@ all: place
 # the project's own checks of it. Every own check runs even when sign-off or another check fails,
 # and any failure fails the target.
 FINAL_CHECKS := final-check final-keepout final-pinout final-scan-check final-scan-sim final-gate final-ir final-hold-area \
-  final-pad-slew final-clock-tree final-em final-test-power final-fill-timing handoff-check final-timed final-ssn
+  final-pad-slew final-clock-tree final-em final-test-power final-fill-timing handoff-check final-timed final-ssn final-atpg
 
 SIGNOFF_ARGS ?=
 
@@ -84,7 +84,7 @@ ci: ci-model
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-cru_chip ci-cru_chip_dual
 
 ci-cru_chip:
-	$(MAKE) --no-print-directory PART=cru_chip bench stress-window ci-function ci-flow ci-equiv ci-early area-table-early
+	$(MAKE) --no-print-directory PART=cru_chip bench stress-window ci-function ci-flow ci-equiv ci-early area-table-early ci-atpg
 
 ci-cru_chip_dual:
 	$(MAKE) --no-print-directory PART=cru_chip_dual bench stress-window ci-function ci-flow ci-equiv ci-early area-table-early
@@ -346,3 +346,5 @@ include flow/tester.mk
 include tools/timed.mk
 include flow/eco.mk
 include flow/ssn.mk
+include flow/atpg.mk
+include tools/atpg.mk

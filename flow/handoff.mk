@@ -37,6 +37,9 @@ handoff: finish
 	    RUN_LOG_NAME_STEM=6_final_handoff_model_$$short TIMING_CORNER=$$short CORNER_NAME=$$name \
 	    IO_LIB_DIR=$(HANDOFF_IO_LIBS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) || exit 1; \
 	done
+	$(MAKE) --no-print-directory atpg
+	mkdir -p $(HANDOFF_DIR)/test
+	cp $(ATPG_STIL) $(HANDOFF_DIR)/test/$(PART).stil
 
 # every view read back in the open tools against the kit's own views
 handoff-check: handoff
@@ -45,3 +48,8 @@ handoff-check: handoff
 	  --bond-pad-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --jobs $(THREADS) \
 	  | tee $(REPORTS)/6_final_handoff_check.txt
+	python3 flow/atpg/stil.py check $(HANDOFF_DIR)/test/$(PART).stil --chains $(ATPG_CHAINS)
+	python3 flow/atpg/stil.py read $(HANDOFF_DIR)/test/$(PART).stil -o $(BUILD_DIR)/handoff_check/stil_patterns.txt
+	diff <(grep -v '^#' $(ATPG_BUILD)/patterns.txt) <(grep -v '^#' $(BUILD_DIR)/handoff_check/stil_patterns.txt) > /dev/null || \
+	  { echo "The hand-off's STIL does not read back to the generator's patterns"; exit 1; }
+	echo "STIL read back: $$(grep -c '^pattern ' $(BUILD_DIR)/handoff_check/stil_patterns.txt) patterns equal to the generator's"

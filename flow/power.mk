@@ -61,17 +61,19 @@ final-test-power-shift: finish $(SCAN_CHAINS)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_VCD=$(BUILD_DIR)/power/shift.vcd
 	$(call test_power,shift,$(BUILD_DIR)/scan_sim/scan_shift.log,tb_scan_shift/dut)
 
-# the window comes from the run's POWER WINDOW line, in ns
+# The window comes from the run's POWER WINDOW line, in ns. $(1) is the mode, $(4) names the
+# figures where a mode has more than one.
 define test_power
 	window=$$(awk '/^POWER WINDOW/ {print $$3, $$4}' $(2)) && \
 	test "$$(echo $$window | wc -w)" = 2 || { echo "No POWER WINDOW line in $(2)"; exit 1; }; \
 	set -- $$window; \
-	activity="ACTIVITY_VCD=$(BUILD_DIR)/power/$(1).vcd ACTIVITY_SCOPE=$(3) ACTIVITY_FROM_NS=$$1 ACTIVITY_TO_NS=$$2"; \
+	activity="ACTIVITY_VCD=$(BUILD_DIR)/power/$(or $(4),$(1)).vcd ACTIVITY_SCOPE=$(3) ACTIVITY_FROM_NS=$$1 ACTIVITY_TO_NS=$$2"; \
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/mode_power.tcl) STAGE_NAME=6_final \
-	  RUN_LOG_NAME_STEM=6_final_power_$(1) CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) TIMING_MODE=$(1) \
-	  SUPPLY_VOLTAGE=1.2 IO_SUPPLY_VOLTAGE=3.3 $$activity && \
-	power=$$(cat $(REPORTS)/6_final_power_$(1).mw) && \
-	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/em.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_em_$(1) \
-	  $(GRID_LOAD) IR_LOAD=$(1) WORKLOAD_POWER_MW=$$power $$activity && \
-	cat $(REPORTS)/6_final_power_$(1).rpt $(REPORTS)/6_final_ir_drop_$(1).rpt $(REPORTS)/6_final_em_$(1).rpt
+	  RUN_LOG_NAME_STEM=6_final_power_$(or $(4),$(1)) CONSTRAINTS_DIR=$(CONSTRAINTS_PATH) TIMING_MODE=$(1) \
+	  POWER_NAME=$(or $(4),$(1)) SUPPLY_VOLTAGE=1.2 IO_SUPPLY_VOLTAGE=3.3 $$activity && \
+	power=$$(cat $(REPORTS)/6_final_power_$(or $(4),$(1)).mw) && \
+	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/em.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_em_$(or $(4),$(1)) \
+	  $(GRID_LOAD) IR_LOAD=$(or $(4),$(1)) WORKLOAD_POWER_MW=$$power $$activity && \
+	cat $(REPORTS)/6_final_power_$(or $(4),$(1)).rpt $(REPORTS)/6_final_ir_drop_$(or $(4),$(1)).rpt \
+	  $(REPORTS)/6_final_em_$(or $(4),$(1)).rpt
 endef

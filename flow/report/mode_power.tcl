@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/$::env(STAGE_NAME).spef
 
 set mode $::env(TIMING_MODE)
-set prefix $::env(REPORTS_DIR)/$::env(STAGE_NAME)_power_$mode
+set name [expr {[info exists ::env(POWER_NAME)] ? $::env(POWER_NAME) : $mode}]
+set prefix $::env(REPORTS_DIR)/$::env(STAGE_NAME)_power_$name
 source [file join [file dirname [info script]] activity.tcl]
 read_window_activity $::env(ACTIVITY_VCD) $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FROM_NS) $::env(ACTIVITY_TO_NS) \
   $prefix.annotation.rpt
@@ -46,7 +47,7 @@ set core_mw [expr {$total_mw - [dict get $groups Pad] * 1e3}]
 set io_mw [expr {[dict get $groups Pad] * 1e3}]
 set window_us [expr {($::env(ACTIVITY_TO_NS) - $::env(ACTIVITY_FROM_NS)) * 1e-3}]
 set report [open $prefix.rpt w]
-puts $report [format "%s power, typical corner, %.3f us window of %s" $mode $window_us [file tail $::env(ACTIVITY_VCD)]]
+puts $report [format "%s power, typical corner, %.3f us window of %s" $name $window_us [file tail $::env(ACTIVITY_VCD)]]
 foreach group {Sequential Combinational Clock Macro Pad} {
   puts $report [format "  %-14s %9.3f mW" [string tolower $group] [expr {[dict get $groups $group] * 1e3}]]
 }
