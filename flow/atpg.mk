@@ -100,7 +100,7 @@ ATPG_COVERAGE_MIN := 95.0
 atpg-coverage:
 	@test -f $(ATPG_BUILD)/report.txt || { echo "No report at $(ATPG_BUILD)/report.txt: run make atpg"; exit 1; }
 	awk -v bar=$(ATPG_COVERAGE_MIN) '$$1 == "test" && $$2 == "coverage" {found = 1; value = $$3 + 0; \
-	  printf "test coverage %.2f%%, bar %.2f%%: %s\n", value, bar, value >= bar ? "met" : "MISSED"; ok = value >= bar} \
+	  ok = (value >= bar); printf "test coverage %.2f%%, bar %.2f%%: %s\n", value, bar, (ok ? "met" : "MISSED")} \
 	  END {if (!found) print "no test coverage line"; exit !(found && ok)}' $(ATPG_BUILD)/report.txt
 
 # In CI: the generator's own tests, then the generator on the placed netlist with its coverage bar, seen
