@@ -73,7 +73,7 @@ define test_power
 	  POWER_NAME=$(or $(4),$(1)) SUPPLY_VOLTAGE=1.2 IO_SUPPLY_VOLTAGE=3.3 $$activity && \
 	power=$$(cat $(REPORTS)/6_final_power_$(or $(4),$(1)).mw) && \
 	$(LATE_FLOW) run RUN_SCRIPT=$(abspath flow/report/em.tcl) STAGE_NAME=6_final RUN_LOG_NAME_STEM=6_final_em_$(or $(4),$(1)) \
-	  $(GRID_LOAD) IR_LOAD=$(or $(4),$(1)) WORKLOAD_POWER_MW=$$power $$activity && \
+	  $(GRID_LOAD) IR_LOAD=$(or $(4),$(1)) TIMING_MODE=$(1) WORKLOAD_POWER_MW=$$power $$activity && \
 	cat $(REPORTS)/6_final_power_$(or $(4),$(1)).rpt $(REPORTS)/6_final_ir_drop_$(or $(4),$(1)).rpt \
 	  $(REPORTS)/6_final_em_$(or $(4),$(1)).rpt
 endef

@@ -6,7 +6,11 @@ foreach lib $::env(TYP_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(STAGE_NAME).odb
 set ::clock_tree_built 1
 set load $::env(IR_LOAD)
-set load_mode [expr {$load eq "workload" ? "func" : $load}]
+if {[info exists ::env(TIMING_MODE)]} {
+  set load_mode $::env(TIMING_MODE)
+} else {
+  set load_mode [expr {$load eq "workload" ? "func" : $load}]
+}
 read_sdc $::env(CONSTRAINTS_DIR)/cru_chip_$load_mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/$::env(STAGE_NAME).spef
