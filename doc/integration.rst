@@ -18,7 +18,7 @@ below. Since release 1.6 the released layout of each part is an ECO of its
 routed layout that changes the link outputs' cell and nothing else
 (Simultaneous switching on the output link); the figures of the link's
 outputs name release 1.6's runs, and the input pads' simulation under the
-link's bounce names release 1.7's.
+link's bounce names release 1.7's, and the scan patterns release 1.8's.
 
 Die and pad ring
 ----------------
@@ -804,10 +804,10 @@ Not signed off and not checked
 ------------------------------
 
 ``make signoff`` and ``make signoff PART=cru_chip_dual`` on one clean checkout
-of commit a4f5c35 (release 1.7, the output link drive ECO of each part, with
-the input pads' simulation in ``make final-ssn``) each ended with SIGNOFF
-OPEN, 29 checks passed and one item open, a fault of the sign-off tool, and
-every own check passed. Neither part is therefore signed
+of commit 0cb908c (release 1.8, the output link drive ECO of each part, with
+the input pads' simulation in ``make final-ssn`` and the scan patterns' checks
+in ``make final-atpg``) each ended with SIGNOFF OPEN, 29 checks passed and one
+item open, a fault of the sign-off tool, and every own check passed. Neither part is therefore signed
 off. These items are open or
 were not checked, for both parts unless a row says otherwise:
 
@@ -942,11 +942,16 @@ were not checked, for both parts unless a row says otherwise:
        write in their own order (release 1.5 against release 1.4). A byte
        compare of two GDS files therefore fails.
    * - scan patterns
-     - none
-     - No generated scan test patterns exist yet. Scan is checked by shifting
-       through every chain of the final netlist (``make final-scan-sim``) and,
-       with the layout's delays, by four seeded capture patterns compared with
-       the untimed netlist (``make final-timed``).
+     - stuck-at only
+     - The project's pattern generator writes stuck-at patterns from each
+       part's final netlist (Scan Hand-off, Patterns; run record Stuck-at scan
+       patterns), with test coverage of 98.49% at one lane and 98.31% at two
+       against the specification's 95%. The coverage rests on the generator's
+       own fault simulation, checked on a sample of faults in the simulator;
+       only 8 patterns run with the layout's delays, the memories' input logic
+       (about 3% of the faults) is unobservable in scan, and no
+       transition-delay patterns exist. Faults that act only through a load
+       are not simulated sequentially, so the coverage errs low.
    * - utilization, one lane
      - over target
      - Release 1.4's one-lane layout, which the ECO keeps, uses 54.2% of the core less the keep-out

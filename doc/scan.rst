@@ -53,7 +53,8 @@ Entering scan mode
 
 Scan mode ends when the TAP is reset or another instruction is loaded, or when
 ``rst_n`` is asserted. In scan mode the asynchronous resets of the core and link
-domains are held inactive, the clock gates are enabled by their test input, and
+domains are held inactive, the clock gates' test input is the scan enable (so
+they pass every shift clock and follow their own enable in a capture), and
 ``lout_z[15:0]`` carry the chain outputs. ``test_mode`` is the scan enable: high
 to shift, low to capture.
 
@@ -79,3 +80,60 @@ constraints, and does not meet hold between the domains without it.
 ``jtag_tck`` stays stopped during capture. ``spi_sclk``, ``spi_cs_n`` and
 ``spi_mosi`` enter through synchronizers and may be held at any value. ``rst_n``
 stays high.
+
+Patterns
+--------
+
+The stuck-at patterns are written by the project's pattern generator from
+each part's final netlist (``make atpg``) and handed off as STIL (IEEE 1450)
+in ``test/PART.stil`` of the hand-off folder (``make handoff``). The file holds
+the signals, the 16 chains of the scan chain definition with their cells, the
+waveform tables below, the scan-mode entry as the macro ``test_setup``, the
+procedures ``load_unload``, ``capture_clk`` and ``capture_lin_clk``, and every
+pattern. Pattern 0 is a chain test: a load of 0011 repeated along every chain,
+unloaded by the next load with no capture between. Every other pattern is a
+load, one capture with a single pulse of ``clk`` or of ``lin_clk``, and an
+unload that overlaps the next load. The hand-off check reads the file back and
+requires the generator's patterns, and the gate-level replay of every pattern
+reads the patterns from the file that the reader writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - period
+     - waveform
+   * - scan-mode entry
+     - 100 ns
+     - ``jtag_trst_n``, ``jtag_tms`` and ``jtag_tdi`` set at 0 ns, ``jtag_tck``
+       rising at 50 ns and falling at the start of the next cycle
+   * - shift
+     - 40 ns
+     - ``clk`` and ``lin_clk`` high from 0 to 20 ns, scan inputs set at 3 ns,
+       ``lout_z`` strobed at 30 ns
+   * - capture
+     - 20 ns
+     - ``test_mode`` low and the capture inputs set at 0 ns of the first
+       cycle, the outputs strobed at 15 ns of the second, the one clock high
+       from 0 to 10 ns of the third
+
+The strobe at 30 ns of a shift cycle lies after the latest valid time of
+``lout_z`` (11.2 ns: ``lout_clk`` lags ``lin_clk`` by up to 6.2 ns at the slow
+corner, then 5.0 ns) and before its earliest change in the next cycle (42.4
+ns at the fast corner).
+
+A capture sets ``lin_data[29:0]``, ``lin_valid``, ``lin_frame``, ``spi_sclk``,
+``spi_cs_n`` and ``spi_mosi``, which keep their scan-mode entry values (all
+low but ``spi_cs_n``) until the first capture and the last capture's values
+while shifting. ``rst_n`` and ``jtag_trst_n`` stay high, ``jtag_tms``,
+``jtag_tdi`` and ``jtag_tck`` low. Every output (``irq``, ``jtag_tdo``,
+``lout_clk``, ``lout_frame``, ``lout_valid``, ``lout_z[15:0]`` and
+``spi_miso``) is strobed before the pulse. An expected value of X masks every
+bit that the generator cannot predict. The memories' outputs hold their last
+read word, so the read-data flops that a capture loads from a memory are
+masked, and so is any flop or output that such a value reaches.
+
+The generator's report for each part (titled "PART stuck-at test", written by
+``make atpg`` and committed by ``make atpg-report``) gives the faults by class
+and unit, the pattern count and the test time. The test program interface
+gives the test time and supply currents for the tester.

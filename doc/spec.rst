@@ -275,9 +275,19 @@ Every flop except the TAP's is a scan flop. Sixteen chains run from
 within 10 flops. A negative-level lockup latch is placed wherever a chain
 passes between the ``clk_core`` and ``clk_link`` trees. The TAP instruction
 SCAN_MODE selects scan mode, and ``test_mode`` is then the scan enable. In scan
-mode the asynchronous resets are held inactive, the clock gates are enabled by
-their test input, and the SRAMs are disabled. No chain ends on the first stage
-of a synchronizer.
+mode the asynchronous resets are held inactive, the clock gates' test input is
+the scan enable, so that they pass every shift clock and follow their own
+enable in a capture, and the SRAMs are disabled. No chain ends on the first
+stage of a synchronizer.
+
+Production test requires a stuck-at test coverage of at least 95% on each
+part's final netlist. Test coverage counts the detected faults against all
+collapsed faults on the standard cells' pins less those shown untestable under
+the scan protocol or redundant. A part of this kind is customarily held to 95%
+or more, because below that the faults that no pattern reaches, rather than the
+tester, set the rate of defective parts that pass. Fault coverage, against all
+faults, is reported beside it. Both parts meet the bar: 98.49% at one lane and
+98.31% at two (run record Stuck-at scan patterns).
 
 BIST_START holds the data path in reset, waits until both sides of the input
 FIFO have their memory enables low, then raises the BIST enables with an idle

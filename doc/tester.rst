@@ -4,7 +4,7 @@ Test Program Interface
 ``cru_chip`` is tested through its pads alone. An IEEE 1149.1 test access
 port (TAP) selects the two test modes: full scan through sixteen chains, and a
 March C- memory test of all 11 SRAMs whose result is read back through the TAP.
-This manual gives what a test program needs for both. Three items go with it
+This manual gives what a test program needs for both. Four items go with it
 to the tester:
 
 .. list-table::
@@ -26,6 +26,12 @@ to the tester:
        Serial Vector Format
      - written for the tester and replayed on the final netlist by
        ``make gate-bist``
+   * - the scan patterns, ``test/cru_chip.stil`` of the hand-off
+     - the scan-mode entry, the load, unload and capture procedures and every
+       stuck-at pattern, in STIL
+     - written from the final netlist by ``make atpg``, read back by ``make
+       handoff-check`` and replayed on the final netlist by ``make
+       final-atpg``
 
 CI compares the committed pinout and scan chain definition with the placed
 layout, and ``make final-pinout`` compares the pinout with the final layout.
@@ -52,6 +58,10 @@ same kinds, generated and compared in the same way:
      - as the one-lane file, with the IDCODE ``10C5B001``
      - replayed on the part's final netlist by ``make PART=cru_chip_dual
        gate-bist``: all 11 memories pass
+   * - ``test/cru_chip_dual.stil`` of the part's hand-off
+     - its scan patterns in STIL
+     - ``make PART=cru_chip_dual atpg``, replayed by ``make
+       PART=cru_chip_dual final-atpg``
 
 Pads
 ----
@@ -483,14 +493,61 @@ current limit must allow for it. The IOVDD currents assume the board's 10 pF
 on every output, and the shift's figure follows the random data on
 ``lout_z[15:0]``.
 
+Scan patterns
+-------------
+
+The scan patterns are the hand-off's STIL file (Scan Hand-off, Patterns),
+written from each part's final netlist by the project's pattern generator
+(``make atpg``). ``make final-atpg`` requires the generator's report to equal
+the committed one and replays every pattern on the final netlist. The test
+time counts the scan-mode entry, one load for each pattern and a last unload
+at 40 ns a shift cycle, and 60 ns for each capture (the 40 ns cycle that sets
+the capture inputs and the 20 ns pulse cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cru_chip``
+     - ``cru_chip_dual``
+   * - patterns: chain test, with ``clk``, with ``lin_clk``
+     - 1,503: 1, 1,395, 107
+     - 2,184: 1, 2,078, 105
+   * - shift cycles a load
+     - 327
+     - 373
+   * - test time
+     - 19.8 ms
+     - 32.7 ms
+   * - stuck-at test coverage, collapsed faults (specification: 95%)
+     - 98.49%
+     - 98.31%
+   * - capture cycle of the busiest pattern: power, VDD, IOVDD
+     - 49.4 mW, 24.2 mA, 6.2 mA
+     - 56.8 mW, 30.5 mA, 6.1 mA
+   * - static IR drop of that cycle at 1.25 times, VDD and VSS, limit 2%
+     - 0.440% and 0.423%
+     - 0.677% and 0.467%
+   * - shift with the patterns' own fill: power, VDD, IOVDD
+     - 19.2 mW, 8.1 mA, 2.9 mA
+     - 20.7 mW, 9.2 mA, 2.9 mA
+   * - static IR drop of the shift at 1.25 times, VDD and VSS
+     - 0.175% and 0.143%
+     - 0.289% and 0.153%
+
+The capture figures average one 20 ns capture cycle, from the pulse's rising
+edge, of the pattern whose capture changes the most scan flops (1,413 of 5,196
+at one lane, 1,869 of 5,960 at two). The current at the capture edge itself
+peaks far above that average, since the cycle's switching happens in the few
+nanoseconds after the edge, so a tester's VDD supply must hold its voltage
+through that step as it does at the shift's clock edges. The shift with the
+patterns' own fill draws less than the random data of the table above.
+
 Not covered
 -----------
 
-* No scan patterns come with this manual, since no pattern generator has been
-  run on the netlist. The scan shift of the placed and final netlists is
-  simulated (``make scan-sim``, ``make final-scan-sim``), and shift and four
-  seeded capture patterns run on the final netlists with the layout's delays
-  (``make final-timed``).
+* The scan patterns are stuck-at patterns only. Transition-delay (at-speed)
+  patterns are not generated, and the capture cycles run at 50 MHz.
 * The SCAN_MODE load of the setup table is not part of the SVF file and is not
   replayed from it. The scan shift bench loads the same instruction with its
   own TAP driver.
@@ -499,4 +556,4 @@ Not covered
   on-chip variation. Beyond them, the TAP and scan timing at the pins rests on
   the layout's constraints.
 * The supply currents were measured at the typical corner only, and without
-  glitches. Capture cycles were not measured, since no patterns exist.
+  glitches. The capture figures are an average over one cycle of one pattern.

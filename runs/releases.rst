@@ -315,3 +315,45 @@ Results:
 
 Only SIGNOFF PASS is signed off, so neither part is signed off.
 
+Release 1.8
+-----------
+
+Both parts as built from one clean checkout of commit 0cb908c with the locked
+originals beside it, an empty home folder and 8 threads: ``make signoff
+SIGNOFF_ARGS=--record`` (94 minutes) and ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` (117 minutes), then ``make FLOW_VARIANT=eco
+equiv-release``.
+
+What changed (run record Stuck-at scan patterns): the tester's stuck-at scan
+patterns, written by the project's pattern generator from each part's final
+netlist, with their report, and ``make final-atpg`` in ``make signoff``: the
+generator's report against its committed copy and the specification's 95%
+coverage bar, the replay of every pattern read back from the STIL file, the
+fault sample in the simulator, the bad inputs, 8 patterns with the layout's
+delays at each corner and the capture power. ``make handoff`` now carries the
+STIL file, and ``make handoff-check`` reads it back. No layout changes: the
+ECO is release 1.6's.
+
+Results:
+
+* ``cru_chip``: SIGNOFF OPEN, 29 checks passed (lock and frozen among them),
+  only the routing tool item open; ``make signoff`` exited 0 with every own
+  check passing. ``make final-atpg``: the report equal to the committed one
+  (1,503 patterns, test coverage 98.49%), every pattern replayed without a
+  mismatch, 235 sampled faults with none wrong and 3 listed low, every bad
+  input refused, 8 timed patterns passing at both corners, capture power
+  49.4 mW with 0.440% IR drop at 1.25 times. Every figure that sign-off
+  records equals release 1.7's (``runs/signoff.csv`` unchanged by
+  ``--record``).
+* ``cru_chip_dual``: SIGNOFF OPEN, 29 checks passed, only the routing tool
+  item open; exit 0 with every own check passing. ``make final-atpg``: the
+  report equal to the committed one (2,184 patterns, test coverage 98.31%),
+  every pattern replayed without a mismatch, 235 sampled faults with none wrong
+  and 3 listed low, every bad input refused, 8 timed patterns passing at
+  both corners, capture power 56.8 mW with 0.677% IR drop at 1.25
+  times. Every recorded figure equals release 1.7's.
+* ``make FLOW_VARIANT=eco equiv-release``: EQUIVALENT, the placed netlist
+  with the 19 pads swapped against release 1.0's RTL with the ECO's patch.
+
+Only SIGNOFF PASS is signed off, so neither part is signed off.
+

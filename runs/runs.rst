@@ -481,3 +481,29 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 628,552 and 801,798 um2 of cells, layouts of release 1.6
      - Input pads under the link's bounce; Releases
+   * - stuck-at pattern generator, both parts' final netlists of release 1.7,
+       with replay, fault sample, bad inputs, timed subset and capture power
+     - 0cb908c
+     - 1,503 and 2,184 patterns, test coverage 98.49% and 98.31% against
+       95%; every pattern replays, no fault claim wrong
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layouts unchanged
+     - Stuck-at scan patterns
+   * - release 1.8, both parts, the output link drive ECO with the scan
+       patterns' checks in ``make final-atpg``, from a clean checkout beside
+       the locked originals
+     - 0cb908c
+     - whole sign-off of each ECO, SIGNOFF OPEN (one tool item), lock and
+       frozen passed; every own check passes, the generator's reports equal
+       the committed ones; recorded figures equal release 1.7's
+     - +0.080 and +0.832
+     - 0
+     - +0.085 and +0.086
+     - 0
+     - 0
+     - 628,552 and 801,798 um2 of cells, layouts of release 1.6
+     - Stuck-at scan patterns; Releases
