@@ -75,7 +75,8 @@
       "+test=tap",
       "+test=powerup",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=profile_figures,queue_wait,run_stop,drop_count,drop_mark,grid_drain"
     ]
   },
   "spec": "doc/spec.rst",

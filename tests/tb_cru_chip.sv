@@ -1823,6 +1823,1094 @@ module tb_cru_chip;
     end
   endtask
 
+  // Row grid: X follows the row (32,768 cy) and Z the column (512 cx) over row cells 5 to 9. With
+  // these registers row code 5,120 + 4b + f, f from 0 to 3, lands in bin b, and a point's code is its
+  // column, so a nearer point is one further left.
+  localparam logic [19:0] ROW_X_ORIGIN = 20'd163840;
+  localparam logic [15:0] ROW_X_SCALE = 16'd8;
+  localparam logic [4:0] ROW_BIN_SHIFT = 5'd10;
+  localparam int NONE = -1;
+  localparam int ROW_SLOTS = 72;
+  localparam int SCRATCH = ROW_SLOTS - 1;
+  localparam int ONE_LANE_BUSY = 7;
+  localparam realtime LIN_PERIOD = 2.0 * LIN_HALF_PERIOD;
+  localparam int WRITE_FRAME_BITS = 40;
+  localparam int STOP_GUARD = 30;
+  localparam int FIFO_DEPTH = 256;
+
+  logic [29:0] row_beat [ROW_SLOTS][BINS];
+  int row_length [ROW_SLOTS];
+  logic [15:0] row_bin [ROW_SLOTS][BINS];
+  int row_late [ROW_SLOTS];
+  int row_range [ROW_SLOTS];
+  int row_seconds [ROW_SLOTS];
+  bit row_grid_ready = 1'b0;
+
+  function automatic logic [14:0] bin_row(input int bin);
+    return bin < 0 ? NO_PEAK : 15'(5120 + 4 * bin + bin % 4);
+  endfunction
+
+  function automatic logic [29:0] bin_beat(input int bin0, input int bin1);
+    return {bin_row(bin1), bin_row(bin0)};
+  endfunction
+
+  // 0 for no point, 1 for a point outside the bins, 2 for a point in a bin
+  function automatic int bin_point(input int column, input int row, output int bin, output logic [15:0] code);
+    bit valid;
+    longint x;
+    longint z;
+    longint index;
+    bin = -1;
+    code = 16'hFFFF;
+    if (row == NO_PEAK) return 0;
+    model_point(column, row, valid, x, z);
+    if (!valid) return 0;
+    if (x < longint'(ROW_X_ORIGIN)) return 1;
+    index = ((x - longint'(ROW_X_ORIGIN)) * longint'(ROW_X_SCALE)) >> ROW_BIN_SHIFT;
+    if (index > BINS - 1) return 1;
+    bin = int'(index);
+    code = (z >> 4) > 64'hFFFE ? 16'hFFFE : 16'(z >> 4);
+    return 2;
+  endfunction
+
+  function automatic void row_model(input int slot);
+    int window;
+    int kind;
+    int bin;
+    logic [15:0] code;
+    window = 0;
+    row_late[slot] = 0;
+    row_range[slot] = 0;
+    row_seconds[slot] = 0;
+    for (int b = 0; b < BINS; b++) row_bin[slot][b] = 16'hFFFF;
+    for (int k = 0; k < row_length[slot]; k++) begin
+      row_seconds[slot] += second_cycle(row_beat[slot][k]);
+      for (int lane = 0; lane < 2; lane++) begin
+        kind = bin_point(2 * k + lane, int'(row_beat[slot][k][15 * lane +: 15]), bin, code);
+        if (kind == 1) row_range[slot]++;
+        if (kind != 2) continue;
+        if (bin < 4 * window) begin
+          row_late[slot]++;
+          continue;
+        end
+        if (bin > 4 * window + 19) window = (bin >> 2) - 4;
+        if (code < row_bin[slot][bin]) row_bin[slot][bin] = code;
+      end
+    end
+  endfunction
+
+  // row profiles
+  function automatic void row_clear(input int slot);
+    row_length[slot] = 0;
+  endfunction
+
+  function automatic void row_add(input int slot, input int bin0, input int bin1);
+    row_beat[slot][row_length[slot]] = bin_beat(bin0, bin1);
+    row_length[slot]++;
+  endfunction
+
+  function automatic void row_empty(input int slot);
+    row_clear(slot);
+    row_add(slot, NONE, NONE);
+  endfunction
+
+  // 1,024 beats with lane 0 of beat k in bin k, and lane 1 too on every pair-th beat (0 for never)
+  function automatic void row_full(input int slot, input int pair);
+    row_clear(slot);
+    for (int k = 0; k < BINS; k++) row_add(slot, k, pair > 0 && k % pair == 0 ? k : NONE);
+  endfunction
+
+  // lane 0 of beat j in bin step * j, lane 1 without a peak
+  function automatic void row_ramp(input int slot, input int beats, input int step);
+    row_clear(slot);
+    for (int j = 0; j < beats; j++) row_add(slot, step * j, NONE);
+  endfunction
+
+  // one to four beats whose points spread over the whole profile, one lane in five without a peak
+  function automatic void row_small(input int slot, input int variant);
+    int beats;
+    int base;
+    int step;
+    int point [2];
+    beats = 1 + variant % 4;
+    base = (53 * variant) % 40;
+    step = (BINS - 1 - base) / (2 * beats - 1);
+    row_clear(slot);
+    for (int k = 0; k < beats; k++) begin
+      for (int lane = 0; lane < 2; lane++)
+        point[lane] = (variant + 2 * k + lane) % 5 == 4 ? NONE : base + (2 * k + lane) * step;
+      row_add(slot, point[0], point[1]);
+    end
+  endfunction
+
+  function automatic void row_grid_nodes(output int nodes[$]);
+    nodes.delete();
+    foreach (grid_v[n]) grid_v[n] = 1'b0;
+    for (int cy = 5; cy <= 9; cy++)
+      for (int cx = 0; cx < 64; cx++) begin
+        grid_x[64 * cy + cx] = 20'(32768 * cy);
+        grid_z[64 * cy + cx] = 20'(512 * cx);
+        grid_v[64 * cy + cx] = 1'b1;
+        nodes.push_back(64 * cy + cx);
+      end
+  endfunction
+
+  // bin_row against the grid and binning formulas, in every column
+  task automatic check_row_grid();
+    int bin;
+    logic [15:0] code;
+    for (int b = 0; b < BINS; b++)
+      for (int lane = 0; lane < 2; lane++)
+        if (bin_point(2 * b + lane, int'(bin_row(b)), bin, code) != 2 || bin != b || code != 16'(2 * b + lane))
+          fail($sformatf("bench: row code %0d in column %0d gives bin %0d code %04h, expected bin %0d code %04h",
+                         bin_row(b), 2 * b + lane, bin, code, b, 2 * b + lane));
+  endtask
+
+  // Every run starts from rst_n with the row grid loaded. Runs listed together share the load, and
+  // counters are checked against their values at the start of each run.
+  logic [31:0] count_base [32];
+
+  task automatic row_setup(input bit fresh, input string what);
+    int nodes[$];
+    logic [6:0] counters [7] = '{PROFILE_COUNT, OVERFLOW_COUNT, EXTRA_BEATS, RANGE_DROPS, LATE_DROPS,
+                                 SHORT_COUNT, DAMAGED_COUNT};
+    if (!row_grid_ready || fresh) begin
+      if (row_grid_ready) begin
+        pulse_rst_n(200.0);
+        #500;
+      end else begin
+        start_chip();
+      end
+      receive_mode = RX_IGNORE;
+      pace_link = 1'b0;
+      grid_clear();
+      row_grid_nodes(nodes);
+      load_nodes(nodes);
+      spi_write(X_ORIGIN, ROW_X_ORIGIN);
+      spi_write(X_SCALE, ROW_X_SCALE);
+      spi_write(BIN_SHIFT, ROW_BIN_SHIFT);
+      check_row_grid();
+      row_grid_ready = 1'b1;
+    end
+    expect_register(STATUS, BUFFERS_READY, STATUS_RUN | GRID_LOST | BUFFERS_READY, what);
+    spi_write(IRQ_STATUS, 32'h3FF);
+    spi_write(IRQ_ENABLE, 0);
+    foreach (counters[i]) spi_read(counters[i], count_base[counters[i]]);
+  endtask
+
+  task automatic expect_count(input logic [6:0] address, input int delta, input string what);
+    expect_register(address, count_base[address] + delta, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic expect_quiet_counters(input string what);
+    expect_count(OVERFLOW_COUNT, 0, what);
+    expect_count(EXTRA_BEATS, 0, what);
+    expect_count(DAMAGED_COUNT, 0, what);
+    expect_count(RANGE_DROPS, 0, what);
+    expect_count(LATE_DROPS, 0, what);
+  endtask
+
+  // polls PROFILE_COUNT until count profiles have been handed over since the run started
+  task automatic wait_handed(input int count, input realtime limit, input string what);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      spi_read(PROFILE_COUNT, value);
+      if (value >= count_base[PROFILE_COUNT] + count) return;
+      if ($realtime - start > limit)
+        fail($sformatf("%s: PROFILE_COUNT reads %0d, %0d profiles handed over of %0d expected", what, value,
+                       value - count_base[PROFILE_COUNT], count));
+    end
+  endtask
+
+  // Beats are staged and then launched on one lin_clk edge, so that staged entry i is taken by the
+  // chip exactly (i + 1) lin_clk periods after that edge.
+  logic [31:0] row_stage[$];
+  realtime row_launch_edge = 0;
+
+  function automatic int row_send(input int slot, input int busy);
+    int first;
+    first = row_stage.size();
+    for (int k = 0; k < row_length[slot]; k++) begin
+      row_stage.push_back({1'b1, k == 0, row_beat[slot][k]});
+      if (busy < PACE_WINDOW && k % busy == busy - 1 && k != row_length[slot] - 1)
+        repeat (PACE_WINDOW - busy) row_stage.push_back('0);
+    end
+    return first;
+  endfunction
+
+  function automatic void row_idle(input int cycles);
+    repeat (cycles) row_stage.push_back('0);
+  endfunction
+
+  // A RUN = 0 write may take effect a few cycles late, so beats without peaks fill the first 300 ns
+  // after it. Every later beat carries peaks or frames and must leave no trace.
+  function automatic void row_after_stop();
+    repeat (STOP_GUARD) row_stage.push_back({2'b10, EMPTY_BEAT});
+    for (int j = 0; j < 50; j++) row_stage.push_back({2'b10, bin_beat(600 + j, NONE)});
+    for (int j = 0; j < 20; j++) row_stage.push_back({1'b1, j == 0, bin_beat(40 * j, 40 * j + 1)});
+    row_stage.push_back({2'b11, EMPTY_BEAT});
+  endfunction
+
+  task automatic row_launch();
+    if (send_queue.size() != 0) fail("bench: beats still queued at a launch");
+    @(posedge lin_clk_drive);
+    row_launch_edge = $realtime;
+    #1;
+    foreach (row_stage[i]) send_queue.push_back(row_stage[i]);
+    row_stage.delete();
+  endtask
+
+  function automatic realtime entry_taken(input int entry);
+    return row_launch_edge + (entry + 1) * LIN_PERIOD;
+  endfunction
+
+  // a register write whose last bit rises on spi_sclk at the given time
+  task automatic spi_write_at(input realtime at, input logic [6:0] address, input logic [31:0] data);
+    realtime start;
+    start = at - (2 * WRITE_FRAME_BITS - 1) * SPI_HALF_PERIOD;
+    if (start < $realtime) fail($sformatf("bench: a write due at %0.1f ns must start in the past", at));
+    #(start - $realtime);
+    spi_write(address, data);
+  endtask
+
+  // every bin on the link, in order
+  bit link_recording = 1'b0;
+  logic [16:0] link_record[$];
+  realtime record_time = 0;
+
+  initial begin
+    forever begin
+      @(link_cb);
+      if (link_recording && link_cb.lout_valid === 1'b1) begin
+        link_record.push_back({link_cb.lout_frame, link_cb.lout_z});
+        record_time = $realtime;
+      end
+    end
+  end
+
+  task automatic record_restart();
+    link_record.delete();
+    record_time = $realtime;
+    link_recording = 1'b1;
+  endtask
+
+  // a wait that runs out leaves the verdict to the checks of the bins and their count
+  task automatic wait_record_bins(input int target, input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (link_record.size() < target && $realtime - start < limit) #100;
+  endtask
+
+  task automatic wait_record(input int profiles, input realtime limit);
+    wait_record_bins(BINS * profiles, limit);
+  endtask
+
+  task automatic record_settle(input realtime quiet);
+    do #1000; while ($realtime - record_time < quiet);
+  endtask
+
+  task automatic check_record_size(input int profiles, input string what);
+    if (link_record.size() != BINS * profiles)
+      fail($sformatf("%s: %0d bins on the link (%0d profiles and %0d bins), expected %0d profiles", what,
+                     link_record.size(), link_record.size() / BINS, link_record.size() % BINS, profiles));
+  endtask
+
+  task automatic check_row_output(input int slot, input int index, input string what);
+    logic [16:0] seen;
+    logic [16:0] expected;
+    if (link_record.size() < BINS * (index + 1))
+      fail($sformatf("%s: profile %0d on the link is missing", what, index));
+    for (int b = 0; b < BINS; b++) begin
+      seen = link_record[BINS * index + b];
+      expected = {b == 0, row_bin[slot][b]};
+      if (seen !== expected)
+        fail($sformatf("%s: bin %0d of profile %0d on the link: expected frame %b code %04h, seen frame %b code %04h",
+                       what, b, index, expected[16], expected[15:0], seen[16], seen[15:0]));
+    end
+  endtask
+
+  // The beats of a sent profile that the chip kept, found from its bins on the link: each beat has a
+  // point in a bin of its own, and a kept beat's columns count only the beats kept before it. The bins
+  // must then be exactly those of the kept beats. runs counts the stretches of lost beats.
+  task automatic check_lossy_output(input int slot, input int index, output int kept, output int runs,
+                                    input string what);
+    int bin;
+    logic [15:0] code;
+    int lane;
+    bit lost;
+    bit kept_beat;
+    runs = 0;
+    lost = 1'b0;
+    row_clear(SCRATCH);
+    if (link_record.size() < BINS * (index + 1))
+      fail($sformatf("%s: profile %0d on the link is missing", what, index));
+    for (int k = 0; k < row_length[slot]; k++) begin
+      lane = row_beat[slot][k][14:0] == NO_PEAK ? 1 : 0;
+      if (bin_point(2 * row_length[SCRATCH] + lane, int'(row_beat[slot][k][15 * lane +: 15]), bin, code) != 2)
+        fail($sformatf("bench: beat %0d of slot %0d has no point in a bin", k, slot));
+      kept_beat = link_record[BINS * index + bin][15:0] === code;
+      if (kept_beat) begin
+        row_beat[SCRATCH][row_length[SCRATCH]] = row_beat[slot][k];
+        row_length[SCRATCH]++;
+      end
+      if (!kept_beat && !lost) runs++;
+      lost = !kept_beat;
+    end
+    kept = row_length[SCRATCH];
+    row_model(SCRATCH);
+    check_row_output(SCRATCH, index, $sformatf("%s, %0d of %0d beats kept", what, kept, row_length[slot]));
+  endtask
+
+  // After RUN = 0, STATUS.RUN must clear before the last profile of the stop is on the link, whose
+  // hand-over and 1,024 bins follow the issue of its closing token. A read returns 3.3 us after
+  // the chip samples STATUS, less than a profile's bins take.
+  task automatic wait_drained(input int profiles, input realtime limit, input string what);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      spi_read(STATUS, value);
+      if ((value & STATUS_RUN) == 0) begin
+        note($sformatf("%s: STATUS.RUN clear with %0d bins of %0d profiles on the link", what,
+                       link_record.size(), profiles));
+        return;
+      end
+      if (link_record.size() >= BINS * profiles)
+        fail($sformatf("%s: STATUS reads %08h with all %0d profiles of the stop on the link", what, value,
+                       profiles));
+      if ($realtime - start > limit)
+        fail($sformatf("%s: STATUS reads %08h after %0.1f us, with %0d bins of %0d profiles on the link", what,
+                       value, limit / 1000.0, link_record.size(), profiles));
+    end
+  endtask
+
+  // profiles closed while both profile buffers are busy wait and are sent in close order
+  task automatic run_queue_wait();
+    int first;
+    int slots[$];
+    int late;
+    row_setup(1'b0, "queue wait");
+
+    // one-beat and short profiles back to back behind a full one
+    row_full(0, 1);
+    row_empty(1);
+    row_empty(2);
+    row_empty(3);
+    row_clear(4);
+    row_add(4, 866, 868);
+    row_add(4, 1009, 1011);
+    row_add(4, NONE, NONE);
+    row_clear(5);
+    row_add(5, 959, NONE);
+    row_add(5, 1016, 1017);
+    row_clear(6);
+    row_add(6, 423, NONE);
+    row_add(6, 1023, NONE);
+    row_add(6, 1004, 1008);
+    row_empty(7);
+    slots = '{0, 1, 2, 3, 4, 5, 6, 7};
+    record_restart();
+    start_run("first queue");
+    void'(row_send(0, ONE_LANE_BUSY));
+    for (int s = 1; s < 8; s++) void'(row_send(s, PACE_WINDOW));
+    row_launch();
+    wait_record(7, 300_000.0);
+    spi_write(CTRL, 0);
+    wait_record(8, 50_000.0);
+    record_settle(20_000.0);
+    foreach (slots[i]) begin
+      row_model(slots[i]);
+      check_row_output(slots[i], i, "first queue");
+    end
+    check_record_size(8, "first queue");
+
+    // Twelve small profiles behind a full one, then a full profile that starts while the second last
+    // of them is sent, so that it is closed behind the last one whether or not it is written behind
+    // the transmitter, and three small ones behind it.
+    row_full(10, 3);
+    for (int s = 11; s <= 22; s++) row_small(s, s - 10);
+    row_full(23, 0);
+    for (int s = 24; s <= 26; s++) row_small(s, s - 10);
+    row_clear(27);
+    row_add(27, 512, NONE);
+    start_run("second queue");
+    void'(row_send(10, ONE_LANE_BUSY));
+    for (int s = 11; s <= 22; s++) void'(row_send(s, PACE_WINDOW));
+    row_launch();
+    first = link_record.size() / BINS;
+    wait_record_bins(BINS * (first + 12) - 150, 400_000.0);
+    void'(row_send(23, ONE_LANE_BUSY));
+    for (int s = 24; s <= 27; s++) void'(row_send(s, PACE_WINDOW));
+    row_launch();
+    wait_record(first + 17, 200_000.0);
+    spi_write(CTRL, 0);
+    wait_record(first + 18, 50_000.0);
+    record_settle(20_000.0);
+    for (int s = 10; s <= 27; s++) slots.push_back(s);
+    late = 0;
+    foreach (slots[i]) begin
+      row_model(slots[i]);
+      late += row_late[slots[i]];
+      if (i >= first) check_row_output(slots[i], i, "second queue");
+    end
+    check_record_size(slots.size(), "second queue");
+    note($sformatf("%0d profiles received in close order", slots.size()));
+    if (late != 0) fail("bench: a queued profile has late points");
+    expect_count(PROFILE_COUNT, slots.size(), "queued profiles");
+    expect_count(SHORT_COUNT, slots.size() - 3, "queued profiles");
+    expect_quiet_counters("queued profiles");
+  endtask
+
+  // RUN = 0 closes the open profile, and every beat taken before it is still sent
+  task automatic run_run_stop();
+    int last;
+    int slots[$];
+    realtime taken;
+    logic [31:0] value;
+    row_setup(1'b0, "run stop");
+
+    // the write right after the last beat of an open profile that waits in the input buffer
+    row_full(0, 1);
+    row_empty(1);
+    row_empty(2);
+    row_ramp(3, 200, 1);
+    record_restart();
+    start_run("open profile");
+    void'(row_send(0, PACE_BEATS));
+    void'(row_send(1, PACE_WINDOW));
+    void'(row_send(2, PACE_WINDOW));
+    last = row_send(3, PACE_WINDOW) + row_length[3] - 1;
+    row_after_stop();
+    row_launch();
+    taken = entry_taken(last);
+    spi_write_at(taken + 20.0, CTRL, 0);
+
+    // Profile 3 issues only once profile 2 has a buffer, which profile 0 frees with its last bin, so
+    // while profile 0 is on the link the beats of profile 3 are still in the input buffer.
+    spi_read(STATUS, value);
+    note($sformatf("open profile: %0d bins on the link after the first STATUS read", link_record.size()));
+    if (link_record.size() >= BINS) fail("bench: profile 0 had left the link when STATUS was read");
+    if ((value & STATUS_RUN) == 0)
+      fail($sformatf("open profile: STATUS reads %08h right after RUN = 0, with profile 3 in the input buffer",
+                     value));
+    expect_register(CTRL, 0, RUN, "open profile");
+    wait_drained(4, 200_000.0, "open profile");
+    wait_record(4, 200_000.0);
+    record_settle(30_000.0);
+    slots = '{0, 1, 2, 3};
+    foreach (slots[i]) begin
+      row_model(slots[i]);
+      check_row_output(slots[i], i, "open profile");
+    end
+    check_record_size(4, "open profile");
+    expect_count(PROFILE_COUNT, 4, "open profile");
+    expect_count(SHORT_COUNT, 3, "open profile");
+    expect_register(IRQ_STATUS, IRQ_SHORT_PROFILE, IRQ_SHORT_PROFILE, "open profile");
+    expect_quiet_counters("open profile");
+
+    // the write right after a frame beat that closed the profile before it
+    row_setup(1'b0, "closed profile");
+    row_ramp(3, 200, 3);
+    row_empty(4);
+    record_restart();
+    start_run("closed profile");
+    void'(row_send(0, PACE_BEATS));
+    void'(row_send(1, PACE_WINDOW));
+    void'(row_send(2, PACE_WINDOW));
+    void'(row_send(3, PACE_WINDOW));
+    last = row_send(4, PACE_WINDOW);
+    row_after_stop();
+    row_launch();
+    spi_write_at(entry_taken(last) + 20.0, CTRL, 0);
+    wait_record(5, 200_000.0);
+    record_settle(30_000.0);
+    slots = '{0, 1, 2, 3, 4};
+    foreach (slots[i]) begin
+      row_model(slots[i]);
+      check_row_output(slots[i], i, "closed profile");
+    end
+    check_record_size(5, "closed profile");
+    expect_count(PROFILE_COUNT, 5, "closed profile");
+    expect_count(SHORT_COUNT, 4, "closed profile");
+    expect_quiet_counters("closed profile");
+
+    // sixty small profiles behind a full one and an open frame beat, the write 2 us after it
+    row_setup(1'b0, "sixty profiles");
+    slots = '{0};
+    for (int s = 1; s <= 60; s++) begin
+      row_small(s, s);
+      slots.push_back(s);
+    end
+    row_clear(61);
+    row_add(61, 700, NONE);
+    slots.push_back(61);
+    record_restart();
+    start_run("sixty profiles");
+    foreach (slots[i]) last = row_send(slots[i], i == 0 ? PACE_BEATS : PACE_WINDOW);
+    row_idle(200);
+    row_after_stop();
+    row_launch();
+    spi_write_at(entry_taken(last) + 2005.0, CTRL, 0);
+    wait_record(slots.size(), 2_000_000.0);
+    record_settle(30_000.0);
+    foreach (slots[i]) begin
+      row_model(slots[i]);
+      check_row_output(slots[i], i, "sixty profiles");
+    end
+    check_record_size(slots.size(), "sixty profiles");
+    expect_count(PROFILE_COUNT, slots.size(), "sixty profiles");
+    expect_count(SHORT_COUNT, slots.size() - 1, "sixty profiles");
+    expect_quiet_counters("sixty profiles");
+  endtask
+
+  // PROFILE_CYCLES, CONFLICT_CYCLES and PROFILE_CYCLES_MAX of a full profile and of one-beat profiles
+  localparam int FIGURE_PROFILES = 7;
+  int figure_low [FIGURE_PROFILES + 1];
+  int figure_seconds [FIGURE_PROFILES + 1];
+  bit figure_waits [FIGURE_PROFILES + 1];
+  realtime figure_taken [FIGURE_PROFILES + 1];
+  realtime figure_seen [FIGURE_PROFILES + 1];
+  int figure_read;
+  int figure_peak;
+  int figure_largest;
+  bit figure_watch;
+
+  // Profile i reads at least its beats and second cycles. One that may wait for a profile buffer
+  // counts the wait, so it reads at most the core cycles from the lin_clk edge that takes its first
+  // beat to the first sign of its hand-over at the pins (its first bin on the link, or a PROFILE_COUNT
+  // read that shows it), rounded down, plus two for a clock edge at either end. Any other profile
+  // reads at most 24 cycles above its beats and second cycles.
+  function automatic int figure_high(input int profile);
+    if (!figure_waits[profile]) return figure_low[profile] + 24;
+    return int'($floor((figure_seen[profile] - figure_taken[profile]) / clk_period)) + 2;
+  endfunction
+
+  function automatic string figure_ceilings(input int first, input int last);
+    string text;
+    text = $sformatf("%0d", figure_high(first));
+    for (int i = first + 1; i <= last; i++) text = {text, $sformatf(" and %0d", figure_high(i))};
+    return text;
+  endfunction
+
+  // profiles 1 to handed have been handed over by the given time
+  function automatic void figure_sighting(input int handed, input realtime at);
+    for (int i = 1; i <= handed && i <= FIGURE_PROFILES; i++)
+      if (figure_seen[i] == 0.0 || at < figure_seen[i]) figure_seen[i] = at;
+  endfunction
+
+  // The chip samples PROFILE_COUNT before it drives the first data bit of the read, which the bench
+  // takes 3.3 us before the read returns.
+  task automatic read_handed(output int handed);
+    logic [31:0] value;
+    spi_read(PROFILE_COUNT, value);
+    handed = int'(value - count_base[PROFILE_COUNT]);
+    figure_sighting(handed, $realtime - SPI_FRAME_GAP - (2 * WRITE_FRAME_BITS - 16) * SPI_HALF_PERIOD);
+  endtask
+
+  // first bin of each profile on the link, from profile 2 on
+  task automatic watch_first_bins();
+    int profile;
+    profile = 2;
+    while (figure_watch && profile <= FIGURE_PROFILES) begin
+      @(link_cb);
+      if (link_record.size() > BINS * (profile - 1)) begin
+        figure_sighting(profile, $realtime);
+        profile++;
+      end
+    end
+  endtask
+
+  // Readings taken while profiles first to last had been handed over. Up to profile figure_read every
+  // profile was read alone, and while that covers them all PROFILE_CYCLES_MAX must equal the largest
+  // PROFILE_CYCLES read.
+  task automatic check_figures(input int first, input int last, input logic [31:0] cycles,
+                               input logic [31:0] conflicts, input logic [31:0] largest, input string what);
+    bit match;
+    string ranges;
+    string readings;
+    int least;
+    int ceiling;
+    readings = $sformatf("PROFILE_CYCLES %0d, CONFLICT_CYCLES %0d, PROFILE_CYCLES_MAX %0d with profile %0d%s handed over",
+                         cycles, conflicts, largest, first, first == last ? "" : $sformatf(" to %0d", last));
+    match = 1'b0;
+    ranges = "";
+    for (int i = first; i <= last; i++) begin
+      if (cycles >= figure_low[i] && cycles <= figure_high(i)) match = 1'b1;
+      if (i > first) ranges = {ranges, " or "};
+      ranges = {ranges, $sformatf("%0d to %0d", figure_low[i], figure_high(i))};
+    end
+    if ($isunknown(cycles) || cycles == 32'hFFFF || !match)
+      fail($sformatf("%s: %s, expected PROFILE_CYCLES %s", what, readings, ranges));
+    match = 1'b0;
+    ranges = "";
+    for (int i = first; i <= last; i++) begin
+      if (conflicts == figure_seconds[i]) match = 1'b1;
+      if (i > first) ranges = {ranges, " or "};
+      ranges = {ranges, $sformatf("%0d", figure_seconds[i])};
+    end
+    if ($isunknown(conflicts) || !match)
+      fail($sformatf("%s: %s, expected CONFLICT_CYCLES %s", what, readings, ranges));
+
+    // largest so far
+    if (first == last && first == figure_read + 1) figure_read = last;
+    if (cycles > figure_peak) figure_peak = int'(cycles);
+    least = figure_largest > figure_peak ? figure_largest : figure_peak;
+    ceiling = 0;
+    for (int i = 1; i <= last; i++) if (figure_high(i) > ceiling) ceiling = figure_high(i);
+    if (figure_read == last) begin
+      if ($isunknown(largest) || largest != figure_peak)
+        fail($sformatf("%s: %s, expected PROFILE_CYCLES_MAX %0d", what, readings, figure_peak));
+    end else if ($isunknown(largest) || largest == 32'hFFFF || largest < least || largest > ceiling) begin
+      fail($sformatf("%s: %s, expected PROFILE_CYCLES_MAX %0d to %0d", what, readings, least, ceiling));
+    end
+    figure_largest = int'(largest);
+  endtask
+
+  task automatic run_profile_figures();
+    int entry [FIGURE_PROFILES + 1];
+    int first;
+    int handed_first;
+    int handed_last;
+    string span;
+    logic [31:0] cycles;
+    logic [31:0] conflicts;
+    logic [31:0] largest;
+    realtime start;
+    row_setup(1'b1, "profile figures");
+    figure_read = 0;
+    figure_peak = 0;
+    figure_largest = 0;
+    foreach (figure_seen[i]) figure_seen[i] = 0.0;
+
+    // a full profile alone
+    row_full(0, 1);
+    row_model(0);
+    for (int s = 1; s <= 5; s++) begin
+      row_empty(s);
+      row_model(s);
+    end
+    figure_low[1] = BINS + row_seconds[0];
+    figure_seconds[1] = row_seconds[0];
+    figure_waits[1] = 1'b0;
+    record_restart();
+    start_run("full profile alone");
+    void'(row_send(0, ONE_LANE_BUSY));
+    row_launch();
+    wait_handed(1, 100_000.0, "full profile alone");
+    spi_read(PROFILE_CYCLES, cycles);
+    spi_read(CONFLICT_CYCLES, conflicts);
+    spi_read(PROFILE_CYCLES_MAX, largest);
+    check_figures(1, 1, cycles, conflicts, largest, "full profile alone");
+    note($sformatf("full profile alone: PROFILE_CYCLES %0d, CONFLICT_CYCLES %0d", cycles, conflicts));
+    wait_record(1, 100_000.0);
+    record_settle(20_000.0);
+    check_row_output(0, 0, "full profile alone");
+    check_record_size(1, "full profile alone");
+
+    // The same profile with four one-beat profiles back to back and an open frame beat behind it. The
+    // full profile finds both buffers idle, and the one-beat profiles behind it can wait for a buffer.
+    figure_low[2] = figure_low[1];
+    figure_seconds[2] = figure_seconds[1];
+    figure_waits[2] = 1'b0;
+    for (int i = 3; i <= FIGURE_PROFILES; i++) begin
+      figure_low[i] = 1 + row_seconds[1];
+      figure_seconds[i] = row_seconds[1];
+      figure_waits[i] = i < FIGURE_PROFILES;
+    end
+    start_run("one-beat profiles");
+    entry[2] = row_send(0, ONE_LANE_BUSY);
+    for (int s = 1; s <= 5; s++) entry[s + 2] = row_send(s, PACE_WINDOW);
+    row_launch();
+    for (int i = 2; i <= FIGURE_PROFILES; i++) figure_taken[i] = entry_taken(entry[i]);
+    figure_watch = 1'b1;
+    fork
+      watch_first_bins();
+    join_none
+    first = 1;
+    start = $realtime;
+    while (link_record.size() < BINS * 6) begin
+      read_handed(handed_first);
+      if (handed_first > first) begin
+        spi_read(PROFILE_CYCLES, cycles);
+        spi_read(CONFLICT_CYCLES, conflicts);
+        spi_read(PROFILE_CYCLES_MAX, largest);
+        read_handed(handed_last);
+        check_figures(handed_first, handed_last, cycles, conflicts, largest, "one-beat profiles");
+        span = $sformatf("profile %0d%s", handed_first,
+                         handed_first == handed_last ? "" : $sformatf(" to %0d", handed_last));
+        note($sformatf("%s handed over: PROFILE_CYCLES %0d, CONFLICT_CYCLES %0d, PROFILE_CYCLES_MAX %0d, ceilings %s",
+                       span, cycles, conflicts, largest, figure_ceilings(handed_first, handed_last)));
+        first = handed_last;
+      end
+      if ($realtime - start > 300_000.0)
+        fail($sformatf("one-beat profiles: %0d bins on the link, 6 profiles expected", link_record.size()));
+    end
+
+    // RUN = 0 closes the frame beat with both buffers idle
+    spi_write(CTRL, 0);
+    wait_handed(FIGURE_PROFILES, 50_000.0, "open frame beat closed by RUN = 0");
+    spi_read(PROFILE_CYCLES, cycles);
+    spi_read(CONFLICT_CYCLES, conflicts);
+    spi_read(PROFILE_CYCLES_MAX, largest);
+    check_figures(FIGURE_PROFILES, FIGURE_PROFILES, cycles, conflicts, largest, "open frame beat closed by RUN = 0");
+    figure_watch = 1'b0;
+    note($sformatf("last profile: PROFILE_CYCLES %0d, CONFLICT_CYCLES %0d, PROFILE_CYCLES_MAX %0d", cycles,
+                   conflicts, largest));
+    note($sformatf("ceilings of profiles 1 to %0d: %s", FIGURE_PROFILES, figure_ceilings(1, FIGURE_PROFILES)));
+    wait_record(FIGURE_PROFILES, 50_000.0);
+    record_settle(20_000.0);
+    check_row_output(0, 1, "one-beat profiles");
+    for (int s = 1; s <= 5; s++) check_row_output(s, s + 1, "one-beat profiles");
+    check_record_size(FIGURE_PROFILES, "one-beat profiles");
+    expect_count(PROFILE_COUNT, FIGURE_PROFILES, "profile figures");
+    expect_count(SHORT_COUNT, 5, "profile figures");
+    expect_quiet_counters("profile figures");
+  endtask
+
+  // Four hundred beats back to back behind two busy profile buffers, which overrun the input buffer.
+  // Profile 4, where given, is a frame beat with a point 4,000 lin_clk cycles after the last of them.
+  task automatic row_overrun(input bit later_frame, output int last);
+    row_full(0, 1);
+    row_empty(1);
+    row_empty(2);
+    row_ramp(3, 400, 1);
+    row_clear(4);
+    row_add(4, 1000, NONE);
+    void'(row_send(0, PACE_BEATS));
+    void'(row_send(1, PACE_WINDOW));
+    void'(row_send(2, PACE_WINDOW));
+    last = row_send(3, PACE_WINDOW) + row_length[3] - 1;
+    if (later_frame) begin
+      row_idle(3999);
+      void'(row_send(4, PACE_WINDOW));
+    end
+  endtask
+
+  function automatic string stretches(input int runs);
+    if (runs == 1) return "1 stretch";
+    return $sformatf("%0d stretches", runs);
+  endfunction
+
+  task automatic check_overrun_output(input int profiles, output int kept, output int runs, input string what);
+    for (int s = 0; s < 3; s++) begin
+      row_model(s);
+      check_row_output(s, s, what);
+    end
+    check_lossy_output(3, 3, kept, runs, what);
+    note($sformatf("%s: %0d of 400 beats kept, lost in %s", what, kept, stretches(runs)));
+    if (runs == 0) fail($sformatf("%s: no beat was lost, the input buffer must have overrun", what));
+    if (profiles > 4) begin
+      row_model(4);
+      check_row_output(4, 4, what);
+    end
+    check_record_size(profiles, what);
+  endtask
+
+  // a dropped beat is counted and flagged when it is dropped
+  task automatic run_drop_count();
+    int last;
+    int kept;
+    int runs;
+    realtime taken;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] peak;
+    logic level;
+    row_setup(1'b0, "drop count");
+    spi_write(IRQ_ENABLE, IRQ_FIFO_OVERFLOW);
+    record_restart();
+    start_run("drop count");
+    row_overrun(1'b0, last);
+    row_launch();
+    taken = entry_taken(last);
+
+    // 20 us after the last beat, before RUN = 0
+    #(taken + 20_000.0 - $realtime);
+    spi_read(OVERFLOW_COUNT, count);
+    spi_read(IRQ_STATUS, status);
+    spi_read(FIFO_PEAK, peak);
+    irq_settle();
+    level = irq;
+    note($sformatf("before RUN = 0: OVERFLOW_COUNT %0d, IRQ_STATUS %03h, FIFO_PEAK %0d, irq %b", count -
+                   count_base[OVERFLOW_COUNT], status, peak, level));
+    spi_write_at(taken + 40_000.0, CTRL, 0);
+    wait_record(4, 100_000.0);
+    record_settle(20_000.0);
+    check_overrun_output(4, kept, runs, "drop count");
+
+    if (count !== count_base[OVERFLOW_COUNT] + runs)
+      fail($sformatf("drop count: OVERFLOW_COUNT read %0d 20 us after the last beat, before RUN = 0, with %0d beats lost in %s",
+                     count - count_base[OVERFLOW_COUNT], 400 - kept, stretches(runs)));
+    if ((status & IRQ_FIFO_OVERFLOW) == 0)
+      fail($sformatf("drop count: IRQ_STATUS read %03h 20 us after the last beat, FIFO_OVERFLOW clear", status));
+    if (level !== 1'b1) fail("drop count: irq was low 20 us after the last beat, with FIFO_OVERFLOW enabled");
+    if (peak !== FIFO_DEPTH) fail($sformatf("drop count: FIFO_PEAK read %0d with beats lost, expected 256", peak));
+    expect_count(OVERFLOW_COUNT, runs, "drop count after RUN = 0");
+    expect_register(IRQ_STATUS, IRQ_FIFO_OVERFLOW, IRQ_FIFO_OVERFLOW, "drop count after RUN = 0");
+    expect_irq_pin(1'b1, "drop count after RUN = 0");
+    expect_count(PROFILE_COUNT, 4, "drop count");
+    expect_count(SHORT_COUNT, 3, "drop count");
+    spi_write(IRQ_ENABLE, 0);
+  endtask
+
+  // A full profile and no-peak profiles back to back, then a ramp. Each part has its own counts,
+  // with which the ramp's last beat is the first that the input buffer drops.
+  localparam int RESTART_SMALL = LANES == 1 ? 18 : 241;
+  localparam int RESTART_SMALL_BEATS = LANES == 1 ? 20 : 1;
+  localparam int RESTART_LAST_BEATS = LANES == 1 ? 120 : 35;
+
+  // a profile that lost beats at its end is the damaged one
+  task automatic run_drop_mark();
+    int last;
+    int kept;
+    int runs;
+    int profiles;
+    realtime taken;
+    realtime start;
+    logic [31:0] damaged;
+    logic [31:0] status;
+    logic [31:0] handed;
+    row_setup(1'b0, "drop mark");
+
+    // profile 3 closed by a later frame beat, which stays open
+    spi_write(IRQ_ENABLE, IRQ_DAMAGED_PROFILE);
+    record_restart();
+    start_run("closed by a frame");
+    row_overrun(1'b1, last);
+    row_launch();
+    #(entry_taken(last) + 1000.0 - $realtime);
+    wait_handed(4, 50_000.0, "closed by a frame");
+    expect_count(DAMAGED_COUNT, 1, "profile 3 handed over");
+    expect_register(IRQ_STATUS, IRQ_DAMAGED_PROFILE, IRQ_DAMAGED_PROFILE, "profile 3 handed over");
+    expect_irq_pin(1'b1, "profile 3 handed over");
+    spi_write(CTRL, 0);
+    wait_handed(5, 50_000.0, "frame beat closed by RUN = 0");
+    wait_record(5, 100_000.0);
+    record_settle(20_000.0);
+    check_overrun_output(5, kept, runs, "closed by a frame");
+    expect_count(DAMAGED_COUNT, 1, "frame beat closed by RUN = 0");
+    expect_count(PROFILE_COUNT, 5, "closed by a frame");
+
+    // profile 3 closed by RUN = 0, with no later beat
+    row_setup(1'b0, "closed by RUN = 0");
+    spi_write(IRQ_ENABLE, IRQ_DAMAGED_PROFILE);
+    record_restart();
+    start_run("closed by RUN = 0");
+    row_overrun(1'b0, last);
+    row_launch();
+    taken = entry_taken(last);
+    spi_write_at(taken + 40_000.0, CTRL, 0);
+    wait_handed(4, 50_000.0, "closed by RUN = 0");
+    expect_count(DAMAGED_COUNT, 1, "profile 3 closed by RUN = 0");
+    expect_register(IRQ_STATUS, IRQ_DAMAGED_PROFILE, IRQ_DAMAGED_PROFILE, "profile 3 closed by RUN = 0");
+    expect_irq_pin(1'b1, "profile 3 closed by RUN = 0");
+    wait_record(4, 100_000.0);
+    record_settle(20_000.0);
+    check_overrun_output(4, kept, runs, "closed by RUN = 0");
+    expect_count(PROFILE_COUNT, 4, "closed by RUN = 0");
+    spi_write(IRQ_ENABLE, 0);
+
+    // a ramp that loses its last beat, closed by RUN = 0 with RUN = 1 right after it
+    row_setup(1'b0, "restart after the stop");
+    spi_write(IRQ_ENABLE, IRQ_DAMAGED_PROFILE);
+    record_restart();
+    start_run("restart after the stop");
+    row_full(0, 1);
+    row_clear(1);
+    repeat (RESTART_SMALL_BEATS) row_add(1, NONE, NONE);
+    row_ramp(2, RESTART_LAST_BEATS, 8);
+    void'(row_send(0, PACE_BEATS));
+    repeat (RESTART_SMALL) void'(row_send(1, PACE_WINDOW));
+    last = row_send(2, PACE_WINDOW) + row_length[2] - 1;
+    row_launch();
+    #(entry_taken(last) + 200.0 - $realtime);
+    expect_count(OVERFLOW_COUNT, 1, "last beat dropped");
+    spi_write(CTRL, 0);
+    spi_write(CTRL, RUN);
+
+    // no damage shown before the last hand-over
+    profiles = RESTART_SMALL + 2;
+    start = $realtime;
+    forever begin
+      spi_read(DAMAGED_COUNT, damaged);
+      spi_read(IRQ_STATUS, status);
+      spi_read(PROFILE_COUNT, handed);
+      if (handed >= count_base[PROFILE_COUNT] + profiles) break;
+      if (damaged !== count_base[DAMAGED_COUNT] || (status & IRQ_DAMAGED_PROFILE) != 0)
+        fail($sformatf("restart after the stop: DAMAGED_COUNT %0d, IRQ_STATUS %03h, %0d of %0d profiles handed over",
+                       damaged - count_base[DAMAGED_COUNT], status, handed - count_base[PROFILE_COUNT], profiles));
+      if ($realtime - start > profiles * 12_000.0)
+        fail($sformatf("restart after the stop: %0d of %0d profiles handed over", handed - count_base[PROFILE_COUNT],
+                       profiles));
+    end
+    expect_count(DAMAGED_COUNT, 1, "last profile handed over");
+    expect_register(IRQ_STATUS, IRQ_DAMAGED_PROFILE, IRQ_DAMAGED_PROFILE, "last profile handed over");
+    expect_irq_pin(1'b1, "last profile handed over");
+    expect_count(OVERFLOW_COUNT, 1, "last profile handed over");
+    spi_write(CTRL, 0);
+    wait_drained(profiles, 100_000.0, "restart after the stop");
+    wait_record(profiles, 100_000.0);
+    record_settle(20_000.0);
+    row_model(0);
+    row_model(1);
+    check_row_output(0, 0, "restart after the stop");
+    for (int i = 1; i <= RESTART_SMALL; i++) check_row_output(1, i, "restart after the stop");
+    check_lossy_output(2, profiles - 1, kept, runs, "restart after the stop");
+    note($sformatf("restart after the stop: %0d of %0d beats kept", kept, row_length[2]));
+    if (runs != 1 || kept == 0 || row_beat[SCRATCH][kept - 1] !== row_beat[2][kept - 1])
+      fail($sformatf("restart after the stop: beats lost in %s, not at the end alone", stretches(runs)));
+    check_record_size(profiles, "restart after the stop");
+    expect_count(PROFILE_COUNT, profiles, "restart after the stop");
+    expect_count(SHORT_COUNT, profiles - 1, "restart after the stop");
+    expect_count(DAMAGED_COUNT, 1, "restart after the stop");
+    expect_count(EXTRA_BEATS, 0, "restart after the stop");
+    spi_write(IRQ_ENABLE, 0);
+  endtask
+
+  // a point in every cell of row cells 5 to 8, column c in row cell 5 + c % 4
+  function automatic void row_everywhere(input int slot);
+    int bin [2];
+    row_clear(slot);
+    for (int k = 0; k < BINS; k++) begin
+      for (int lane = 0; lane < 2; lane++)
+        bin[lane] = 256 * ((2 * k + lane) % 4) + ((2 * k + lane) / 4) % 256;
+      row_add(slot, bin[0], bin[1]);
+    end
+  endfunction
+
+  task automatic check_everywhere(input int slot);
+    bit covered [NODES];
+    int row;
+    int column;
+    foreach (covered[n]) covered[n] = 1'b0;
+    for (int k = 0; k < row_length[slot]; k++)
+      for (int lane = 0; lane < 2; lane++) begin
+        row = int'(row_beat[slot][k][15 * lane +: 15]);
+        column = 2 * k + lane;
+        if (row != NO_PEAK) covered[64 * row_cell(row) + ((column >> 5) > 62 ? 62 : column >> 5)] = 1'b1;
+      end
+    for (int cy = 5; cy <= 8; cy++)
+      for (int cx = 0; cx <= 62; cx++)
+        if (!covered[64 * cy + cx]) fail($sformatf("bench: no point in the cell of node %0d", 64 * cy + cx));
+  endtask
+
+  // Seven small profiles and an open ramp queue behind a full profile, so that RUN = 0 leaves them
+  // in the input buffer, where each waits about 10 us for a profile buffer. The ramp issues only
+  // after profile 7 has a buffer, which profile 5 frees with its last bin.
+  localparam int DRAIN_SMALL = 7;
+
+  task automatic run_grid_drain();
+    int last;
+    int ramp;
+    int node;
+    int slots[$];
+    logic [31:0] value;
+    logic [15:0] original [BINS];
+    bit differs;
+    row_setup(1'b0, "grid drain");
+
+    // backlog, and a node that the ramp's beat 40 needs
+    row_full(0, 1);
+    for (int s = 1; s <= DRAIN_SMALL; s++) row_ramp(s, 16, 60);
+    ramp = DRAIN_SMALL + 1;
+    row_ramp(ramp, 80, 12);
+    for (int s = 0; s <= ramp; s++) begin
+      row_model(s);
+      slots.push_back(s);
+    end
+    for (int b = 0; b < BINS; b++) original[b] = row_bin[ramp][b];
+    node = 64 * row_cell(int'(row_beat[ramp][40][14:0])) + 2 * 40 / 32;
+    grid_v[node] = 1'b0;
+    row_model(ramp);
+    differs = 1'b0;
+    for (int b = 0; b < BINS; b++) if (row_bin[ramp][b] != original[b]) differs = 1'b1;
+    grid_v[node] = 1'b1;
+    row_model(ramp);
+    if (!differs) fail($sformatf("bench: node %0d changes no bin of the open ramp", node));
+
+    record_restart();
+    start_run("backlog at the stop");
+    foreach (slots[i]) last = row_send(slots[i], i == 0 ? PACE_BEATS : PACE_WINDOW);
+    last += row_length[ramp] - 1;
+    row_launch();
+    spi_write_at(entry_taken(last) + 200.0, CTRL, 0);
+
+    // Refused while the backlog drains. A clear that started would show CLEAR_BUSY on the first read.
+    spi_write(CTRL, GRID_CLEAR);
+    expect_register(STATUS, STATUS_RUN, STATUS_RUN | CLEAR_BUSY | GRID_LOST, "GRID_CLEAR while the stop drains");
+    expect_register(IRQ_STATUS, IRQ_GRID_REFUSED, IRQ_GRID_REFUSED, "GRID_CLEAR while the stop drains");
+    spi_write(IRQ_STATUS, IRQ_GRID_REFUSED);
+    spi_write(GRID_ADDR, node);
+    grid_data_frame('{{7'b0, 1'b0, grid_z[node] ^ 20'h0_0400, grid_x[node] ^ 20'h0_0040}});
+    expect_register(IRQ_STATUS, IRQ_GRID_REFUSED, IRQ_GRID_REFUSED, "GRID_DATA while the stop drains");
+    expect_register(GRID_ADDR, node, 32'hFFFF_FFFF, "GRID_DATA while the stop drains");
+    spi_read(STATUS, value);
+    note($sformatf("backlog at the stop: %0d bins on the link after the grid writes", link_record.size()));
+    if (link_record.size() >= BINS * (ramp - 2))
+      fail("bench: the open ramp may have issued before STATUS was read");
+    if ((value & STATUS_RUN) == 0)
+      fail($sformatf("backlog at the stop: STATUS reads %08h after the grid writes, with the ramp in the input buffer",
+                     value));
+
+    // accepted once STATUS.RUN has cleared
+    wait_drained(slots.size(), 200_000.0, "backlog at the stop");
+    spi_write(IRQ_STATUS, IRQ_GRID_REFUSED);
+    spi_write(CTRL, GRID_CLEAR);
+    expect_register(STATUS, CLEAR_BUSY, STATUS_RUN | CLEAR_BUSY, "GRID_CLEAR after the drain");
+    wait_status(CLEAR_BUSY, 0, 10, "grid clear after the drain");
+    expect_register(STATUS, 0, GRID_LOST, "grid clear after the drain");
+    expect_register(IRQ_STATUS, 0, IRQ_GRID_REFUSED, "GRID_CLEAR after the drain");
+    foreach (grid_v[n]) grid_v[n] = 1'b0;
+
+    wait_record(slots.size(), 200_000.0);
+    record_settle(20_000.0);
+    foreach (slots[i]) check_row_output(slots[i], i, "backlog at the stop");
+    check_record_size(slots.size(), "backlog at the stop");
+    expect_count(PROFILE_COUNT, slots.size(), "backlog at the stop");
+    expect_count(SHORT_COUNT, slots.size() - 1, "backlog at the stop");
+    expect_quiet_counters("backlog at the stop");
+
+    // no node left valid
+    row_everywhere(ramp + 1);
+    check_everywhere(ramp + 1);
+    row_model(ramp + 1);
+    start_run("profile after the clear");
+    last = row_send(ramp + 1, PACE_BEATS) + BINS - 1;
+    row_launch();
+    spi_write_at(entry_taken(last) + 2000.0, CTRL, 0);
+    wait_record(slots.size() + 1, 100_000.0);
+    record_settle(20_000.0);
+    check_row_output(ramp + 1, slots.size(), "profile after the clear");
+    check_record_size(slots.size() + 1, "profile after the clear");
+    expect_count(PROFILE_COUNT, slots.size() + 1, "profile after the clear");
+    expect_quiet_counters("profile after the clear");
+
+    // a later run loads the grid again
+    row_grid_ready = 1'b0;
+  endtask
+
+  // one run, or several separated by commas that share the grid load
+  task automatic run_row_list(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.getc(i) != ",") continue;
+      test_name = list.substr(start, i - 1);
+      case (test_name)
+        "queue_wait": run_queue_wait();
+        "run_stop": run_run_stop();
+        "profile_figures": run_profile_figures();
+        "drop_count": run_drop_count();
+        "drop_mark": run_drop_mark();
+        "grid_drain": run_grid_drain();
+        default: fail("unknown run");
+      endcase
+      start = i + 1;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "tb_cru_chip";
@@ -1835,7 +2923,7 @@ module tb_cru_chip;
       "powerup": run_powerup();
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
-      default: fail("unknown run");
+      default: run_row_list(test_name);
     endcase
     pass();
   end
