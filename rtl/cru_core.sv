@@ -54,11 +54,14 @@ module cru_core #(
   logic [31:0] fifo_read_data;
   logic [8:0]  fifo_fill;
   logic        link_idle;
+  logic        take_enable;
+  logic        take_ack;
+  logic        stop_damaged;
+  logic        drop_toggle;
 
   // unpack to gather
   logic        run;
   logic        tok_valid;
-  logic        issue_cycle;
   logic        tok_ready;
   logic        tok_kind;
   logic        tok_first;
@@ -73,6 +76,7 @@ module cru_core #(
   logic [10:0] tok_fy0;
   logic [4:0]  tok_cy1;
   logic [10:0] tok_fy1;
+  logic        path_busy;
   logic        extra_beat;
   logic        overflow_seen;
 
@@ -85,6 +89,8 @@ module cru_core #(
 
   // gather to interpolators
   logic        issue_allow;
+  logic [1:0]  issue_tokens;
+  logic [1:0]  issue_reserve;
   logic        gather_valid;
   logic        gather_kind;
   logic        gather_first;
@@ -222,16 +228,20 @@ module cru_core #(
 
   // input link and crossing
   cru_link_rx u_link_rx (
-    .clk        (clk_link),
-    .rst_n      (link_rst_n),
-    .clear      (link_clear),
-    .lin_data   (lin_data),
-    .lin_valid  (lin_valid),
-    .lin_frame  (lin_frame),
-    .write_ready(fifo_write_ready),
-    .write_full (fifo_write_full),
-    .write_en   (fifo_write_en),
-    .write_data (fifo_write_data)
+    .clk         (clk_link),
+    .rst_n       (link_rst_n),
+    .clear       (link_clear),
+    .lin_data    (lin_data),
+    .lin_valid   (lin_valid),
+    .lin_frame   (lin_frame),
+    .take_enable (take_enable),
+    .take_ack    (take_ack),
+    .stop_damaged(stop_damaged),
+    .drop_toggle (drop_toggle),
+    .write_ready (fifo_write_ready),
+    .write_full  (fifo_write_full),
+    .write_en    (fifo_write_en),
+    .write_data  (fifo_write_data)
   );
 
   cru_in_fifo u_in_fifo (
@@ -272,6 +282,10 @@ module cru_core #(
     .rst_n        (core_rst_n),
     .clear        (pipe_clear),
     .run          (run),
+    .take_enable  (take_enable),
+    .take_ack     (take_ack),
+    .stop_damaged (stop_damaged),
+    .drop_toggle  (drop_toggle),
     .read_en      (fifo_read_en),
     .read_empty   (fifo_read_empty),
     .read_valid   (fifo_read_valid),
@@ -291,6 +305,7 @@ module cru_core #(
     .fy0          (tok_fy0),
     .cy1          (tok_cy1),
     .fy1          (tok_fy1),
+    .path_busy    (path_busy),
     .extra_beat   (extra_beat),
     .overflow_seen(overflow_seen)
   );
@@ -319,6 +334,8 @@ module cru_core #(
     .fy1             (tok_fy1),
     .tok_ready       (tok_ready),
     .issue_allow     (issue_allow),
+    .issue_tokens    (issue_tokens),
+    .issue_reserve   (issue_reserve),
     .grid_write      (grid_write),
     .grid_node       (grid_node),
     .grid_data       (grid_data),
@@ -541,39 +558,37 @@ module cru_core #(
   endgenerate
 
   // resampling window
-  // a token leaves the gather at most once in each cycle in which it may issue
-  assign issue_cycle = tok_valid & issue_allow;
-
   cru_resampler #(
     .LANES (LANES),
     .FLIGHT(LANES == 1 ? 13 : 12)
   ) u_resampler (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .clear       (pipe_clear),
-    .in_valid    (binner_valid[0]),
-    .in_kind     (binner_tag[0][4]),
-    .in_first    (binner_tag[0][3]),
-    .in_last     (binner_tag[0][2]),
-    .in_short    (binner_tag[0][1]),
-    .in_damaged  (binner_tag[0][0]),
-    .in_point0   (binner_point[0]),
-    .in_bin0     (binner_bin[0]),
-    .in_code0    (binner_code[0]),
-    .in_point1   (binner_point[1]),
-    .in_bin1     (binner_bin[1]),
-    .in_code1    (binner_code[1]),
-    .issue_allow (issue_allow),
-    .issue_cycle (issue_cycle),
-    .word_valid  (word_valid),
-    .word_ready  (word_ready),
-    .word_end    (word_end),
-    .word_addr   (word_addr),
-    .word_data   (word_data),
-    .word_short  (word_short),
-    .word_damaged(word_damaged),
-    .late_drop0  (late_drop0),
-    .late_drop1  (late_drop1)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .clear        (pipe_clear),
+    .in_valid     (binner_valid[0]),
+    .in_kind      (binner_tag[0][4]),
+    .in_first     (binner_tag[0][3]),
+    .in_last      (binner_tag[0][2]),
+    .in_short     (binner_tag[0][1]),
+    .in_damaged   (binner_tag[0][0]),
+    .in_point0    (binner_point[0]),
+    .in_bin0      (binner_bin[0]),
+    .in_code0     (binner_code[0]),
+    .in_point1    (binner_point[1]),
+    .in_bin1      (binner_bin[1]),
+    .in_code1     (binner_code[1]),
+    .issue_allow  (issue_allow),
+    .issue_tokens (issue_tokens),
+    .issue_reserve(issue_reserve),
+    .word_valid   (word_valid),
+    .word_ready   (word_ready),
+    .word_end     (word_end),
+    .word_addr    (word_addr),
+    .word_data    (word_data),
+    .word_short   (word_short),
+    .word_damaged (word_damaged),
+    .late_drop0   (late_drop0),
+    .late_drop1   (late_drop1)
   );
 
   // profile buffers
@@ -682,6 +697,7 @@ module cru_core #(
     .profile_short   (profile_short),
     .profile_damaged (profile_damaged),
     .buffers_ready   (buffers_ready),
+    .path_busy       (path_busy),
     .tok_valid       (tok_valid),
     .tok_ready       (tok_ready),
     .tok_last        (tok_last),

@@ -23,6 +23,8 @@ module cru_gather #(
   output logic        tok_ready,
 
   input  logic        issue_allow,
+  output logic [1:0]  issue_tokens,
+  output logic [1:0]  issue_reserve,
 
   input  logic        grid_write,
   input  logic [10:0] grid_node,
@@ -91,6 +93,8 @@ module cru_gather #(
   logic        use_lane0;
   logic        use_lane1;
   logic        first_issue;
+  logic        first_free;
+  logic        second_half_next;
   logic        profile_open;
   logic [4:0]  column_even;
   logic [4:0]  column_odd;
@@ -167,12 +171,17 @@ module cru_gather #(
   assign rows_conflict = |row_clash;
 
   // issue
-  assign issue       = tok_valid & issue_allow & ~bist_en & ~clear;
+  // With one lane only the second cycle of a beat sends tokens, both lanes' at
+  // once, so the first cycle needs no room in the resampler.
+  assign first_free  = (LANES == 1) & ~second_half & ~tok_kind;
+  assign issue       = tok_valid & (issue_allow | first_free) & ~bist_en & ~clear;
   assign two_cycle   = (LANES == 1) ? ~tok_kind : rows_conflict;
   assign use_lane0   = ~second_half;
   assign use_lane1   = (LANES == 1) ? second_half : (second_half | ~rows_conflict);
   assign tok_ready   = issue & (second_half | ~two_cycle);
   assign first_issue = issue & ~second_half & tok_first & ~tok_kind;
+
+  assign second_half_next = issue ? ~second_half & two_cycle : second_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,12 +191,25 @@ module cru_gather #(
       second_half  <= 1'b0;
       profile_open <= 1'b0;
     end else begin
-      if (issue) begin
-        second_half <= ~second_half & two_cycle;
-      end
+      second_half  <= second_half_next;
       profile_open <= (profile_open | first_issue) & ~(tok_ready & tok_last);
     end
   end
+
+  // tokens for the resampler's issue window
+  // issue_tokens are the tokens that this cycle's issue sends, and issue_reserve
+  // adds the most that the next cycle's issue can send. With one lane a beat
+  // sends two tokens and a close-only token one. With two lanes every issue cycle
+  // counts as one token, the first cycle of a conflict beat included.
+  generate
+    if (LANES == 1) begin : g_tokens_serial
+      assign issue_tokens  = tok_ready ? (tok_kind ? 2'd1 : 2'd2) : 2'd0;
+      assign issue_reserve = issue_tokens + (second_half_next ? 2'd2 : 2'd1);
+    end else begin : g_tokens_parallel
+      assign issue_tokens  = {1'b0, tok_valid & issue_allow};
+      assign issue_reserve = 2'd2;
+    end
+  endgenerate
 
   assign issue_first = first_issue;
   assign issue_busy  = tok_valid & (profile_open | first_issue);

@@ -35,6 +35,7 @@ module cru_regs (
   input  logic        profile_short,
   input  logic        profile_damaged,
   input  logic        buffers_ready,
+  input  logic        path_busy,
 
   input  logic        tok_valid,
   input  logic        tok_ready,
@@ -72,7 +73,10 @@ module cru_regs (
 
   localparam logic [31:0] CHIP_ID = 32'h43525531;
 
-  localparam int SLOTS = 4;
+  // Profiles between their first issue and their hand-over: one whose end waits
+  // for a buffer, one closing token in each of the resampler's 14 queue entries,
+  // and one still issuing.
+  localparam int SLOTS = 16;
 
   function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [1:0] step);
     logic [16:0] total;
@@ -89,6 +93,7 @@ module cru_regs (
   logic        bist_started;
   logic        bist_finished;
   logic        bist_busy_last;
+  logic        running;
 
   logic        grid_lost;
   logic        clear_busy;
@@ -116,30 +121,31 @@ module cru_regs (
 
   logic [15:0] slot_cycles [SLOTS];
   logic [10:0] slot_conflicts [SLOTS];
-  logic [1:0]  slot_head;
-  logic [2:0]  slot_count;
-  logic [1:0]  slot_tail;
-  logic [1:0]  slot_youngest;
+  logic [3:0]  slot_head;
+  logic [4:0]  slot_count;
+  logic [3:0]  slot_tail;
+  logic [3:0]  slot_youngest;
   logic [SLOTS-1:0] slot_live;
   logic        slot_push;
   logic        slot_pop;
   logic        issuing;
   logic        tracked_issue;
   logic        profile_close;
-  logic [2:0]  untracked;
-  logic        untracked_push;
-  logic        untracked_pop;
+  logic [10:0] issue_conflicts;
   logic [15:0] done_cycles;
   logic [15:0] done_conflicts;
 
   logic [31:0] read_value;
 
   // request decode
+  // After RUN = 0 the data path still issues the beats taken before it, and a grid write in the
+  // cycle of an issue would be lost, so the grid stays closed until the path is idle.
+  assign running = run | path_busy;
   assign ctrl_write = reg_write & (reg_addr == ADDR_CTRL);
-  assign clear_refused = ctrl_write & reg_wdata[2] & (run | bist_busy);
-  assign clear_start = ctrl_write & reg_wdata[2] & ~run & ~bist_busy & ~clear_busy;
+  assign clear_refused = ctrl_write & reg_wdata[2] & (running | bist_busy);
+  assign clear_start = ctrl_write & reg_wdata[2] & ~running & ~bist_busy & ~clear_busy;
   assign start_refused = ctrl_write & reg_wdata[0] & ~run & (grid_lost | clear_busy | bist_busy | clear_start);
-  assign grid_accept = grid_data_write & ~run & ~bist_busy & ~clear_busy;
+  assign grid_accept = grid_data_write & ~running & ~bist_busy & ~clear_busy;
   assign grid_refused = (grid_data_write & ~grid_accept) | clear_refused;
   assign bist_started = bist_busy & ~bist_busy_last;
   assign bist_finished = ~bist_busy & bist_busy_last;
@@ -297,22 +303,19 @@ module cru_regs (
   end
 
   // profile cycle accounting
-  // every profile from its first issue to its hand-over holds a slot, oldest at
-  // the head, so that the next profile can count while the last one drains.
-  // a profile that finds no free slot, and every one after it until it has been
-  // handed over, is not tracked and reads FFFF.
+  // Every profile from its first issue to its hand-over holds a slot, oldest at
+  // the head, so that the next profile can count while the last one drains. Only
+  // the youngest issues, so one counter takes its second cycles.
   assign profile_close = tok_valid & tok_ready & tok_last;
-  assign slot_tail = slot_head + slot_count[1:0];
-  assign slot_youngest = slot_tail - 2'd1;
-  assign slot_pop = profile_done & (slot_count != 3'd0);
-  assign slot_push = issue_first & (untracked == 3'd0) & ((slot_count != 3'(SLOTS)) | slot_pop);
-  assign untracked_push = issue_first & ~slot_push & (untracked != 3'd7);
-  assign untracked_pop = profile_done & ~slot_pop & (untracked != 3'd0);
-  assign tracked_issue = issuing & (untracked == 3'd0) & (slot_count != 3'd0);
+  assign slot_tail = slot_head + slot_count[3:0];
+  assign slot_youngest = slot_tail - 4'd1;
+  assign slot_pop = profile_done & (slot_count != 5'd0);
+  assign slot_push = issue_first;
+  assign tracked_issue = issuing & (slot_count != 5'd0);
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      slot_live[i] = (2'(i) - slot_head) < slot_count[1:0] || slot_count == 3'(SLOTS);
+      slot_live[i] = (4'(i) - slot_head) < slot_count[3:0] || slot_count == 5'(SLOTS);
     end
   end
 
@@ -331,7 +334,7 @@ module cru_regs (
       slot_head <= '0;
       slot_count <= '0;
       issuing <= 1'b0;
-      untracked <= '0;
+      issue_conflicts <= '0;
       for (int i = 0; i < SLOTS; i++) begin
         slot_cycles[i] <= '0;
         slot_conflicts[i] <= '0;
@@ -340,7 +343,7 @@ module cru_regs (
       slot_head <= '0;
       slot_count <= '0;
       issuing <= 1'b0;
-      untracked <= '0;
+      issue_conflicts <= '0;
     end else begin
       if (issue_first) begin
         issuing <= ~profile_close;
@@ -349,19 +352,24 @@ module cru_regs (
       end
 
       if (slot_pop) begin
-        slot_head <= slot_head + 2'd1;
+        slot_head <= slot_head + 4'd1;
       end
-      slot_count <= slot_count + {2'b0, slot_push} - {2'b0, slot_pop};
+      slot_count <= slot_count + {4'b0, slot_push} - {4'b0, slot_pop};
+      assert (slot_count != 5'(SLOTS) || !slot_push || slot_pop);
 
-      untracked <= untracked + {2'b0, untracked_push} - {2'b0, untracked_pop};
+      if (slot_push) begin
+        issue_conflicts <= '0;
+      end else if (tracked_issue) begin
+        issue_conflicts <= issue_conflicts + {10'b0, conflict};
+      end
 
       for (int i = 0; i < SLOTS; i++) begin
-        if (slot_push && 2'(i) == slot_tail) begin
+        if (slot_push && 4'(i) == slot_tail) begin
           slot_cycles[i] <= {15'b0, issue_busy};
           slot_conflicts[i] <= '0;
-        end else if (slot_live[i] && tracked_issue && 2'(i) == slot_youngest) begin
+        end else if (slot_live[i] && tracked_issue && 4'(i) == slot_youngest) begin
           slot_cycles[i] <= saturating_add(slot_cycles[i], {1'b0, issue_busy});
-          slot_conflicts[i] <= slot_conflicts[i] + {10'b0, conflict};
+          slot_conflicts[i] <= issue_conflicts + {10'b0, conflict};
         end else if (slot_live[i]) begin
           slot_cycles[i] <= saturating_add(slot_cycles[i], 2'd1);
         end
@@ -388,7 +396,7 @@ module cru_regs (
     case (reg_addr)
       ADDR_CHIP_ID:            read_value = CHIP_ID;
       ADDR_CTRL:               read_value = {29'b0, clear_busy, pipe_reset, run};
-      ADDR_STATUS:             read_value = {25'b0, buffers_ready, bist_done & (|bist_fail), bist_done, bist_busy, clear_busy, grid_lost, run};
+      ADDR_STATUS:             read_value = {25'b0, buffers_ready, bist_done & (|bist_fail), bist_done, bist_busy, clear_busy, grid_lost, running};
       ADDR_IRQ_STATUS:         read_value = {22'b0, irq_status};
       ADDR_IRQ_ENABLE:         read_value = {22'b0, irq_enable};
       ADDR_X_ORIGIN:           read_value = {12'b0, x_origin};

@@ -20,7 +20,8 @@ module cru_resampler #(
   input  logic [15:0] in_code1,
 
   output logic        issue_allow,
-  input  logic        issue_cycle,
+  input  logic [1:0]  issue_tokens,
+  input  logic [1:0]  issue_reserve,
 
   output logic        word_valid,
   input  logic        word_ready,
@@ -182,28 +183,34 @@ module cru_resampler #(
   end
 
   // issue window
-  // A token issued in cycle t is counted in fill from cycle t + FLIGHT on, so the history holds
-  // the issues of the last FLIGHT - 1 cycles. The decision made now governs the issue of the
-  // next cycle, and the issue of this cycle is not in the history yet, hence the 2.
-  logic [FLIGHT-2:0] allow_history;
-  logic [4:0]        allow_count;
-  logic              allow_next;
+  // A token issued in cycle t is counted in fill from cycle t + FLIGHT on, or earlier, so the
+  // history holds the tokens issued in the last FLIGHT - 1 cycles. The decision made now governs
+  // the issue of the next cycle, and the tokens of this cycle are not in the history yet, so
+  // issue_reserve counts both.
+  localparam int TOKEN_BITS = (LANES == 1) ? 2 : 1;
 
-  assign allow_next = 7'(allow_count) + 7'(fill) + 7'd2 <= 7'(DEPTH);
+  logic [TOKEN_BITS-1:0] allow_history [FLIGHT-1];
+  logic [4:0]            allow_count;
+  logic                  allow_next;
+
+  assign allow_next = 7'(allow_count) + 7'(fill) + 7'(issue_reserve) <= 7'(DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allow_history <= '0;
+      allow_history <= '{default: '0};
       allow_count   <= 5'd0;
       issue_allow   <= 1'b0;
     end else if (clear) begin
-      allow_history <= '0;
+      allow_history <= '{default: '0};
       allow_count   <= 5'd0;
       issue_allow   <= 1'b0;
     end else begin
-      allow_history <= {allow_history[FLIGHT-3:0], issue_cycle};
-      allow_count   <= allow_count + 5'(issue_cycle) - 5'(allow_history[FLIGHT-2]);
-      issue_allow   <= allow_next;
+      allow_history[0] <= TOKEN_BITS'(issue_tokens);
+      for (int i = 1; i < FLIGHT - 1; i++) begin
+        allow_history[i] <= allow_history[i - 1];
+      end
+      allow_count <= allow_count + 5'(issue_tokens) - 5'(allow_history[FLIGHT-2]);
+      issue_allow <= allow_next;
     end
   end
 

@@ -4,6 +4,11 @@ module cru_unpack (
   input  logic        clear,
   input  logic        run,
 
+  output logic        take_enable,
+  input  logic        take_ack,
+  input  logic        stop_damaged,
+  input  logic        drop_toggle,
+
   output logic        read_en,
   input  logic        read_empty,
   input  logic        read_valid,
@@ -25,19 +30,19 @@ module cru_unpack (
   output logic [4:0]  cy1,
   output logic [10:0] fy1,
 
+  output logic        path_busy,
   output logic        extra_beat,
   output logic        overflow_seen
 );
 
   localparam int DEPTH = 4;
-  localparam int ENTRY_WIDTH = 55;
+  localparam int ENTRY_WIDTH = 54;
   localparam int BEAT_LAST = 1023;
 
   // flag positions above the token bits
   localparam int THEN_BEAT = 51;
-  localparam int THEN_DAMAGED = 52;
-  localparam int THEN_PEAK0 = 53;
-  localparam int THEN_PEAK1 = 54;
+  localparam int THEN_PEAK0 = 52;
+  localparam int THEN_PEAK1 = 53;
 
   // kind, first, last, short
   localparam logic [3:0] CLOSE_ONLY = 4'b1011;
@@ -74,6 +79,16 @@ module cru_unpack (
   logic        after_full;
   logic        closing;
   logic        read_pending;
+  logic        drained;
+
+  logic        ack_core;
+  logic [1:0]  ack_delay;
+  logic        ack_late;
+  logic        stopping;
+  logic        stop_done;
+  logic        stop_damaged_core;
+  logic        drop_core;
+  logic        drop_last;
 
   logic        take;
   logic        beat_push;
@@ -104,22 +119,24 @@ module cru_unpack (
   assign frac_x0 = {beat[9:4] == 6'd63, beat[3:0], 1'b0};
 
   // profile framing
-  assign take        = read_valid & run & ~closing;
+  assign take        = read_valid & ~closing;
   assign beat_push   = take & (frame | profile_open);
   assign frame_close = take & frame & profile_open;
   assign last_beat   = ~frame & (beat_count == 10'(BEAT_LAST));
   assign close_push  = closing & ~read_pending & ~read_valid & ~slot_valid[DEPTH-1];
   assign push        = beat_push | close_push;
 
-  // tok_damaged stays set from a gap beat up to the closing token
+  // A gap marks the profile open when the beats were dropped, which a frame beat
+  // with its gap closes. With no profile open the dropped beats were discarded
+  // anyway. tok_damaged stays set from a gap beat up to the closing token.
   always_comb begin
     if (close_push) begin
-      entry = {4'b0000, CLOSE_ONLY, profile_damaged, 2'b00, 44'd0};
+      entry = {3'b000, CLOSE_ONLY, profile_damaged, 2'b00, 44'd0};
     end else if (frame_close) begin
-      entry = {has_peak1, has_peak0, gap, 1'b1, CLOSE_ONLY, profile_damaged, 2'b00,
+      entry = {has_peak1, has_peak0, 1'b1, CLOSE_ONLY, profile_damaged | gap, 2'b00,
                cell_x, frac_x0, cell_y0, frac_y0, cell_y1, frac_y1};
     end else begin
-      entry = {4'b0000, 1'b0, frame, last_beat, 1'b0, gap | (profile_damaged & ~frame),
+      entry = {3'b000, 1'b0, frame, last_beat, 1'b0, (gap | profile_damaged) & ~frame,
                has_peak0, has_peak1, cell_x, frac_x0, cell_y0, frac_y0, cell_y1, frac_y1};
     end
   end
@@ -132,7 +149,6 @@ module cru_unpack (
       after_full      <= 1'b0;
       closing         <= 1'b0;
       extra_beat      <= 1'b0;
-      overflow_seen   <= 1'b0;
     end else if (clear) begin
       profile_open    <= 1'b0;
       beat_count      <= 10'd0;
@@ -140,24 +156,24 @@ module cru_unpack (
       after_full      <= 1'b0;
       closing         <= 1'b0;
       extra_beat      <= 1'b0;
-      overflow_seen   <= 1'b0;
     end else begin
       extra_beat    <= take & ~frame & ~profile_open & after_full;
-      overflow_seen <= read_valid & gap;
 
       if (take && frame) begin
         profile_open    <= 1'b1;
         beat_count      <= 10'd1;
-        profile_damaged <= gap;
+        profile_damaged <= 1'b0;
       end else if (beat_push) begin
         profile_open    <= ~last_beat;
         beat_count      <= beat_count + 10'd1;
         profile_damaged <= profile_damaged | gap;
       end else if (close_push) begin
         profile_open <= 1'b0;
+      end else if (stop_done) begin
+        profile_damaged <= profile_damaged | stop_damaged_core;
       end
 
-      if (!run || (take && frame)) begin
+      if (stop_done || (take && frame)) begin
         after_full <= 1'b0;
       end else if (beat_push && last_beat) begin
         after_full <= 1'b1;
@@ -165,9 +181,84 @@ module cru_unpack (
 
       if (close_push) begin
         closing <= 1'b0;
-      end else if (profile_open && !run) begin
+      end else if (stop_done && profile_open) begin
         closing <= 1'b1;
       end
+    end
+  end
+
+  // run handshake with the link receiver
+  // RUN acts on the beats at the input link. Once the link side has stopped
+  // taking beats, every beat that it took is read from the fifo, and only then
+  // does the open profile close, so its closing token follows those beats. A
+  // restart waits for that, and for the link side to drop its acknowledge.
+  cru_sync2 #(
+    .WIDTH      (2),
+    .RESET_VALUE(1'b0)
+  ) u_link_state_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    ({stop_damaged, take_ack}),
+    .q    ({stop_damaged_core, ack_core})
+  );
+
+  // The write pointer moves a link cycle before the acknowledge falls, but
+  // through synchronizers of its own, and the empty flag is registered after
+  // them; two more cycles here make sure that the last beat is seen first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_delay <= 2'b00;
+    end else if (clear) begin
+      ack_delay <= 2'b00;
+    end else begin
+      ack_delay <= {ack_delay[0], ack_core};
+    end
+  end
+
+  assign ack_late  = ack_delay[1] | ack_delay[0] | ack_core;
+  assign drained   = read_empty & ~read_pending & ~read_valid;
+  assign stop_done = stopping & ~ack_late & drained;
+
+  // beats taken before a stop may still issue, so grid writes wait for this to clear
+  assign path_busy = take_enable | stopping | closing | ~drained | slot_valid[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_enable <= 1'b0;
+      stopping    <= 1'b0;
+    end else if (clear) begin
+      take_enable <= 1'b0;
+      stopping    <= 1'b0;
+    end else begin
+      if (take_enable && !run && ack_late) begin
+        take_enable <= 1'b0;
+        stopping    <= 1'b1;
+      end else if (stop_done) begin
+        stopping <= 1'b0;
+      end else if (!take_enable && run && !stopping && !closing && !ack_late) begin
+        take_enable <= 1'b1;
+      end
+    end
+  end
+
+  // input buffer overflow, one event for each run of dropped beats
+  cru_sync2 #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
+  ) u_drop_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (drop_toggle),
+    .q    (drop_core)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_last     <= 1'b0;
+      overflow_seen <= 1'b0;
+    end else begin
+      drop_last     <= drop_core;
+      overflow_seen <= drop_core ^ drop_last;
     end
   end
 
@@ -221,8 +312,7 @@ module cru_unpack (
 
     // head turns into the new profile's first beat
     if (expand) begin
-      slot_next[0][ENTRY_WIDTH-1:44] = {4'b0000, FIRST_BEAT, slot[0][THEN_DAMAGED], slot[0][THEN_PEAK0],
-                                        slot[0][THEN_PEAK1]};
+      slot_next[0][ENTRY_WIDTH-1:44] = {3'b000, FIRST_BEAT, 1'b0, slot[0][THEN_PEAK0], slot[0][THEN_PEAK1]};
     end
   end
 

@@ -91,6 +91,16 @@ scheme = "synchroniser"
 from = ["u_core.u_in_fifo.core_hold_request", "u_core.u_in_fifo.link_hold"]
 reason = "clear handshake of the input FIFO, levels held until the other side answers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_unpack.take_enable", "u_core.u_link_rx.take_ack", "u_core.u_link_rx.stop_damaged"]
+reason = "run handshake of the input link, levels held until the other side answers; the stop's damage flag changes with the acknowledge's fall and is read only behind it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.drop_toggle"]
+reason = "input buffer overflow events, one toggle for each run of dropped beats, at least two link cycles apart, taken by a two-flop synchronizer and an edge detector on clk_core"
+
 # transmitter
 [[crossing]]
 scheme = "synchroniser"
