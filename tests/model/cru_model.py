@@ -131,14 +131,17 @@ class Chip:
             if valid:
                 self.beat(frame, data)
 
-    # a dropped beat is one the input buffer refused, so only its gap remains
+    # A dropped beat is one the input buffer refused. Each run of them is one overflow event, and
+    # it damages the profile that is open, into which a dropped frame merges.
     def beat(self, frame, data, dropped=False):
         if dropped:
-            self.count("OVERFLOW_COUNT")
+            if not self.gap:
+                self.count("OVERFLOW_COUNT")
             self.gap = True
+            if self.profile is not None:
+                self.profile.damaged = True
             return
 
-        gap = self.gap
         self.gap = False
         closing = 0
         if frame:
@@ -148,14 +151,12 @@ class Chip:
             self.profile = Profile()
             self.framed = True
         elif self.profile is None:
-            # an extra or discarded beat belongs to no profile, so its gap marks none
             if self.framed:
                 self.count("EXTRA_BEATS")
             self.costs.append(1)
             return
 
         profile = self.profile
-        profile.damaged |= gap
         row0, row1 = lane_rows(data)
         column = 2 * profile.beats
         profile.beats += 1
@@ -196,11 +197,12 @@ class Chip:
         self.closed.append(profile)
         self.profile = None
 
-    # CTRL.RUN written to 0
+    # CTRL.RUN written to 0, which also ends a run of dropped beats
     def stop(self):
         if self.profile is not None:
             self.close()
         self.framed = False
+        self.gap = False
 
     def registers(self):
         values = dict(self.counters)
