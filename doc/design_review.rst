@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
 P1 to P6, two findings on release 1.0 added F1 and F2, and a review of the
-two-lane plan added D1 and D2. Each row gives the
+two-lane plan added D1 and D2. A review of the mended input link, overflow
+and profile-figure logic (run record Design bugs at the pins), which worked
+cycle-level cases through the new RTL in the simulator, added M1 to M3. Each
+row gives the
 failing case, its severity, the fix, and the
 testbench run, script or flow run that covers it. Bench runs are named by
 their ``+test`` argument.
@@ -36,7 +39,7 @@ their ``+test`` argument.
    * - R4
      - The input FIFO, not the cycle budget, was the binding limit for clustered conflicts.
      - high
-     - With two lanes the budget is at most 452 second cycles in any 1,024 consecutive beats, which bounds the backlog at about 194 of 256 entries. The chip is built with one lane, where the sender keeps ``lin_valid`` high at most 70% of a profile's cycles.
+     - With two lanes the budget is at most 452 second cycles and resampler cycles together in any 1,024 consecutive beats, which bounds the backlog at about 194 of 256 entries. The chip is built with one lane, where the sender keeps ``lin_valid`` high at most 70% of a profile's cycles.
      - bench ``workload`` and ``backlog`` (no drop, peak fill), bench ``framing`` (overflow)
    * - R5
      - The no-peak code clamps to row cell 30, so a lane without a peak caused bank conflicts for a point that is discarded.
@@ -118,4 +121,18 @@ their ``+test`` argument.
      - medium
      - The die is sized from the routed estimate: about 2,502 um from the formula, and 2,505 um, the ceiling of the part's die-area limit, since a first placement at 2,502 um already read 52.3% (Specification, Two-lane part, Outline).
      - the project's utilization script on the routed layout (``make final-check``) and sign-off's die-area goal
-
+   * - M1
+     - Drops that no beat follows before a RUN = 0 damage the profile that the stop closes, but the closing token read the link's damage flag only when it entered unpack's queue. With that queue full behind a stalled gather and RUN = 1 written 4 us later, the link cleared the flag first: DAMAGED_COUNT read 0 at one lane (a 120-beat profile whose last beat was dropped, behind 18 small ones) and at two lanes (behind 241 one-beat profiles).
+     - medium
+     - The flag joins the profile's damage when the stop drains, and a restart waits until the closing token is queued.
+     - bench ``drop_mark``
+   * - M2
+     - After RUN = 0 the beats taken before it still issue, for up to a full input buffer and the profiles waiting for buffers, while GRID_CLEAR and GRID_DATA were accepted as soon as CTRL.RUN was 0. A grid write in the cycle of an issue is lost: a clear with 87 beats left lost 23 of its 256 writes at one lane and 22 at two, and a later profile that should have been empty held points.
+     - high
+     - STATUS.RUN stays set until the stop has drained, and grid writes are refused with GRID_REFUSED until then.
+     - bench ``grid_drain``
+   * - M3
+     - The delay from a RUN write to the input link is 55.7 ns plus the enable's crossing delay, which the constraints bound only at one core cycle, so six ``lin_clk`` cycles is not guaranteed.
+     - low
+     - The interface manual gives seven cycles.
+     - 60 write phases in the simulator, at most 5.51 cycles with no wire delay; the bound by reasoning

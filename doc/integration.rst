@@ -259,7 +259,9 @@ most 6 ps later or 4 ps earlier, and shortens a cycle by at most 8 ps, at the
 fast corner with 2.5 nH per I/O supply pad (9 ps at 3 nH), and every edge
 crosses the input's threshold once (Simultaneous switching on the output
 link, below). ``lin_clk``'s high and low times must each be 40% to 60%
-of its period.
+of its period. ``lin_clk`` may stop while no beat is in flight and the output
+link is idle. A stop or start by RUN, PIPE_RESET and the memory test then
+complete only once it runs again.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~

@@ -118,13 +118,18 @@ A profile starts at a beat with ``lin_frame`` high. It is closed by its 1,024th
 beat or by the next beat with ``lin_frame`` high, whichever comes first. A
 profile closed early is short. Its missing columns produce no points, the
 profile is still sent in full with empty bins, and SHORT_COUNT counts it.
-Beats after the 1,024th and before the next ``lin_frame`` are dropped and
-counted in EXTRA_BEATS. Beats are discarded until the first ``lin_frame``
-after any reset, and while CTRL.RUN is 0.
+Beats after the 1,024th and before the next ``lin_frame`` are dropped and,
+up to a stop by RUN = 0, counted in EXTRA_BEATS. Beats are discarded until the
+first ``lin_frame`` after any reset, and while RUN is 0, when the link
+discards them before the input buffer. Extra beats and beats
+discarded before a frame pass through the buffer in order and leave it at one
+a core cycle.
 
-The chip buffers 256 beats. A beat that arrives while the buffer is full is
-dropped, OVERFLOW_COUNT counts the event, and the profile that the next
-accepted beat belongs to is damaged (DAMAGED_COUNT). A dropped beat that
+The chip buffers 256 beats. While the core is reading, the link side sees its
+reads a few ``lin_clk`` cycles late, so a beat can be dropped with up to five
+entries free, and FIFO_PEAK can then read below 256. A beat that arrives while
+the buffer is full is dropped, OVERFLOW_COUNT counts the event, and the profile
+that the beat belongs to is damaged (DAMAGED_COUNT). A dropped beat that
 carried ``lin_frame`` merges its profile into the one before, which is then
 closed at its 1,024th beat.
 
@@ -159,7 +164,9 @@ Binning
 A valid point goes to bin ``((X - X_ORIGIN) * X_SCALE) >> BIN_SHIFT``. A point
 with X below X_ORIGIN, or whose bin is above 1,023, is dropped and counted in
 RANGE_DROPS. Its Z code is min(Z >> 4, ``FFFE``). Smaller codes are nearer.
-``FFFF`` marks an empty bin.
+``FFFF`` marks an empty bin. A write of X_ORIGIN, X_SCALE or BIN_SHIFT applies
+to every point binned after it, beats still in the input buffer included, and
+each point is binned with one value of each.
 
 Resampling
 ----------
@@ -213,21 +220,28 @@ second.
 
 ``profile_cycles`` counts core cycles from the first issue of a profile's
 beat to the moment that the profile is handed to the output side, less the
-cycles in which the gather waits for a beat of that profile. It is read in
-PROFILE_CYCLES and PROFILE_CYCLES_MAX. It equals the profile's beats plus its
-second cycles plus an overhead for filling and draining the pipeline of at
-most 24 cycles. With one lane every beat has a second cycle, so a 1,024-beat
-profile takes at most 2,072 cycles against the limit of 3,000. CONFLICT_CYCLES
-reads the profile's second cycles, which with one lane equal its beats.
+cycles in which the gather waits for a beat of that profile on an empty input
+buffer. It is read in PROFILE_CYCLES and PROFILE_CYCLES_MAX. It is at most the
+profile's beats, plus its second cycles, plus its resampler cycles, plus 24
+cycles for filling and draining the pipeline, plus the cycles in which the
+profile waits for a profile buffer. The resampler cycles are one for each word
+beyond the first that a beat moves out of the window with a point in it. With
+two lanes they also include one for each beat whose lane 1 point lies more than
+four words past its lane 0 point, and one for each beat that moves the window
+by five words or more. With one lane every beat has a second cycle, and a
+profile's beats move at most 256 words out of the window, so a 1,024-beat
+profile that does not wait for a buffer takes at most 2,327 cycles against the
+limit of 3,000. CONFLICT_CYCLES reads the profile's second cycles, which with
+one lane equal its beats.
 
 ``cru_chip_dual`` is built with two lanes (``LANES`` = 2), where the gather issues
 one beat a cycle and a beat takes a second cycle only when its two lanes need
 different rows of one grid bank. With cy0 and cy1 the row cells of lanes 0 and
 1, that happens exactly when both lanes have a peak and cy0 and cy1 differ by at least 3 and by an amount
 that is not 2 modulo 4. A lane without a peak never causes a second cycle. The
-limit there is 1,500 cycles, met with at most 452 second cycles in a
-1,024-beat profile, at one profile every 1,071 ``lin_clk`` cycles, about 93,400
-profiles a second.
+limit there is 1,500 cycles, met while second cycles and resampler cycles come
+to at most 452 in any 1,024 consecutive beats, at one profile every 1,071
+``lin_clk`` cycles, about 93,400 profiles a second.
 
 SPI
 ---
@@ -247,7 +261,8 @@ writes register A, W = 0 reads it.
   on ``spi_miso``. Further bits read as zero.
 
 Bits left over when ``spi_cs_n`` rises are discarded. SPI frames are ignored
-while ``rst_n`` is low.
+while ``rst_n`` is low. A frame must start at least four core cycles after
+``rst_n`` rises. One that starts earlier is served or ignored whole.
 
 Registers
 ---------
@@ -272,12 +287,12 @@ Counters are 16 bits, saturate at ``FFFF``, and are cleared by ``rst_n``.
      - CTRL
      - RW
      - 0
-     - [0] RUN, [1] PIPE_RESET, [2] GRID_CLEAR
+     - [0] RUN, [1] PIPE_RESET, [2] GRID_CLEAR, which reads as CLEAR_BUSY
    * - 02
      - STATUS
      - RO
      - 
-     - [0] RUN, [1] GRID_LOST, [2] CLEAR_BUSY, [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_FAIL, [6] BUFFERS_READY
+     - [0] RUN, set while CTRL.RUN is 1 and until a stop has drained, [1] GRID_LOST, [2] CLEAR_BUSY, [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_FAIL, [6] BUFFERS_READY
    * - 03
      - IRQ_STATUS
      - RW1C
@@ -337,7 +352,7 @@ Counters are 16 bits, saturate at ``FFFF``, and are cleared by ``rst_n``.
      - OVERFLOW_COUNT
      - RO
      - 0
-     - input buffer overflow events
+     - input buffer overflow events, one for each run of consecutive dropped beats
    * - 0F
      - EXTRA_BEATS
      - RO
@@ -408,29 +423,40 @@ Control
 
 RUN = 1 lets the chip take profiles from the next ``lin_frame`` on. A write of
 RUN = 1 is refused, and RUN stays 0, while GRID_LOST, CLEAR_BUSY or BIST_BUSY
-is set. Writing RUN = 0 closes an open profile as short and discards beats
-from then on. Profiles already closed are still sent.
+is set. Writing RUN = 0 stops the input link, which discards beats from then
+on, and closes an open profile as short once the beats taken before the stop
+have been read from the input buffer. Profiles already closed are still sent.
+
+A RUN write acts on the input link within seven ``lin_clk`` cycles of its last
+SPI bit. A write of RUN = 1 acts only once any earlier stop has completed. A
+profile whose frame arrives within those seven cycles of a write of RUN = 1 is
+taken or discarded whole. The stop has drained once the input link has
+stopped and every beat taken before it, the closing token included, has been
+issued. STATUS.RUN stays set until then, while CTRL.RUN reads 0 at once.
 
 GRID_DATA writes node GRID_ADDR and then increments GRID_ADDR, which wraps
-from 2,047 to 0. A GRID_DATA write while RUN or BIST_BUSY is set is refused and
+from 2,047 to 0. A GRID_DATA write while STATUS.RUN or BIST_BUSY is set is refused and
 its data discarded, and GRID_ADDR does not move.
 
 Writing GRID_CLEAR = 1 clears the valid flag of all 2,048 nodes in 256 core
-cycles, during which CLEAR_BUSY is set. It is refused while RUN or BIST_BUSY
+cycles, during which CLEAR_BUSY is set. It is refused while STATUS.RUN or BIST_BUSY
 is set. GRID_DATA writes during the clear are refused.
 
 GRID_LOST is set by ``rst_n`` and by a memory test, because the grid then holds
 unknown data. It is cleared when a grid clear completes, or when 2,048
 GRID_DATA writes have followed a write of 0 to GRID_ADDR, so that every node
-was written once.
+was written once. Any write of GRID_ADDR restarts that count, which only a
+write of 0 starts.
 
 PIPE_RESET = 1 holds the data path and both clock-domain crossings in reset
 and empties the input buffer and both profile buffers. Registers, counters
 and the grid keep their contents. RUN should be 0 while it is set.
 
 BUFFERS_READY is clear while the two profile buffers are being emptied, for
-256 core cycles after every reset of the data path. Profiles are accepted
-only once it is set.
+256 core cycles after every reset of the data path. A profile that arrives
+while it is clear waits in the input buffer. With RUN set, the input link takes
+beats within nine ``lin_clk`` cycles of the last SPI bit of the write that ends
+PIPE_RESET.
 
 Resets
 ------
@@ -532,7 +558,9 @@ ports. March C- takes 2,560 memory cycles, and the whole test ends between
 BIST_DONE is set and the BIST_DONE interrupt is raised. BIST_BUSY is set
 meanwhile. SPI access to registers works during the test.
 Writes of RUN, GRID_DATA and GRID_CLEAR are refused. Loading BIST_START again
-after the test has finished starts a new test.
+after the test has finished starts a new test. The data path is held while
+BIST_BUSY is set. Afterwards profiles run again once the grid is cleared or
+reloaded and RUN is set, whatever instruction the TAP then holds.
 
 Scan
 ----
@@ -555,12 +583,14 @@ Requests that meet
 
    * - case
      - outcome
-   * - GRID_DATA or GRID_CLEAR while RUN is set
+   * - GRID_DATA or GRID_CLEAR while STATUS.RUN is set
      - refused, GRID_REFUSED, grid unchanged
    * - GRID_DATA while a grid clear runs
      - refused, GRID_REFUSED
    * - RUN while GRID_LOST, clear or test
      - refused, START_REFUSED, RUN stays 0
+   * - RUN = 1 and GRID_CLEAR = 1 in one CTRL write while RUN is 0
+     - the clear starts, RUN is refused (START_REFUSED)
    * - a profile closes while both profile buffers are busy
      - it waits, the input backs up, nothing is lost while the input buffer has room
    * - input buffer full

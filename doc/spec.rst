@@ -32,7 +32,7 @@ turn. The design also builds with two lanes, which issue one beat a cycle.
    * - link receiver
      - ``cru_link_rx``
      - link
-     - registers the link pins and writes beats {gap, frame, lane 1, lane 0} to the input FIFO, drops a beat when the FIFO is full and sets gap on the next one written
+     - registers the link pins and, while unpack enables it, writes beats {gap, frame, lane 1, lane 0} to the input FIFO, drops a beat when the FIFO is full and sets gap on the next one written, or on the stop when no beat follows
    * - input FIFO
      - ``cru_in_fifo``
      - link, core
@@ -40,7 +40,7 @@ turn. The design also builds with two lanes, which issue one beat a cycle.
    * - unpack
      - ``cru_unpack``
      - core
-     - reads the FIFO, frames profiles, computes cell index and fraction per lane, marks the closing beat
+     - starts and stops the link receiver for RUN, reads the FIFO, frames profiles, computes cell index and fraction per lane, marks the closing beat, reports each run of dropped beats
    * - gather
      - ``cru_gather``
      - core
@@ -146,7 +146,17 @@ Unpack counts beats from each ``lin_frame``. It marks a profile's 1,024th beat
 as its last, and when a new frame arrives early it sends a close token ahead
 of the new profile, so the end of a profile travels in band and the
 resampler's flush never counts pipeline cycles. The same token closes an open
-profile when RUN is cleared.
+profile after a RUN = 0 stop. Unpack drops the link receiver's enable, which
+crosses through a two-flop synchronizer, and sends the token only once the
+receiver has acknowledged and every beat written before the stop has been read
+from the FIFO, so the token follows those beats. RUN = 1 raises the enable
+only after that, once the acknowledge has dropped and the token is queued.
+Drops that no written beat follows travel with the acknowledge and damage the
+profile that the stop closes. Until the stop has drained, the beats taken before it still issue, so unpack
+reports the data path busy, STATUS.RUN stays set and the registers refuse
+grid writes, which would be lost in a cycle with an issue. A run of dropped beats
+crosses to unpack as a toggle at the time of the drop, so it is counted
+whether or not a beat follows.
 
 Resampling and the profile buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -751,14 +761,24 @@ Throughput
 ``profile_cycles`` counts core cycles from the gather's first issue for a
 profile to the moment that the profile is handed to the output side, less the
 cycles in which the gather waits for a beat of that profile on an empty input
-FIFO. It therefore measures the core and not the sender. It is
+FIFO. It therefore measures the core and not the sender. It is bounded by
 
-   profile_cycles = beats + second cycles + overhead
+   profile_cycles <= beats + second cycles + resampler cycles + overhead + buffer waits
 
 where the overhead of filling the pipeline from the gather to the resampler
 (about 12 cycles), flushing at most five words and handing over is at most 24
-cycles. With one lane every beat has a second cycle, so a 1,024-beat profile
-takes at most 2,072 cycles against the limit of 3,000.
+cycles, and the buffer waits are the cycles in which the profile waits for a
+profile buffer. The resampler cycles are counted as the Interface manual,
+Throughput, gives them. They come from the retire queue, which writes one word
+a cycle and lets a word leave its window slot only once the slot's last word
+has been written. A beat that retires several words therefore holds the gather
+back, a move of five words or more can wait for the words that the move before
+it retired, and with two lanes a beat whose lane 1 point lies more than four
+words past lane 0's takes two steps in the window. With one lane the gather's
+two cycles a beat hide the last two kinds, and every beat has a second cycle.
+A profile's beats retire at most 256 words, so a 1,024-beat profile that does
+not wait for a buffer takes at most 2,327 cycles there against the limit of
+3,000.
 
 The stress workload sends one 2,048-point profile every 2,142 link cycles,
 which is 46,700 profiles a second, with ``lin_valid`` high 7 of every 10
@@ -769,13 +789,15 @@ Input FIFO
 
 One lane drains 70 M beats a second, so the sender keeps ``lin_valid`` high
 for at most 70% of a profile's cycles, and the FIFO only absorbs the jitter of
-that pacing, the close tokens and the pipeline's short stalls.
+that pacing, the close tokens and the pipeline's stalls, among them the
+resampler cycles, at most 255 in a profile at half a beat each.
 
-With two lanes a beat with a second cycle takes 14.28 ns against 10 ns of
-arrival, so a run of c such beats builds a backlog of 0.43 c beats. The worst
-case accepted there without loss is 452 second cycles in any 1,024 consecutive
-beats, which leaves a backlog of about 194 of the FIFO's 256 entries, at one
-profile every 1,071 link cycles.
+With two lanes a beat that loses a cycle (a second cycle or a resampler cycle)
+takes 14.28 ns against 10 ns of arrival, so a run of c such beats builds a
+backlog of 0.43 c beats. The worst case accepted there without loss is 452
+second cycles and resampler cycles together in any 1,024 consecutive beats,
+which leaves a backlog of about 194 of the FIFO's 256 entries, at one profile
+every 1,071 link cycles.
 
 Timing
 ~~~~~~
