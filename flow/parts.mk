@@ -92,7 +92,11 @@ endif
 # two-lane part's figures: clk_core's memories 0.6 ns early, since at 0.5 the latest came 0.158 ns
 # before the registers against at least 0.20, and the input FIFO's write clock 0.2 ns early,
 # since without it the FIFO came 0.136 ns after the first clk_link registers against at most 0.05
-# (run record Area recovery).
+# (run record Area recovery). With the mended RTL the latest memory came 0.046 ns before the
+# registers at the fast corner against at least 0.05, so the one-lane memories are asked 0.65 ns
+# early (run record Design bugs at the pins). Both parts' scan lockup latches on clk_link are moved
+# beside the leaves of the registers before them after the tree is built
+# (flow/cts/lockup_leaves.tcl), since the builder's own leaves for them came up to 0.19 ns early.
 # The two-lane part's clk_link tree missed its targets in the trial under the tree builder alone
 # (1.702 to 2.115 ns at the slow corner, skew 0.412 ns), so its top is built by script
 # (flow/cts/link_trunk.tcl): a trunk of sg13g2_buf_16 at most 700 um apart from the lin_clk pad to
@@ -117,7 +121,7 @@ export LINK_FIFO_EARLY := 0.2
 export LINK_MATCH_TOLERANCE := 0.05
 else
 PART_CTS_ARGS := -no_timing
-PART_SRAM_CLOCK_EARLY := 0.6
+PART_SRAM_CLOCK_EARLY := 0.65
 export LINK_TRUNK := 0
 export LINK_FIFO_EARLY := 0.2
 endif

@@ -63,6 +63,9 @@ if {[string match clk_link_* [$pad_leaf getName]]} {
 } else {
   utl::info FLW 755 "lout_clk leaf [$pad_leaf getName] shares the branch [[input_net $pad_leaf] getName] with the transmitter."
 }
+
+# link lockup latches beside the leaves of their registers
+source [file join [file dirname [info script]] lockup_leaves.tcl]
 estimate_parasitics -placement
 
 # setup first, then hold with the margin that the memories' inputs need

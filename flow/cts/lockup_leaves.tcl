@@ -1,0 +1,157 @@
+# clk_link's registers are held to a skew of 0.20 ns, and each of the two-lane part's groups to
+# 0.15 ns. A scan lockup latch holds the data of the register before it in its chain for half a
+# cycle and is measured with the registers, but the tree builder gives the latches leaves of their
+# own higher in the tree, which came up to 0.19 ns early and set the least insertion delay. A
+# clk_link latch that comes more than 0.02 ns before the register that feeds it has its leaf
+# moved onto the net that drives that register's leaf, beside it, where both leaf cells are of one
+# kind so that the clock keeps its sense. The registers' leaves keep their load. Sourced by
+# flow/cts/repair.tcl after the lout_clk leaf is placed, before repair.
+namespace eval lockup_leaves {
+  proc driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+    return NULL
+  }
+
+  # inverter or buffer, by the kit's cell names
+  proc kind {inst} {
+    set name [[$inst getMaster] getName]
+    if {[string match *_inv_* $name]} {
+      return inverter
+    }
+    if {[string match *_buf_* $name]} {
+      return buffer
+    }
+    return other
+  }
+
+  # the register whose data the latch holds, through buffers
+  proc source_register {latch} {
+    set net [[$latch findITerm D] getNet]
+    for {set hops 0} {$hops < 8 && $net ne "NULL"} {incr hops} {
+      set iterm [driver $net]
+      if {$iterm eq "NULL"} {
+        return NULL
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        return $inst
+      }
+      set net NULL
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set net [$input getNet]
+          break
+        }
+      }
+    }
+    return NULL
+  }
+
+  proc clock_pin {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+    return NULL
+  }
+
+  proc clocks_at {inst iterm} {
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      return {}
+    }
+    return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+  }
+
+  proc arrival {inst iterm} {
+    set value [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      utl::error FLW 799 "No clock arrival at [$inst getName]."
+    }
+    return $value
+  }
+
+  set block [ord::get_db_block]
+  set latches {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend latches $inst
+    }
+  }
+  estimate_parasitics -placement
+
+  set moves {}
+  foreach latch $latches {
+    set gate [$latch findITerm GATE_N]
+    if {$gate eq "NULL"} {
+      continue
+    }
+    set leaf_net [$gate getNet]
+    if {$leaf_net eq "NULL" || [llength [$leaf_net getITerms]] != 2} {
+      continue
+    }
+    set leaf [driver $leaf_net]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    set leaf_cell [$leaf getInst]
+    if {[[$leaf_cell getMaster] getType] ne "CORE" || [[$leaf_cell getMaster] isSequential]} {
+      continue
+    }
+    set register [source_register $latch]
+    if {$register eq "NULL"} {
+      utl::error FLW 796 "No register feeds the scan lockup latch [$latch getName]."
+    }
+    set register_clock [clock_pin $register]
+    if {$register_clock eq "NULL"} {
+      continue
+    }
+    set clocks [clocks_at $latch $gate]
+    if {$clocks ne "clk_link" || $clocks ne [clocks_at $register $register_clock]} {
+      continue
+    }
+    set difference [expr {[arrival $latch $gate] - [arrival $register $register_clock]}]
+    if {$difference >= -0.02} {
+      continue
+    }
+    set register_leaf [driver [$register_clock getNet]]
+    if {$register_leaf eq "NULL"} {
+      continue
+    }
+    set register_leaf_cell [$register_leaf getInst]
+    if {$register_leaf_cell eq $leaf_cell || [kind $register_leaf_cell] ne [kind $leaf_cell]} {
+      continue
+    }
+    set parent [input_net $register_leaf_cell]
+    if {$parent eq "NULL" || $parent eq [input_net $leaf_cell]} {
+      continue
+    }
+    lappend moves [list $latch $leaf_cell $register $parent $difference]
+  }
+
+  foreach move $moves {
+    lassign $move latch leaf_cell register parent difference
+    foreach iterm [$leaf_cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $parent
+      }
+    }
+    utl::info FLW 797 [format "Lockup latch %s, %+.3f ns from %s: its leaf %s moved onto %s." \
+      [$latch getName] $difference [$register getName] [$leaf_cell getName] [$parent getName]]
+  }
+  utl::info FLW 798 "[llength $moves] of [llength $latches] lockup latches' leaves moved beside the leaf of the register before them."
+}
