@@ -76,7 +76,7 @@
       "+test=powerup",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=profile_figures,queue_wait,run_stop,drop_count,drop_mark,grid_drain"
+      "+test=profile_figures,queue_wait,run_stop,drop_count,drop_mark,grid_drain,profile_slots"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2891,6 +2891,113 @@ module tb_cru_chip;
     row_grid_ready = 1'b0;
   endtask
 
+  // The register block counts each profile in a slot of its own from its first issue to its
+  // hand-over, 16 slots in turn, so that after rst_n profile n takes slot n mod 16. Nineteen
+  // identical short profiles, each closed by the next one's frame beat and read before the next one
+  // is sent, pass through every slot and through slots 0 to 2 twice, and RUN = 0 closes the last.
+  // Each reads exactly its second cycles. None waits for a profile buffer, so each reads at most 24
+  // cycles above its beats and second cycles, and those closed by a frame beat read the same.
+  localparam int SLOT_PROFILES = 19;
+  localparam int SLOT_BEATS = 4;
+
+  // Lane 1 peaks lie in row cell 12, which has no valid node, so that they add no point, and seven
+  // row cells from lane 0, so that with two lanes each of their beats takes a second cycle.
+  localparam logic [14:0] FAR_ROW = 15'(12 * 1024 + 100);
+
+  function automatic void row_far(input int slot);
+    row_clear(slot);
+    for (int k = 0; k < SLOT_BEATS; k++) begin
+      row_add(slot, 42 + k, NONE);
+      if (k != 2) row_beat[slot][k][29:15] = FAR_ROW;
+    end
+  endfunction
+
+  task automatic run_profile_slots();
+    int low;
+    int alike;
+    int peak;
+    logic [31:0] cycles;
+    logic [31:0] conflicts;
+    logic [31:0] largest;
+    string what;
+    string readings;
+    int nodes[$];
+
+    // rst_n, and the four nodes that the points need
+    if (row_grid_ready) begin
+      pulse_rst_n(200.0);
+      #500;
+    end else begin
+      start_chip();
+    end
+    receive_mode = RX_IGNORE;
+    pace_link = 1'b0;
+    grid_clear();
+    row_grid_nodes(nodes);
+    nodes = '{64 * 5, 64 * 5 + 1, 64 * 6, 64 * 6 + 1};
+    foreach (grid_v[n]) grid_v[n] = 1'b0;
+    foreach (nodes[i]) grid_v[nodes[i]] = 1'b1;
+    load_nodes(nodes);
+    spi_write(X_ORIGIN, ROW_X_ORIGIN);
+    spi_write(X_SCALE, ROW_X_SCALE);
+    spi_write(BIN_SHIFT, ROW_BIN_SHIFT);
+    foreach (count_base[i]) count_base[i] = 0;
+
+    row_far(0);
+    row_model(0);
+    low = row_length[0] + row_seconds[0];
+    if (LANES == 2 && row_seconds[0] != SLOT_BEATS - 1)
+      fail($sformatf("bench: the slot profile has %0d second cycles with two lanes", row_seconds[0]));
+    alike = -1;
+    peak = 0;
+    record_restart();
+    start_run("profile slots");
+
+    // profile p - 1 is handed over once the frame beat of profile p arrives
+    for (int p = 0; p <= SLOT_PROFILES; p++) begin
+      if (p < SLOT_PROFILES) begin
+        void'(row_send(0, PACE_WINDOW));
+        row_launch();
+        wait_sent();
+      end else begin
+        spi_write(CTRL, 0);
+      end
+      if (p == 0) continue;
+      what = $sformatf("profile %0d in slot %0d", p - 1, (p - 1) % 16);
+      wait_handed(p, 20_000.0, what);
+      spi_read(PROFILE_CYCLES, cycles);
+      spi_read(CONFLICT_CYCLES, conflicts);
+      spi_read(PROFILE_CYCLES_MAX, largest);
+      expect_count(PROFILE_COUNT, p, what);
+      readings = $sformatf("PROFILE_CYCLES %0d, CONFLICT_CYCLES %0d, PROFILE_CYCLES_MAX %0d", cycles, conflicts,
+                           largest);
+      if ($isunknown(conflicts) || conflicts != row_seconds[0])
+        fail($sformatf("%s: %s, expected CONFLICT_CYCLES %0d", what, readings, row_seconds[0]));
+      if ($isunknown(cycles) || cycles < low || cycles > low + 24)
+        fail($sformatf("%s: %s, expected PROFILE_CYCLES %0d to %0d", what, readings, low, low + 24));
+      if (p < SLOT_PROFILES) begin
+        if (alike < 0) alike = int'(cycles);
+        if (cycles != alike)
+          fail($sformatf("%s: %s, expected PROFILE_CYCLES %0d as profile 0 read", what, readings, alike));
+      end
+      if (cycles > peak) peak = int'(cycles);
+      if ($isunknown(largest) || largest != peak)
+        fail($sformatf("%s: %s, expected PROFILE_CYCLES_MAX %0d", what, readings, peak));
+    end
+    note($sformatf("%0d profiles closed by a frame beat read PROFILE_CYCLES %0d, the last %0d, CONFLICT_CYCLES %0d",
+                   SLOT_PROFILES - 1, alike, cycles, row_seconds[0]));
+
+    wait_record(SLOT_PROFILES, 50_000.0);
+    record_settle(20_000.0);
+    for (int p = 0; p < SLOT_PROFILES; p++) check_row_output(0, p, "profile slots");
+    check_record_size(SLOT_PROFILES, "profile slots");
+    expect_count(SHORT_COUNT, SLOT_PROFILES, "profile slots");
+    expect_quiet_counters("profile slots");
+
+    // a later run loads the whole grid again
+    row_grid_ready = 1'b0;
+  endtask
+
   // one run, or several separated by commas that share the grid load
   task automatic run_row_list(input string list);
     int start;
@@ -2905,6 +3012,7 @@ module tb_cru_chip;
         "drop_count": run_drop_count();
         "drop_mark": run_drop_mark();
         "grid_drain": run_grid_drain();
+        "profile_slots": run_profile_slots();
         default: fail("unknown run");
       endcase
       start = i + 1;
