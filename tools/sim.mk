@@ -1,7 +1,7 @@
 # testbench runs in the four-state simulator, side by side; a run passes only when it exits 0 and
 # its last line of its own is BENCH PASS
 BENCH_RUNS := normal conflict nopeak framing workload backlog spi tap powerup resets reset_sweep \
-  queue_wait run_stop profile_figures drop_count drop_mark grid_drain
+  queue_wait run_stop profile_figures drop_count drop_mark grid_drain profile_slots
 BENCH_DIR = $(BUILD_DIR)/bench
 KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
