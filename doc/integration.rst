@@ -820,6 +820,15 @@ were not checked, for both parts unless a row says otherwise:
    * - item
      - state
      - reason
+   * - layout of the mended RTL
+     - open
+     - The released layouts are release 1.8's, whose RTL has five faults at
+       the pins: at one lane profiles queued behind a busy output lose and
+       move points, RUN = 0 discards beats taken before the write, the profile
+       figures read FFFF after bursts of small profiles, drops that no beat
+       follows go uncounted, and drops at a profile's end damage the next one.
+       The mended RTL is not yet laid out and signed off (run record Design
+       bugs at the pins).
    * - sign-off routing check, top layer
      - open, tool
      - The check counts the 65 signal ports, drawn as bond pads on TopMetal2,

@@ -502,7 +502,8 @@ written from each part's final netlist by the project's pattern generator
 the committed one and replays every pattern on the final netlist. The test
 time counts the scan-mode entry, one load for each pattern and a last unload
 at 40 ns a shift cycle, and 60 ns for each capture (the 40 ns cycle that sets
-the capture inputs and the 20 ns pulse cycle).
+the capture inputs and the 20 ns pulse cycle). The figures are those of the
+released parts, release 1.8 (the files of commit cd9fded).
 
 .. list-table::
    :header-rows: 1

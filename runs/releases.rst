@@ -357,3 +357,17 @@ Results:
 
 Only SIGNOFF PASS is signed off, so neither part is signed off.
 
+
+After release 1.8
+-----------------
+
+The RTL was mended for five faults seen at the pins and two found by the
+review of the mend (run record Design bugs at the pins), so release 1.8's
+layouts are of an RTL that has those faults. No release of the mended RTL has
+passed yet. ``make signoff SIGNOFF_ARGS=--record`` of the one-lane part from a
+clean clone of commit ffecb88 (empty home folder, the locked originals beside
+it, 8 threads) ended SIGNOFF FAIL with 28 checks passed: one clock branch
+drives 11 pins against the fanout limit of 8, and the routing tool item was
+open as before. The run was stopped in the own checks, and its
+``runs/signoff.csv`` was not kept. The two-lane part's layout of the mended
+RTL did not get through global routing.

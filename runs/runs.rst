@@ -507,3 +507,48 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 628,552 and 801,798 um2 of cells, layouts of release 1.6
      - Stuck-at scan patterns; Releases
+   * - bench runs of the faults at the pins, release 1.8's RTL and the
+       mended RTL, both parts
+     - cd9fded and 4681181
+     - each new run fails on release 1.8's RTL and passes on the mended RTL;
+       every earlier run passes; stress workload 2,067 and 1,495 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Design bugs at the pins
+   * - one lane, mended RTL, clock tree trials 1 to 7, trial 5 kept
+     - e41aafd
+     - detailed route of trial 5 with every tree target met
+     - +0.368
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 34,619 cells in synthesis, 54.7% placed
+     - Design bugs at the pins
+   * - one lane, ``make signoff`` of trial 5's layout from a clean clone
+     - ffecb88
+     - whole sign-off of the ECO, SIGNOFF FAIL: electrical (one clock
+       branch drives 11 pins against 8), routing tool item open, 28 passed;
+       stopped in the own checks
+     - +0.304
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 676,250 um2 of cells
+     - Design bugs at the pins
+   * - two lanes, mended RTL, clock tree and routing trials 1 to 10
+     - e41aafd and earlier
+     - clock tree stage in every trial, global routing in trials 5 to 7,
+       with one or two gcell edges over; not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Design bugs at the pins
