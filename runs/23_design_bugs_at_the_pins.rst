@@ -181,6 +181,9 @@ the memories are asked 0.65 ns early in place of 0.6.
    * - 7
      - as 5, latches straight onto their register's leaf net where it has room
      - ``clk_link`` up to 2.037 ns, skew 0.243 ns
+   * - 8
+     - as 5, leaves that do not fit onto the nearest net with room whose leaves come within 0.02 ns
+     - ``clk_link`` up to 2.381 ns: the nets found lie far from the latches
 
 Trial 5's layout went through ``make signoff`` from a clean clone of commit
 ffecb88. Sign-off ended SIGNOFF FAIL: 28 checks passed, lock and frozen among
@@ -198,7 +201,7 @@ Its recorded figures, which stand for that layout alone: setup +0.304 ns and
 hold +0.060 ns worst over every mode and corner, 676,250 um2 of standard cells
 (628,552 at release 1.8), 34,553 cells in the ECO's reference synthesis, 76.2
 mW at the stress workload. The run was stopped in the own checks, since the
-fanout needs another tree. Trials 6 and 7 kept the fanout and lost the tree,
+fanout needs another tree. Trials 6 to 8 kept the fanout and lost the tree,
 so the flow stays at trial 5's, and placing the leaves that do not fit (a
 driver copy of the leaf's own size, or a sibling branch at the same arrival)
 is open.
