@@ -3,9 +3,10 @@
 # cycle and is measured with the registers, but the tree builder gives the latches leaves of their
 # own higher in the tree, which came up to 0.19 ns early and set the least insertion delay. A
 # clk_link latch that comes more than 0.02 ns before the register that feeds it has its leaf
-# moved onto the net that drives that register's leaf, beside it, where both leaf cells are of one
-# kind so that the clock keeps its sense. The registers' leaves keep their load. Sourced by
-# flow/cts/repair.tcl after the lout_clk leaf is placed, before repair.
+# moved beside that register's leaf, onto the net that drives it, where both leaf cells are of one
+# kind so that the clock keeps its sense. Leaves that would take that net over the fanout limit go
+# onto a small buffer of their own beside its driver. Sourced by flow/cts/repair.tcl after the
+# lout_clk leaf is placed, before repair.
 namespace eval lockup_leaves {
   proc driver {net} {
     foreach iterm [$net getITerms] {
@@ -142,16 +143,57 @@ namespace eval lockup_leaves {
     lappend moves [list $latch $leaf_cell $register $parent $difference]
   }
 
+  # Each net of the tree keeps the fanout limit of 8. Leaves that do not fit beside the register's
+  # leaf go onto a small buffer fed from the net above that leaf's driver, so that the net above,
+  # which a weak cell can drive, gains one small input.
+  set max_fanout 8
+  set copy_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set by_parent [dict create]
   foreach move $moves {
     lassign $move latch leaf_cell register parent difference
-    foreach iterm [$leaf_cell getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-        $iterm connect $parent
-      }
-    }
-    utl::info FLW 797 [format "Lockup latch %s, %+.3f ns from %s: its leaf %s moved onto %s." \
-      [$latch getName] $difference [$register getName] [$leaf_cell getName] [$parent getName]]
+    dict lappend by_parent [$parent getName] $move
   }
-  utl::info FLW 798 "[llength $moves] of [llength $latches] lockup latches' leaves moved beside the leaf of the register before them."
+  set copies 0
+  set moved 0
+  dict for {parent_name group} $by_parent {
+    set parent [$block findNet $parent_name]
+    set target $parent
+    if {[llength [$parent getITerms]] - 1 + [llength $group] > $max_fanout} {
+      set parent_cell [[driver $parent] getInst]
+      set grandparent [input_net $parent_cell]
+      if {$grandparent eq "NULL" || [llength [$grandparent getITerms]] - 1 >= $max_fanout
+          || [llength $group] > $max_fanout || [kind $parent_cell] ne "buffer"} {
+        utl::warn FLW 800 "No room for [llength $group] lockup latch leaves near $parent_name; they stay where they are."
+        continue
+      }
+      set copy [odb::dbInst_create $block $copy_master "clkbuf_lockup_$copies"]
+      lassign [$parent_cell getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set target [odb::dbNet_create $block "clknet_lockup_$copies"]
+      $target setSigType CLOCK
+      foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $grandparent
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $target
+        }
+      }
+      incr copies
+    }
+    foreach move $group {
+      lassign $move latch leaf_cell register parent difference
+      foreach iterm [$leaf_cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+          $iterm connect $target
+        }
+      }
+      utl::info FLW 797 [format "Lockup latch %s, %+.3f ns from %s: its leaf %s moved onto %s." \
+        [$latch getName] $difference [$register getName] [$leaf_cell getName] [$target getName]]
+      incr moved
+    }
+  }
+  utl::info FLW 798 "$moved of [llength $latches] lockup latches' leaves moved beside the leaf of the register before them,\
+$copies buffers added for them."
 }
