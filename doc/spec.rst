@@ -298,7 +298,7 @@ or more, because below that the faults that no pattern reaches, rather than the
 tester, set the rate of defective parts that pass. Fault coverage, against all
 faults, is reported beside it. Release 1.8's netlists meet the bar: 98.49% at
 one lane and 98.31% at two (run record Stuck-at scan patterns). The one-lane
-layout of the mended RTL reads 98.57% (run record Design bugs at the pins).
+layout of the mended RTL reads 98.56% (run record Design bugs at the pins).
 
 BIST_START holds the data path in reset, waits until both sides of the input
 FIFO have their memory enables low, then raises the BIST enables with an idle

@@ -184,6 +184,9 @@ the memories are asked 0.65 ns early in place of 0.6.
    * - 8
      - as 5, leaves that do not fit onto the nearest net with room whose leaves come within 0.02 ns
      - ``clk_link`` up to 2.381 ns: the nets found lie far from the latches
+   * - 9
+     - as 5, leaves that do not fit onto a ``sg13g2_buf_4`` of their own fed from the net above the branch's driver (commit a2f9864)
+     - every target met, clk_link 1.782 to 1.969 ns (skew 0.187); routed: setup +0.395 ns, hold +0.080 ns (func), no overflow; sign-off's electrical, slack and clocks checks pass on its ECO
 
 Trial 5's layout went through ``make signoff`` from a clean clone of commit
 ffecb88. Sign-off ended SIGNOFF FAIL: 28 checks passed, lock and frozen among
@@ -201,10 +204,53 @@ Its recorded figures, which stand for that layout alone: setup +0.304 ns and
 hold +0.060 ns worst over every mode and corner, 676,250 um2 of standard cells
 (628,552 at release 1.8), 34,553 cells in the ECO's reference synthesis, 76.2
 mW at the stress workload. The run was stopped in the own checks, since the
-fanout needs another tree. Trials 6 to 8 kept the fanout and lost the tree,
-so the flow stays at trial 5's, and placing the leaves that do not fit (a
-driver copy of the leaf's own size, or a sibling branch at the same arrival)
-is open.
+fanout needs another tree. Trials 6 to 8 kept the fanout and lost the tree; trial
+9, with a small buffer for the leaves that do not fit, keeps both, and the
+flow stays at it.
+
+Trial 9's layout then went through ``make signoff SIGNOFF_ARGS=--record`` at
+commit 4fa2ea3, in the working checkout whose layout stages had been built
+there from the same files, not from a clean checkout, with the own checks
+started beside the sign-off run. Sign-off ended SIGNOFF OPEN with 29 checks passed, lock and frozen among
+them, and only the routing tool item open, with setup +0.358 ns and hold
++0.068 ns worst over every mode and corner, 676,254 um2 of standard cells,
+34,553 cells in the ECO's reference synthesis and 76.2 mW at the stress
+workload (its ``runs/signoff.csv`` rows were not kept, since nothing is
+released). The own checks of the final
+layout:
+
+* passed: ``final-check`` (placement, keep-out, wire layers, pads, macros,
+  TopMetal2 spacing), ``final-keepout``, ``final-pinout``, ``final-scan-sim``
+  (16 chains, 5,556 cells, as in the committed definition), ``final-gate``
+  (BIST through the TAP and power-up), ``final-hold-area``,
+  ``final-pad-slew``, ``final-clock-tree``, ``final-test-power``,
+  ``final-fill-timing``, ``handoff-check``, ``final-ir`` (VDD 0.656% and VSS
+  0.855% at 1.25 times the stress workload's power, limit 2%) and
+  ``final-em``, the last two run once sign-off had written its power figure
+* failed: ``final-scan-check``, since chain 7 is 1.31 times as long as a
+  nearest-neighbour order of its flops against at most 1.3 (the chains are
+  stitched after the first global placement, and the repairs moved their
+  flops); ``final-timed``, since the BIST and power-up runs with the layout's
+  delays at the slow corner, without on-chip variation, report setup
+  violations (shift and capture pass at both corners, BIST and power-up at
+  the fast corner)::
+
+      66516     u_core.u_gather.u_grid_bank_6.dout_q[13]  $setup  limit 518 ps  short by 7 ps
+      24639879  u_core.u_link_tx.lout_z[3]               $setup  limit 342 ps  short by 60 ps
+      24639918  u_core.u_in_fifo.write_pointer[6]        $setup  limit 337 ps  short by 82 ps
+
+  The first comes 67 ns after the start, while the chip is still in reset,
+  and the other two at the end of the memory test, when the data path's
+  clocks and clears change over. Their causes are not found yet.
+
+* not finished: ``final-ssn`` and ``final-atpg`` were stopped before they
+  finished, so the committed pattern report of this netlist has not yet been
+  compared with a fresh run by ``make final-atpg``, nor replayed.
+
+So the one-lane part at the mended RTL is not ready for release either: the
+scan chain order and the timed BIST and power-up runs are open.
+
+
 
 The two-lane part met its tree targets in one trial and its global routing in
 none. At its release settings the first trial missed the transmitter group's
@@ -274,8 +320,8 @@ lockup latches moved as at one lane.
      - not reached
 
 The committed scan chain definitions and the one-lane pattern report are
-those of the mended RTL's placements and of trial 5's final netlist (1,813
-patterns, 25.5 ms, test coverage 98.57%, fault coverage 89.55%), as the
+those of the mended RTL's placements and of trial 9's final netlist (1,852
+patterns, 26.1 ms, test coverage 98.56%, fault coverage 89.54%), as the
 landing checks and ``make final-atpg`` read them; the tester's files of the
 released parts are those of commit cd9fded.
 

@@ -541,6 +541,20 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 0
      - 676,250 um2 of cells
      - Design bugs at the pins
+   * - one lane, tree trials 8 and 9 (latch leaves within the fanout
+       limit), trial 9 kept, and ``make signoff`` of its layout in the
+       working checkout
+     - 4fa2ea3
+     - SIGNOFF OPEN (routing tool item), 29 passed; own checks: scan chain
+       order and the timed BIST and power-up runs fail, ``final-ssn`` and
+       ``final-atpg`` not finished
+     - +0.358
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 676,254 um2 of cells
+     - Design bugs at the pins
    * - two lanes, mended RTL, clock tree and routing trials 1 to 10
      - e41aafd and earlier
      - clock tree stage in every trial, global routing in trials 5 to 7,
