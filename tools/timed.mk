@@ -10,6 +10,11 @@ TIMED_CLOCK_START_NS := 50
 # negative limits act, every violation is written, and the clocks start once the netlist has settled
 TIMED_OPTIONS = --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 -sdf_mtm max +neg_tchk
 TIMED_RUNS := shift capture bist powerup
+# The functional runs read the SDF without the scan data checks of the flops that lockup latches
+# feed (tests/timed/sdf_prepare.py --function), since the scan enable is low in them; shift and
+# capture keep every check.
+TIMED_SDF_bist := _function
+TIMED_SDF_powerup := _function
 
 .PHONY: timed-sdf final-timed final-timed-runs final-timed-bad timed-capture-reference \
   $(foreach run,$(TIMED_RUNS),$(foreach corner,slow fast,timed-$(run)-$(corner)))
@@ -28,6 +33,9 @@ timed-sdf: finish
 	  python3 tests/timed/sdf_prepare.py --netlist $(TIMED_NETLIST) --top $(PART) \
 	    --report $(REPORTS)/6_final_sdf_$$corner.txt $(TIMED_DIR)/sdf/$${corner}_layout.sdf $(TIMED_DIR)/sdf/$$corner.sdf \
 	    || exit 1; \
+	  python3 tests/timed/sdf_prepare.py --netlist $(TIMED_NETLIST) --top $(PART) --function \
+	    --report $(REPORTS)/6_final_sdf_$${corner}_function.txt $(TIMED_DIR)/sdf/$${corner}_layout.sdf \
+	    $(TIMED_DIR)/sdf/$${corner}_function.sdf || exit 1; \
 	  rm $(TIMED_DIR)/sdf/$$corner.spef; \
 	done
 
@@ -89,7 +97,7 @@ define timed_run
 	mkdir -p $(3)
 	$(call timed_files,$(TIMED_BENCH_$(1))) | sed 's#^$(abspath $(TIMED_NETLIST))$$#$(abspath $(4))#' > $(3)/files.f
 	cd $(3) && start=$$(date +%s.%N) && timeout $(TIMED_TIMEOUT) $(SIMULATOR_EXE) sim -f files.f --top $(basename $(notdir $(TIMED_BENCH_$(1)))) \
-	  $(TIMED_OPTIONS) -sdf max:$(basename $(notdir $(TIMED_BENCH_$(1)))).dut=$(abspath $(TIMED_DIR))/sdf/$(2).sdf \
+	  $(TIMED_OPTIONS) -sdf max:$(basename $(notdir $(TIMED_BENCH_$(1)))).dut=$(abspath $(TIMED_DIR))/sdf/$(2)$(TIMED_SDF_$(1)).sdf \
 	  -tchk_report violations.txt +clock_start_ns=$(TIMED_CLOCK_START_NS) $(TIMED_ARGS_$(1)) $(5) > run.log 2>&1; \
 	echo $$? > status; \
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {print end - start}' > seconds
@@ -97,7 +105,8 @@ endef
 
 define timed_target
 timed-$(1)-$(2): $(TIMED_CHAINS) $(if $(filter bist,$(1)),$(TIMED_DIR)/svf_vectors.hex)
-	@test -f $(TIMED_DIR)/sdf/$(2).sdf || { echo "No SDF at $(TIMED_DIR)/sdf/$(2).sdf: run make timed-sdf"; exit 1; }
+	@test -f $(TIMED_DIR)/sdf/$(2)$(TIMED_SDF_$(1)).sdf || \
+	  { echo "No SDF at $(TIMED_DIR)/sdf/$(2)$(TIMED_SDF_$(1)).sdf: run make timed-sdf"; exit 1; }
 	$(if $(filter capture,$(1)),@test -f $(TIMED_DIR)/capture_reference.txt || \
 	  { echo "No capture reference: run make timed-capture-reference"; exit 1; })
 	$$(call timed_run,$(1),$(2),$(TIMED_DIR)/$(1)_$(2),$(TIMED_NETLIST))
