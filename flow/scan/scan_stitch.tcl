@@ -270,6 +270,84 @@ foreach pair [lsort -real -index 0 $pairs] {
 # Order within a chain by nearest neighbour from the scan input. A step to the other clock costs
 # a lockup latch, so it is only taken where no flop of the same clock lies within the penalty.
 set clock_change_penalty [expr {100 * [$block getDbUnitsPerMicron]}]
+
+# The nearest-neighbour order is then shortened by 2-opt: a run of the chain is reversed wherever
+# that shortens it, with the same cost for a step (distance, plus the penalty where the clock
+# changes), from the scan input, which stays first, until no reversal gains. A nearest-neighbour
+# order of the first placement came up to 1.31 times the length of one of the final placement,
+# since the repairs move the flops; the shorter order keeps the final chains near such an order.
+# The flow sources this script inside a procedure, so the procedures below reach its variables
+# through the caller's frame.
+proc chain_cost {start order} {
+  upvar 1 location location clock clock clock_change_penalty clock_change_penalty
+  set total 0
+  set point $start
+  set current ""
+  foreach name $order {
+    set total [expr {$total + [distance $point $location($name)]}]
+    if {$current ne "" && $clock($name) ne $current} {
+      set total [expr {$total + $clock_change_penalty}]
+    }
+    set point $location($name)
+    set current $clock($name)
+  }
+  return $total
+}
+
+proc two_opt {start order} {
+  upvar 1 location location clock clock clock_change_penalty clock_change_penalty block block
+  set before [chain_cost $start $order]
+  set xs [list [lindex $start 0]]
+  set ys [list [lindex $start 1]]
+  set clocks [list ""]
+  foreach name $order {
+    lappend xs [lindex $location($name) 0]
+    lappend ys [lindex $location($name) 1]
+    lappend clocks $clock($name)
+  }
+  set names [linsert $order 0 ""]
+  set last [expr {[llength $names] - 1}]
+  set improved 1
+  set passes 0
+  while {$improved && $passes < 100} {
+    set improved 0
+    incr passes
+    for {set i 0} {$i < $last - 1} {incr i} {
+      set ax [lindex $xs $i]; set ay [lindex $ys $i]; set ac [lindex $clocks $i]
+      set k [expr {$i + 1}]
+      set bx [lindex $xs $k]; set by [lindex $ys $k]; set bc [lindex $clocks $k]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by) + (($ac ne "" && $ac ne $bc) ? $clock_change_penalty : 0)}]
+      for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+        set cx [lindex $xs $j]; set cy [lindex $ys $j]; set cc [lindex $clocks $j]
+        set ac_cost [expr {abs($ax - $cx) + abs($ay - $cy) + (($ac ne "" && $ac ne $cc) ? $clock_change_penalty : 0)}]
+        if {$j < $last} {
+          set l [expr {$j + 1}]
+          set dx [lindex $xs $l]; set dy [lindex $ys $l]; set dc [lindex $clocks $l]
+          set cd [expr {abs($cx - $dx) + abs($cy - $dy) + (($cc ne $dc) ? $clock_change_penalty : 0)}]
+          set bd [expr {abs($bx - $dx) + abs($by - $dy) + (($bc ne $dc) ? $clock_change_penalty : 0)}]
+          set gain [expr {$ab + $cd - $ac_cost - $bd}]
+        } else {
+          set gain [expr {$ab - $ac_cost}]
+        }
+        if {$gain > 0} {
+          # reverse positions k..j
+          set xs [concat [lrange $xs 0 $i] [lreverse [lrange $xs $k $j]] [lrange $xs [expr {$j + 1}] end]]
+          set ys [concat [lrange $ys 0 $i] [lreverse [lrange $ys $k $j]] [lrange $ys [expr {$j + 1}] end]]
+          set clocks [concat [lrange $clocks 0 $i] [lreverse [lrange $clocks $k $j]] [lrange $clocks [expr {$j + 1}] end]]
+          set names [concat [lrange $names 0 $i] [lreverse [lrange $names $k $j]] [lrange $names [expr {$j + 1}] end]]
+          set bx [lindex $xs $k]; set by [lindex $ys $k]; set bc [lindex $clocks $k]
+          set ab [expr {abs($ax - $bx) + abs($ay - $by) + (($ac ne "" && $ac ne $bc) ? $clock_change_penalty : 0)}]
+          set improved 1
+        }
+      }
+    }
+  }
+  set order [lrange $names 1 end]
+  set units [$block getDbUnitsPerMicron]
+  utl::info FLW 768 [format "Scan stitch: 2-opt in %d passes, %.0f um to %.0f um with the clock penalty." \
+    $passes [expr {$before / double($units)}] [expr {[chain_cost $start $order] / double($units)}]]
+  return $order
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set left $members($region_of($chain))
   set point $pad_point($chain)
@@ -296,6 +374,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set point $location($name)
     set current $clock($name)
   }
+  set order [two_opt $pad_point($chain) $order]
 
   # A synchronizer's first stage must feed its second stage alone, so none ends a chain or
   # stands before a lockup latch: each such flop moves in front of the nearest flop of its clock.
