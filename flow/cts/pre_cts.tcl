@@ -1,4 +1,6 @@
-# Before the tree builder: the memories' early clock, then the two-lane part's link trunk.
+# Before the tree builder: the clock nets' routing layers, the memories' early clock, then the link
+# trunk.
+source [file join [file dirname [info script]] clock_layers.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]
 source [file join [file dirname [info script]] link_trunk.tcl]
 # Where the part gives slack back for area (flow/parts.mk, PART_SPEND_SLACK), setup repair after the

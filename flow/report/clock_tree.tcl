@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/cru_chip_$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. cts clock_layers.tcl]
 switch $::env(PARASITICS) {
   placement {
     estimate_parasitics -placement
@@ -89,10 +90,11 @@ proc output_nets {inst} {
   return $nets
 }
 
+# the port on the pad's pad side; a forwarded clock's pad net is a clock net once routed
 proc pad_port {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       foreach bterm [$net getBTerms] {
         return [$bterm getName]
       }

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/cru_chip_$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. cts clock_layers.tcl]
 switch $::env(PARASITICS) {
   placement {
     estimate_parasitics -placement

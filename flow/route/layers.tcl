@@ -6,6 +6,7 @@
 # one track over on two Metal2 edges and one Metal4 edge, which 0.40 and 0.05 absorbed. After the
 # area recovery the one-lane part keeps 0.25 back on Metal2 and none on Metal4.
 # Each part's Metal2 and Metal4 figures stand in flow/parts.mk with their reasons.
+source [file join [file dirname [info script]] .. cts clock_layers.tcl]
 set_global_routing_layer_adjustment Metal2 $::env(PART_METAL2_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 $::env(PART_METAL4_ADJUSTMENT)
