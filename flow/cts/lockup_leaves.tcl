@@ -2,11 +2,15 @@
 # 0.15 ns. A scan lockup latch holds the data of the register before it in its chain for half a
 # cycle and is measured with the registers, but the tree builder gives the latches leaves of their
 # own higher in the tree, which came up to 0.19 ns early and set the least insertion delay. A
-# clk_link latch that comes more than 0.02 ns before the register that feeds it has its leaf
-# moved beside that register's leaf, onto the net that drives it, where both leaf cells are of one
-# kind so that the clock keeps its sense. Leaves that would take that net over the fanout limit go
-# onto a small buffer of their own beside its driver. Sourced by flow/cts/repair.tcl after the
-# lout_clk leaf is placed, before repair.
+# clk_link latch that comes more than 0.02 ns before the register that feeds it is clocked from
+# that register's own clock net where the net has room under the fanout limit, as the scan stitch
+# first connected it, and its own leaf, which then drives nothing, is removed. Otherwise its leaf
+# is moved beside that register's leaf, onto the net that drives it, where both leaf cells are of
+# one kind so that the clock keeps its sense. Leaves that would take that net over the fanout limit
+# go onto a small buffer of their own beside its driver. On the first one-lane layout with the link
+# trunk, two receiver latches on leaves of their own came 0.04 and 0.05 ns before their registers
+# after routing and set the receiver's skew (run record Design bugs at the pins). Sourced by
+# flow/cts/repair.tcl after the lout_clk leaf is placed, before repair.
 namespace eval lockup_leaves {
   proc driver {net} {
     foreach iterm [$net getITerms] {
@@ -94,7 +98,9 @@ namespace eval lockup_leaves {
   }
   estimate_parasitics -placement
 
+  set max_fanout 8
   set moves {}
+  set direct {}
   foreach latch $latches {
     set gate [$latch findITerm GATE_N]
     if {$gate eq "NULL"} {
@@ -128,6 +134,11 @@ namespace eval lockup_leaves {
     if {$difference >= -0.02} {
       continue
     }
+    set register_net [$register_clock getNet]
+    if {[llength [$register_net getITerms]] - 1 < $max_fanout} {
+      lappend direct [list $latch $leaf_cell $register $register_net $difference]
+      continue
+    }
     set register_leaf [driver [$register_clock getNet]]
     if {$register_leaf eq "NULL"} {
       continue
@@ -143,10 +154,31 @@ namespace eval lockup_leaves {
     lappend moves [list $latch $leaf_cell $register $parent $difference]
   }
 
+  # Latches onto their register's clock net, one at a time so that each keeps the fanout limit; the
+  # latch's own leaf drove it alone, so it goes with its net.
+  set joined 0
+  foreach move $direct {
+    lassign $move latch leaf_cell register register_net difference
+    if {[llength [$register_net getITerms]] - 1 >= $max_fanout} {
+      utl::warn FLW 964 "No room for the lockup latch [$latch getName] on [$register_net getName]; its leaf stays."
+      continue
+    }
+    set gate [$latch findITerm GATE_N]
+    set old_net [$gate getNet]
+    $gate disconnect
+    $gate connect $register_net
+    if {[llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf_cell
+      odb::dbNet_destroy $old_net
+    }
+    utl::info FLW 965 [format "Lockup latch %s, %+.3f ns from %s: clocked from its clock net %s." \
+      [$latch getName] $difference [$register getName] [$register_net getName]]
+    incr joined
+  }
+
   # Each net of the tree keeps the fanout limit of 8. Leaves that do not fit beside the register's
   # leaf go onto a small buffer fed from the net above that leaf's driver, so that the net above,
   # which a weak cell can drive, gains one small input.
-  set max_fanout 8
   set copy_master [[ord::get_db] findMaster sg13g2_buf_4]
   set by_parent [dict create]
   foreach move $moves {
@@ -194,6 +226,6 @@ namespace eval lockup_leaves {
       incr moved
     }
   }
-  utl::info FLW 798 "$moved of [llength $latches] lockup latches' leaves moved beside the leaf of the register before them,\
-$copies buffers added for them."
+  utl::info FLW 798 "$joined of [llength $latches] lockup latches clocked from their register's clock net, $moved leaves\
+moved beside the leaf of the register before them, $copies buffers added for them."
 }
