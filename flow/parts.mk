@@ -98,35 +98,45 @@ endif
 # beside the leaves of the registers before them after the tree is built
 # (flow/cts/lockup_leaves.tcl), since the builder's own leaves for them came up to 0.19 ns early.
 # The two-lane part's clk_link tree missed its targets in the trial under the tree builder alone
-# (1.702 to 2.115 ns at the slow corner, skew 0.412 ns), so its top is built by script
-# (flow/cts/link_trunk.tcl): a trunk of sg13g2_buf_16 at most 700 um apart from the lin_clk pad to
-# the transmitter's root, a chain of the same cells to the receiver's root, and the tree builder
-# below the two roots. -max_skew 0.15 is read as 150 ps, which the builder's routing reserve takes
+# (1.702 to 2.115 ns at the slow corner, skew 0.412 ns), and so did the one-lane part's at the
+# mended RTL's placement with the shorter scan chains (2.039 to 2.186 ns against 2.00), so both
+# parts build its top by script (flow/cts/link_trunk.tcl): a trunk of sg13g2_buf_16 at most 700 um
+# apart from the lin_clk pad to the transmitter's root, a chain of the same cells to the receiver's
+# root, and the tree builder below the two roots (run record Design bugs at the pins). At two lanes
+# -max_skew 0.15 is read as 150 ps, which the builder's routing reserve takes
 # up, so it bounds nothing (run record Area recovery); the skew below the roots is held by the
 # layout's own tree check (make cts, make final-clock-tree), which measures it against its
 # targets. Without the trunk the builder spent 0.44 ns of skew on the receiver's input flops
 # (run record "Two-lane closure"). The chain is matched after the trees
 # are built (flow/cts/link_match.tcl). The input FIFO's write clock is asked 0.2 ns early, since
 # the builder left it 0.10 ns after the receiver's first registers, against a window of 0.05 ns.
-# The memories of clk_core are asked 0.6 ns early in place of 0.5, since at 0.5 the latest of them
-# came 0.047 ns before the registers at the fast corner, against a window that starts at 0.05 ns.
+# The memories of clk_core are asked 0.6 ns early in place of 0.5 at two lanes, since at 0.5 the
+# latest of them came 0.047 ns before the registers at the fast corner, against a window that
+# starts at 0.05 ns. The clock nets above the leaves route on Metal4 and Metal5
+# (flow/cts/clock_layers.tcl) for both parts.
+# At one lane the routed layout put the transmitter's registers 0.14 ns earlier against the
+# receiver's than the tree stage's placement parasitics did (transmitter 1.400 to 1.432 ns,
+# receiver 1.501 to 1.613 ns, 0.213 ns between the groups against 0.20, after a match to 0.017 ns
+# on the mean), so there the receiver is matched 0.10 ns before the transmitter
+# (flow/cts/link_match.tcl); the two-lane part's groups came 0.104 ns apart on its routed layout
+# with no such aim.
 ifeq ($(PART),cru_chip_dual)
 PART_CTS_ARGS := -max_skew 0.15
 PART_SRAM_CLOCK_EARLY := 0.6
+export LINK_MATCH_RX_EARLY :=
+else
+PART_CTS_ARGS := -no_timing
+PART_SRAM_CLOCK_EARLY := 0.65
+export LINK_MATCH_RX_EARLY := 0.10
+endif
 export LINK_TRUNK := 1
 export LINK_TRUNK_CELL := sg13g2_buf_16
 export LINK_CHAIN_CELL := sg13g2_buf_16
 export LINK_TRUNK_SPACING := 700
 export LINK_FIFO_EARLY := 0.2
 export LINK_MATCH_TOLERANCE := 0.05
-else
-PART_CTS_ARGS := -no_timing
-PART_SRAM_CLOCK_EARLY := 0.65
-export LINK_TRUNK := 0
-export LINK_FIFO_EARLY := 0.2
-endif
 PART_CTS_SETTINGS = $(PART_CTS_ARGS) $(PART_SRAM_CLOCK_EARLY) $(LINK_TRUNK) $(LINK_TRUNK_CELL) $(LINK_CHAIN_CELL) \
-  $(LINK_TRUNK_SPACING) $(LINK_FIFO_EARLY) $(LINK_MATCH_TOLERANCE)
+  $(LINK_TRUNK_SPACING) $(LINK_FIFO_EARLY) $(LINK_MATCH_TOLERANCE) $(LINK_MATCH_RX_EARLY)
 
 # Global routing (flow/route/layers.tcl). Metal2 kept 0.40 of its tracks back for pin access at
 # one lane up to release 1.3, and Metal4 0.05. After the area recovery the one-lane part left 1 to 3

@@ -2,7 +2,8 @@
 # insertion delays of the transmitter's and the receiver's registers are compared at the slow
 # corner on placement parasitics. Where they differ by more than LINK_MATCH_TOLERANCE ns, buffers of
 # the chain cell are added to or taken from the receiver's chain, one chain stage's delay at a
-# time, and the figures are measured again. Sourced by flow/cts/repair.tcl, before repair.
+# time, and the figures are measured again; the receiver may be aimed LINK_MATCH_RX_EARLY ns before
+# the transmitter. Sourced by flow/cts/repair.tcl, before repair.
 if {![info exists ::env(LINK_TRUNK)] || $::env(LINK_TRUNK) ne "1"} {
   return
 }
@@ -53,6 +54,11 @@ namespace eval link_match {
 set match_block [ord::get_db_block]
 set chain_master [[ord::get_db] findMaster $::env(LINK_CHAIN_CELL)]
 set tolerance $::env(LINK_MATCH_TOLERANCE)
+# The receiver is matched LINK_MATCH_RX_EARLY ns before the transmitter (flow/parts.mk), where the
+# routed layout is known to put the transmitter earlier against the receiver than placement
+# parasitics foretell.
+set rx_early [expr {[info exists ::env(LINK_MATCH_RX_EARLY)] && $::env(LINK_MATCH_RX_EARLY) ne "" ?
+  $::env(LINK_MATCH_RX_EARLY) : 0.0}]
 # The trunk's cells and nets are kept from the tree builder and repair; here they are freed while
 # the chain changes, and kept again at the end.
 proc link_match_trunk {} {
@@ -80,9 +86,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set cells [link_match::chain]
   set root [$match_block findInst clk_link_rx_root]
   set stage [expr {[llength $cells] > 0 ? [link_match::stage_delay [lindex $cells end]] : [link_match::stage_delay $root]}]
-  set difference [expr {$tx_mean - $rx_mean}]
-  utl::info FLW 794 [format "Link match, round %d: transmitter %.3f ns, receiver %.3f ns on the mean, %d chain buffers\
-    of %.3f ns." $round $tx_mean $rx_mean [llength $cells] $stage]
+  set difference [expr {$tx_mean - $rx_mean - $rx_early}]
+  utl::info FLW 794 [format "Link match, round %d: transmitter %.3f ns, receiver %.3f ns on the mean (aim: receiver\
+    %.3f ns before), %d chain buffers of %.3f ns." $round $tx_mean $rx_mean $rx_early [llength $cells] $stage]
   set change [expr {int(round($difference / $stage))}]
   if {abs($difference) <= $tolerance || $change == 0} {
     break
