@@ -163,5 +163,12 @@ reason = "scan chain outputs on lout_z[15:0], which the tester strobes only in s
 registers = ["u_core.u_resampler.order_end*", "u_core.u_resampler.word_end"]
 reason = "synthesis simplifies the resampler's word-order queue with facts that hold from reset on; the sequential equivalence check proves these registers"
 
+# at two lanes the resampler's issue window counts each issue cycle, and synthesis at the two-lane
+# part's effort simplifies the count and its history with facts that hold from reset on (the
+# count is the history's sum); at one lane the rtl check follows them
+[[retimed]]
+registers = ["u_core.u_resampler.allow_count*", "u_core.u_resampler.allow_history*"]
+reason = "synthesis simplifies the resampler's issue window count and history with facts that hold from reset on; the sequential equivalence check proves these registers"
+
 # power at the sustained stress workload: each part's configuration gives the window of back-to-back
 # profiles in its workload run (make stress-window checks it against the run)
