@@ -18,7 +18,13 @@ below. Since release 1.6 the released layout of each part is an ECO of its
 routed layout that changes the link outputs' cell and nothing else
 (Simultaneous switching on the output link); the figures of the link's
 outputs name release 1.6's runs, and the input pads' simulation under the
-link's bounce names release 1.7's, and the scan patterns release 1.8's.
+link's bounce names release 1.7's. Release 1.9 is a new layout of each part,
+of the RTL mended for the faults at the pins, under the same outline, pad
+ring, power grid and ECO: its pinout is release 1.8's (``make final-pinout``),
+and so are the pads' simulations, which depend on the pinout and the pad cells
+alone (``make final-ssn``). Figures of timing, clock trees, power and the scan
+patterns below that name an earlier run are superseded by the README's targets
+table, which gives release 1.9's.
 
 Die and pad ring
 ----------------
@@ -805,13 +811,15 @@ the part's build folder, and ``make handoff-check PART=cru_chip_dual`` read all
 Not signed off and not checked
 ------------------------------
 
-``make signoff`` and ``make signoff PART=cru_chip_dual`` on one clean checkout
-of commit 0cb908c (release 1.8, the output link drive ECO of each part, with
-the input pads' simulation in ``make final-ssn`` and the scan patterns' checks
-in ``make final-atpg``) each ended with SIGNOFF OPEN, 29 checks passed and one
-item open, a fault of the sign-off tool, and every own check passed. Neither part is therefore signed
-off. These items are open or
-were not checked, for both parts unless a row says otherwise:
+``make signoff`` and the two-lane sign-off on one clean checkout of commit
+e0d3e28 (release 1.9, the output link drive ECO of each part's layout of the
+mended RTL; the two-lane sign-off run again at commit 6ef6396, which changes
+only the sign-off configuration) each ended with SIGNOFF OPEN, 29 checks passed and one item open, a fault of
+the sign-off tool. Every own check of the one-lane part passed; the two-lane
+part's passed but for ``final-ssn`` and ``final-atpg``, which were stopped
+unfinished. Neither part is
+therefore signed off. These items are open or were not checked, for both parts
+unless a row says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -820,15 +828,13 @@ were not checked, for both parts unless a row says otherwise:
    * - item
      - state
      - reason
-   * - layout of the mended RTL
-     - open
-     - The released layouts are release 1.8's, whose RTL has five faults at
-       the pins: at one lane profiles queued behind a busy output lose and
-       move points, RUN = 0 discards beats taken before the write, the profile
-       figures read FFFF after bursts of small profiles, drops that no beat
-       follows go uncounted, and drops at a profile's end damage the next one.
-       The mended RTL is not yet laid out and signed off (run record Design
-       bugs at the pins).
+   * - one-lane link clock match
+     - fitted
+     - The one-lane part matches the link clock's receiver 0.10 ns before its
+       transmitter at the tree stage, an aim fitted to the difference between
+       placement parasitics and extraction on release 1.9's layout (run record
+       Design bugs at the pins); another placement may need another aim, which
+       the clock tree check would show.
    * - sign-off routing check, top layer
      - open, tool
      - The check counts the 65 signal ports, drawn as bond pads on TopMetal2,
@@ -956,7 +962,8 @@ were not checked, for both parts unless a row says otherwise:
      - stuck-at only
      - The project's pattern generator writes stuck-at patterns from each
        part's final netlist (Scan Hand-off, Patterns; run record Stuck-at scan
-       patterns), with test coverage of 98.49% at one lane and 98.31% at two
+       patterns), with test coverage of 98.58% at one lane and 98.49% at two
+       (release 1.9)
        against the specification's 95%. The coverage rests on the generator's
        own fault simulation, checked on a sample of faults in the simulator;
        only 8 patterns run with the layout's delays, the memories' input logic

@@ -296,9 +296,9 @@ collapsed faults on the standard cells' pins less those shown untestable under
 the scan protocol or redundant. A part of this kind is customarily held to 95%
 or more, because below that the faults that no pattern reaches, rather than the
 tester, set the rate of defective parts that pass. Fault coverage, against all
-faults, is reported beside it. Release 1.8's netlists meet the bar: 98.49% at
-one lane and 98.31% at two (run record Stuck-at scan patterns). The one-lane
-layout of the mended RTL reads 98.56% (run record Design bugs at the pins).
+faults, is reported beside it. Release 1.9's netlists meet the bar: 98.58% at
+one lane and 98.49% at two (release 1.8's read 98.49% and 98.31%; run records
+Stuck-at scan patterns, Design bugs at the pins).
 
 BIST_START holds the data path in reset, waits until both sides of the input
 FIFO have their memory enables low, then raises the BIST enables with an idle
@@ -892,7 +892,12 @@ because its data arrive from link registers with the 10 ns link period; from
 release 1.4 on it is asked 0.2 ns early in both parts, so that it stays inside
 its window. From release 1.4 the one-lane trees are built without looking at
 the data paths, since the tree builder otherwise spends skew on them beyond
-the targets below (run record Area recovery).
+the targets below (run record Area recovery). From release 1.9 the clock
+nets above the leaves route on Metal4 and Metal5, and every estimate before
+routing prices them there (``flow/cts/clock_layers.tcl``): priced on the signal
+layers' mix, the trees read up to 0.2 ns later at the tree stage than once
+extracted, and the builder built them deeper than they needed to be (run
+record Design bugs at the pins).
 
 .. list-table::
    :header-rows: 1
@@ -1012,15 +1017,17 @@ What differs
      - 2,505 x 2,505 um
      - below, Outline
    * - scan chains
-     - 16 of 322 to 327 flops, 13 lockup latches (release 1.4)
-     - 16 of 372 to 373 flops, 11 lockup latches
-     - ``doc/scan_chains_dual.txt``
+     - 16 of 344 to 350 flops, 11 lockup latches (release 1.9)
+     - 16 of 394 to 395 flops, 7 lockup latches (release 1.9)
+     - ``doc/scan_chains.txt``, ``doc/scan_chains_dual.txt``
    * - top of the ``clk_link`` tree
-     - the tree builder's, built without timing (release 1.4)
+     - a scripted trunk and two roots, the receiver matched 0.10 ns before
+       the transmitter (release 1.9; the tree builder's, built without
+       timing, in releases 1.4 to 1.8)
      - a scripted trunk and two roots
      - below, Link clock tree
    * - memories of ``clk_core`` asked early by
-     - 0.6 ns (0.5 ns up to release 1.3)
+     - 0.65 ns (release 1.9; 0.6 ns from release 1.4, 0.5 ns up to 1.3)
      - 0.6 ns
      - ``flow/parts.mk``
    * - input FIFO's write clock asked early by
@@ -1127,7 +1134,11 @@ straps; the grid's join serves there.
 Link clock tree
 ~~~~~~~~~~~~~~~
 
-At two lanes the tree builder alone missed the ``clk_link`` targets in three
+Both parts build the top of the ``clk_link`` tree by script, the two-lane part
+from its first release and the one-lane part from release 1.9, since on the
+mended RTL's placement with 2-opt scan chains its tree builder alone put
+``clk_link`` at 2.039 to 2.186 ns against 2.00 (run record Design bugs at the
+pins). At two lanes the tree builder alone missed the ``clk_link`` targets in three
 placements of the trial (1.507 to 1.605, 2.104 to 2.240 and 1.702 to 2.115 ns
 at the slow corner), with the transmitter within 200 um of the same place each
 time: its registers and the ``lout_clk`` pad sit on the east side and the
@@ -1153,7 +1164,11 @@ below the two roots, with its skew bounded at 0.15 ns: unbounded, it spent
 0.44 ns of skew delaying the receiver's input flops. After the trees,
 ``flow/cts/link_match.tcl`` compares the two groups' mean insertion delays and
 takes chain stages out of or adds them to the receiver's chain until they
-agree within 0.05 ns. The FIFO's write clock is asked 0.2 ns early, as the
+agree within 0.05 ns; at one lane it aims the receiver 0.10 ns before the
+transmitter, since that part's routed layout put the transmitter 0.14 ns
+earlier against the receiver than placement parasitics did. A lockup latch of
+``clk_link`` that comes more than 0.02 ns before its register is clocked from
+that register's own clock net where the net has room. The FIFO's write clock is asked 0.2 ns early, as the
 memories of ``clk_core`` are, since the builder left it 0.10 ns after the
 receiver's first registers against its window of 0.05 ns.
 
@@ -1212,9 +1227,10 @@ The targets of each group follow from the link budgets:
 The clock tree check (Clock trees) reports each group, the skew between them
 and the leaf, and judges them where the part builds the trunk, at the tree
 stage on placement parasitics and on the final layout in every mode and
-corner. On the final layout at the slow corner the transmitter's registers
-read 1.400 to 1.409 ns and the receiver's 1.436 to 1.483 ns, 0.083 ns between
-the groups, and the leaf comes 0.020 ns after the transmitter's earliest
-register; every group passes in every mode at the slow, typical and fast
-corners (``make final-clock-tree``; run records, Two-lane closure).
+corner. On release 1.9's final layouts at the slow corner the transmitter's
+registers read 1.400 to 1.435 ns and the receiver's 1.404 to 1.518 ns, 0.117
+ns between the groups, with the leaf 0.068 ns after the transmitter's earliest
+register, at one lane, and 1.499 to 1.504 ns, 1.492 to 1.603 ns, 0.104 ns and
+0.029 ns at two; every group passes in every mode at the slow, typical and fast
+corners (``make final-clock-tree``; run record Design bugs at the pins).
 

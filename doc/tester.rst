@@ -51,8 +51,8 @@ same kinds, generated and compared in the same way:
      - ``make PART=cru_chip_dual pinout``; ``make pinout-order`` compares the
        two pinouts in every column but the coordinates
    * - ``doc/scan_chains_dual.txt`` (title "cru_chip_dual scan chains")
-     - 16 chains of 372 to 373 flops with 11 lockup latches, so a full load or
-       unload takes 373 shift cycles
+     - 16 chains of 394 to 395 flops with 7 lockup latches, so a full load or
+       unload takes 395 shift cycles (release 1.9)
      - ``make PART=cru_chip_dual scan-chains``
    * - ``tests/gate/cru_chip_dual_bist.svf``
      - as the one-lane file, with the IDCODE ``10C5B001``
@@ -365,10 +365,11 @@ half, which with the address bit tied low reads back the word just written at
 Scan
 ----
 
-Sixteen chains run from ``lin_data[n]`` to ``lout_z[n]``. In release 1.4's
-layout they hold 322 to 327 flops each and 13 lockup latches in all, so a full
-load or unload takes 327 shift cycles (release 1.3: 324 or 325 flops, 9
-lockup latches, 325 cycles). The scan chain definition gives the order of every chain,
+Sixteen chains run from ``lin_data[n]`` to ``lout_z[n]``. In release 1.9's
+layout they hold 344 to 350 flops each and 11 lockup latches in all, so a full
+load or unload takes 350 shift cycles (release 1.4: 322 to 327 flops, 13
+lockup latches, 327 cycles; release 1.3: 324 or 325 flops, 9 lockup latches,
+325 cycles). The scan chain definition gives the order of every chain,
 position 1 next to its scan input, and the clock of every element. The bit
 shifted in first leaves first. Lockup latches add no shift cycle.
 
@@ -503,7 +504,8 @@ the committed one and replays every pattern on the final netlist. The test
 time counts the scan-mode entry, one load for each pattern and a last unload
 at 40 ns a shift cycle, and 60 ns for each capture (the 40 ns cycle that sets
 the capture inputs and the 20 ns pulse cycle). The figures are those of the
-released parts, release 1.8 (the files of commit cd9fded).
+released parts, release 1.9 (the files that ``make handoff`` builds at commit
+e0d3e28).
 
 .. list-table::
    :header-rows: 1
@@ -512,33 +514,31 @@ released parts, release 1.8 (the files of commit cd9fded).
      - ``cru_chip``
      - ``cru_chip_dual``
    * - patterns: chain test, with ``clk``, with ``lin_clk``
-     - 1,503: 1, 1,395, 107
-     - 2,184: 1, 2,078, 105
+     - 1,863: 1, 1,743, 119
+     - 2,337: 1, 2,227, 109
    * - shift cycles a load
-     - 327
-     - 373
+     - 350
+     - 395
    * - test time
-     - 19.8 ms
-     - 32.7 ms
+     - 26.2 ms
+     - 37.1 ms
    * - stuck-at test coverage, collapsed faults (specification: 95%)
+     - 98.58%
      - 98.49%
-     - 98.31%
-   * - capture cycle of the busiest pattern: power, VDD, IOVDD
-     - 49.4 mW, 24.2 mA, 6.2 mA
-     - 56.8 mW, 30.5 mA, 6.1 mA
+   * - capture cycle of the busiest pattern: power
+     - 58.6 mW (release 1.8: 49.4 mW)
+     - not measured in release 1.9 (release 1.8: 56.8 mW)
    * - static IR drop of that cycle at 1.25 times, VDD and VSS, limit 2%
-     - 0.440% and 0.423%
-     - 0.677% and 0.467%
-   * - shift with the patterns' own fill: power, VDD, IOVDD
-     - 19.2 mW, 8.1 mA, 2.9 mA
-     - 20.7 mW, 9.2 mA, 2.9 mA
-   * - static IR drop of the shift at 1.25 times, VDD and VSS
-     - 0.175% and 0.143%
-     - 0.289% and 0.153%
+     - 0.525% and 0.566%
+     - not measured in release 1.9 (release 1.8: 0.677% and 0.467%)
+   * - shift with the patterns' own fill, and its IR drop (release 1.8's
+       patterns)
+     - 19.2 mW, 0.175% and 0.143%
+     - 20.7 mW, 0.289% and 0.153%
 
 The capture figures average one 20 ns capture cycle, from the pulse's rising
-edge, of the pattern whose capture changes the most scan flops (1,413 of 5,196
-at one lane, 1,869 of 5,960 at two). The current at the capture edge itself
+edge, of the pattern whose capture changes the most scan flops (1,461 of 5,556
+at one lane, 1,939 of 6,308 at two). The current at the capture edge itself
 peaks far above that average, since the cycle's switching happens in the few
 nanoseconds after the edge, so a tester's VDD supply must hold its voltage
 through that step as it does at the shift's clock edges. The shift with the

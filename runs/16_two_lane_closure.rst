@@ -261,8 +261,9 @@ run. Its pads' share, 17.0 mW, is close to the one-lane part's 16.7 mW,
 although in the workload's steady state the output link is busy about twice
 as often; this was not analysed further and is listed as a weakness.
 
-The routed layout of the run is ``doc/images/cru_chip_dual_routed.png``
-(``make final-images``).
+The routed layout of the run was committed as
+``doc/images/cru_chip_dual_routed.png`` (``make final-images``); from release
+1.9 on, that file shows release 1.9's layout.
 
 What was not run
 ----------------

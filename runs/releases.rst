@@ -363,11 +363,47 @@ After release 1.8
 
 The RTL was mended for five faults seen at the pins and two found by the
 review of the mend (run record Design bugs at the pins), so release 1.8's
-layouts are of an RTL that has those faults. No release of the mended RTL has
-passed yet. ``make signoff SIGNOFF_ARGS=--record`` of the one-lane part from a
-clean clone of commit ffecb88 (empty home folder, the locked originals beside
-it, 8 threads) ended SIGNOFF FAIL with 28 checks passed: one clock branch
-drives 11 pins against the fanout limit of 8, and the routing tool item was
-open as before. The run was stopped in the own checks, and its
-``runs/signoff.csv`` was not kept. The two-lane part's layout of the mended
-RTL did not get through global routing.
+layouts are of an RTL that has those faults. ``make signoff
+SIGNOFF_ARGS=--record`` of the one-lane part from a clean clone of commit
+ffecb88 (empty home folder, the locked originals beside it, 8 threads) ended
+SIGNOFF FAIL with 28 checks passed: one clock branch drives 11 pins against
+the fanout limit of 8, and the routing tool item was open as before. The run
+was stopped in the own checks, and its ``runs/signoff.csv`` was not kept. The
+two-lane part's layout of the mended RTL did not get through global routing
+until release 1.9's flow.
+
+Release 1.9
+-----------
+
+Both parts as built from one clean checkout of commit e0d3e28 with the locked
+originals beside it, an empty home folder and 8 threads: ``make signoff
+SIGNOFF_ARGS=--record`` (200 minutes), and ``make signoff PART=cru_chip_dual
+SIGNOFF_ARGS=--record`` (run twice, below), the two-lane layout built beside
+the one-lane sign-off and its sign-off started once the one-lane verdict was
+written. ``make FLOW_VARIANT=eco equiv-release`` was not run: it proves the
+ECO's netlist against release 1.0's RTL, which the mend changed.
+
+What changed (run record Design bugs at the pins): the RTL mended for the
+faults at the pins, with a bench run for each; the scan chains shortened by
+2-opt; the clock nets above the leaves on Metal4 and Metal5, priced there
+before routing; the link clock trunk at one lane too, with the receiver
+matched 0.10 ns before the transmitter there; lockup latches that come early
+clocked from their registers' own clock nets; the timed functional runs
+without the scan data checks of the flops that lockup latches feed. Each
+part's layout is new, and the ECO is the same master swap of the 19 link
+output pads on it.
+
+Results:
+
+* ``cru_chip``: SIGNOFF OPEN, 29 checks passed (lock and frozen among them),
+  only the routing tool item open; exit 0 with every own check passing.
+* ``cru_chip_dual``: the first run failed sign-off's rtl check on 16
+  registers of the resampler's issue window (eqcheck proves them, ``make
+  ci-equiv``) and was stopped; after their [[retimed]] entry (commit 6ef6396)
+  ``signoff run signoff/cru_chip_dual_eco.toml --record`` on the same layout
+  ended SIGNOFF OPEN, 29 passed, only the routing tool item open. Its own
+  checks passed as far as they ran; ``final-ssn`` and ``final-atpg`` were
+  stopped unfinished, so this part's release is incomplete.
+* ``runs/signoff.csv`` holds both runs' recorded figures.
+
+Only SIGNOFF PASS is signed off, so neither part is signed off.

@@ -566,3 +566,19 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - 
      - 
      - Design bugs at the pins
+   * - both parts, 2-opt scan chains, tree trials 10 to 14 (link trunk at
+       one lane, clock nets above the leaves on Metal4 and Metal5, latches
+       on their registers' clock nets, one-lane match aim); one lane trial 14
+       and two lanes trial 13 kept
+     - e0d3e28
+     - final layouts of both parts in the working checkout: every tree target
+       met in every mode and corner, global routing without overflow, sign-off's
+       slack, electrical and clocks checks pass, timed runs pass; one lane and
+       two lanes
+     - +0.340 and +0.248
+     - 0
+     - +0.079 and +0.095
+     - 0
+     - 0
+     - 
+     - Design bugs at the pins
