@@ -814,11 +814,11 @@ Not signed off and not checked
 ``make signoff`` and the two-lane sign-off on one clean checkout of commit
 e0d3e28 (release 1.9, the output link drive ECO of each part's layout of the
 mended RTL; the two-lane sign-off run again at commit 6ef6396, which changes
-only the sign-off configuration) each ended with SIGNOFF OPEN, 29 checks passed and one item open, a fault of
-the sign-off tool. Every own check of the one-lane part passed; the two-lane
-part's passed but for ``final-ssn`` and ``final-atpg``, which were stopped
-unfinished. Neither part is
-therefore signed off. These items are open or were not checked, for both parts
+only the sign-off configuration) each ended with SIGNOFF OPEN, 29 checks
+passed and one item open, a fault of the sign-off tool. Every own check of
+both parts passed (the two-lane part's ``final-ssn`` and ``final-atpg`` run to
+their end in the same clone on the same layout after the sign-off). Neither
+part is therefore signed off. These items are open or were not checked, for both parts
 unless a row says otherwise:
 
 .. list-table::
@@ -906,10 +906,11 @@ unless a row says otherwise:
        so the hazard could not be simulated. The design is unchanged, and the TRST
        pull-down and the reset order above avoid the case.
    * - surviving mutants
-     - 3 not caught
-     - The sign-off mutation run caught 30 of 30 mutants and 17 of 20 in
-       control logic. Each survivor is listed with the reason that no bench
-       run sees it in the run record Mutants.
+     - 4 not caught at one lane, 2 at two
+     - The sign-off mutation runs of release 1.9 caught 29 of 30 mutants and
+       17 of 20 in control logic at one lane, and 29 of 30 and 19 of 20 at two.
+       Each survivor is listed with the reason that no bench run sees it in
+       the run record Design bugs at the pins, Not covered.
    * - antenna
      - partly checked
      - Sign-off could not check the inputs of the bond pads and the output

@@ -527,14 +527,13 @@ e0d3e28).
      - 98.49%
    * - capture cycle of the busiest pattern: power
      - 58.6 mW (release 1.8: 49.4 mW)
-     - not measured in release 1.9 (release 1.8: 56.8 mW)
+     - 64.6 mW (release 1.8: 56.8 mW)
    * - static IR drop of that cycle at 1.25 times, VDD and VSS, limit 2%
      - 0.525% and 0.566%
-     - not measured in release 1.9 (release 1.8: 0.677% and 0.467%)
-   * - shift with the patterns' own fill, and its IR drop (release 1.8's
-       patterns)
-     - 19.2 mW, 0.175% and 0.143%
-     - 20.7 mW, 0.289% and 0.153%
+     - 0.684% and 0.473%
+   * - shift with the patterns' own fill, and its IR drop
+     - 19.7 mW, 0.174% and 0.204%
+     - 21.8 mW, 0.296% and 0.172%
 
 The capture figures average one 20 ns capture cycle, from the pulse's rising
 edge, of the pattern whose capture changes the most scan flops (1,461 of 5,556

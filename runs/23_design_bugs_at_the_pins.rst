@@ -484,6 +484,17 @@ tree figures and slack.
   as they ran (final-check to ``final-timed``, ``final-ir``: VDD 1.402%, VSS
   0.743%, ``final-em``: 52.2% of a limit); ``final-ssn`` and ``final-atpg`` were
   stopped unfinished so that the runs ended within the session.
+* ``cru_chip_dual``, the two stopped checks: ``make PART=cru_chip_dual
+  FLOW_VARIANT=eco -k final-ssn final-atpg THREADS=8`` in the same clone, on
+  the same layout, exit 0 after 78 minutes. The output link's 70 decks and
+  the input pads' 462 decks gave the committed tables; the generator's report
+  equalled the committed one (2,337 patterns, test coverage 98.49%), the
+  replay of all patterns compared 14,188,452 bits with none wrong, the fault
+  sample and the bad inputs passed, and the first 8 patterns passed with the
+  layout's delays at both corners. The busiest capture (pattern 342, 1,939 of
+  6,308 scan flops change) averages 64.6 mW (VDD 32.5 mA, IOVDD 7.8 mA), with
+  0.684% and 0.473% of IR drop at 1.25 times and 29.4% of a current limit;
+  the shift with the patterns' own fill 21.8 mW, 0.296% and 0.172%.
 
 Not covered
 -----------

@@ -402,8 +402,15 @@ Results:
   ci-equiv``) and was stopped; after their [[retimed]] entry (commit 6ef6396)
   ``signoff run signoff/cru_chip_dual_eco.toml --record`` on the same layout
   ended SIGNOFF OPEN, 29 passed, only the routing tool item open. Its own
-  checks passed as far as they ran; ``final-ssn`` and ``final-atpg`` were
-  stopped unfinished, so this part's release is incomplete.
+  checks ran beside it and passed but for ``final-ssn`` and ``final-atpg``,
+  which were stopped unfinished; ``make PART=cru_chip_dual FLOW_VARIANT=eco
+  -k final-ssn final-atpg THREADS=8``, run afterwards in the same clone on
+  the same layout, passed (exit 0 after 78 minutes): both pad simulations
+  equal to the committed ones, the pattern report equal to the committed one,
+  all 2,337 patterns replayed without a mismatch, the fault sample, the bad
+  inputs, the first 8 patterns with the layout's delays at both corners, and
+  the capture cycle of pattern 342 at 64.6 mW (VDD 32.5 mA, IOVDD 7.8 mA; IR
+  drop 0.684% and 0.473% at 1.25 times).
 * ``runs/signoff.csv`` holds both runs' recorded figures.
 
 Only SIGNOFF PASS is signed off, so neither part is signed off.
