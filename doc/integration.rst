@@ -817,8 +817,10 @@ mended RTL; the two-lane sign-off run again at commit 6ef6396, which changes
 only the sign-off configuration) each ended with SIGNOFF OPEN, 29 checks
 passed and one item open, a fault of the sign-off tool. Every own check of
 both parts passed (the two-lane part's ``final-ssn`` and ``final-atpg`` run to
-their end in the same clone on the same layout after the sign-off). Neither
-part is therefore signed off. These items are open or were not checked, for both parts
+their end in the same clone on the same layout after the sign-off, and every
+own check again in a whole ``make PART=cru_chip_dual signoff`` from a clean
+checkout of commit 266e653, which rebuilt the same layout and ended with the
+same sign-off verdict). Neither part is therefore signed off. These items are open or were not checked, for both parts
 unless a row says otherwise:
 
 .. list-table::

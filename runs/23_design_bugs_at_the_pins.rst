@@ -495,6 +495,10 @@ tree figures and slack.
   6,308 scan flops change) averages 64.6 mW (VDD 32.5 mA, IOVDD 7.8 mA), with
   0.684% and 0.473% of IR drop at 1.25 times and 29.4% of a current limit;
   the shift with the patterns' own fill 21.8 mW, 0.296% and 0.172%.
+* ``cru_chip_dual``, whole release again from a clean clone of commit 266e653
+  (``make PART=cru_chip_dual signoff SIGNOFF_ARGS=--record``): the same layout
+  and figures, SIGNOFF OPEN with only the routing tool item open, exit 0 with
+  every own check passing after 203 minutes (run record Releases).
 
 Not covered
 -----------

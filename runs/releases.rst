@@ -411,6 +411,16 @@ Results:
   inputs, the first 8 patterns with the layout's delays at both corners, and
   the capture cycle of pattern 342 at 64.6 mW (VDD 32.5 mA, IOVDD 7.8 mA; IR
   drop 0.684% and 0.473% at 1.25 times).
+* ``cru_chip_dual``, whole release again: ``make PART=cru_chip_dual signoff
+  SIGNOFF_ARGS=--record`` from a clean clone of commit 266e653 (whose flow
+  inputs equal e0d3e28's and whose sign-off configuration is 6ef6396's), with
+  the locked originals beside it, an empty home folder and 8 threads: the
+  same layout (845,762.6 um2 of cells, 2,751,420.66 um of wire, setup +0.248
+  ns, hold +0.095 ns, 108.57 mW), SIGNOFF OPEN with 29 checks passed and only
+  the routing tool item open, and exit 0 with every own check passing after
+  203 minutes, ``final-ssn`` and ``final-atpg`` among them (capture cycle
+  64.6 mW again). Its ``--record`` wrote the figures already in
+  ``runs/signoff.csv``.
 * ``runs/signoff.csv`` holds both runs' recorded figures.
 
 Only SIGNOFF PASS is signed off, so neither part is signed off.

@@ -584,10 +584,13 @@ Hold, routing overflow and DRC wait for the clock tree and routing.
      - Design bugs at the pins
    * - release 1.9, both parts, the output link drive ECO of the new layouts
        of the mended RTL, from a clean checkout beside the locked originals
-     - e0d3e28 (two-lane sign-off again at 6ef6396)
+     - e0d3e28 (two-lane sign-off again at 6ef6396; the whole two-lane
+       release again at 266e653)
      - whole sign-off of each ECO, SIGNOFF OPEN (one tool item), lock and
        frozen passed; every own check passes (the two-lane ``final-ssn`` and
-       ``final-atpg`` run to their end afterwards on the same layout)
+       ``final-atpg`` run to their end afterwards on the same layout, and
+       the whole two-lane release again from a clean checkout of 266e653
+       with the same layout and verdict, exit 0)
      - +0.340 and +0.248
      - 0
      - +0.079 and +0.095
